@@ -1,0 +1,383 @@
+Interface
+=========
+
+This is what the shadow cascade cull unit shows at its ports and registers. A testbench can be written from it together with the function in the specification (`Shadow cascade cull unit: specification`). All times are in geo_clk cycles unless a fab_clk cycle is named. ``SLICES`` is the top's parameter (8).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``geo_clk``
+     - in
+     - 1.10 GHz (909 ps). Every port except AHB-Lite is timed to it.
+   * - ``fab_clk``
+     - in
+     - 400 MHz (2.5 ns), asynchronous to geo_clk. Times AHB-Lite only.
+   * - ``geo_rst_n``
+     - in
+     - active low, synchronous to geo_clk, at least 16 geo_clk cycles
+   * - ``fab_rst_n``
+     - in
+     - active low, synchronous to fab_clk, at least 4 fab_clk cycles
+
+The minimum lengths are derived in the specification (section Resets). The resets may be asserted alone or together, in any order and at any time.
+
+West triangle input
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``w_valid``
+     - in
+     - 1
+     - a beat is offered
+   * - ``w_ready``
+     - out
+     - 1
+     - the block takes the beat at this edge; a register output
+   * - ``w_tri_en``
+     - in
+     - 2
+     - lanes present, bit l for lane l (the assembler sends 01 or 11)
+   * - ``w_last``
+     - in
+     - 1
+     - this beat closes the batch
+   * - ``w_pos``
+     - in
+     - 576
+     - FP32 coordinate of lane l, vertex v, axis a (x, y, z) at bits [(l*9 + v*3 + a)*32 +: 32]
+
+A beat is taken at a rising edge where ``w_valid`` and ``w_ready`` are both 1. The two lanes of the k-th beat of a batch carry batch indices 2k and 2k+1. Each ``w_tri_en`` bit is honoured alone, so a lane that is absent never passes, is never replayed and has its visibility bits and valid bit at 0, while the beat still takes its two indices. A batch closes on a beat with ``w_last`` or on its 8,192nd beat, whichever comes first, and the next beat starts a new batch at index 0.
+
+``w_ready`` is 0 during ``geo_rst_n`` and rises at the first edge after reset ends. It falls only when a beat closes the filling bank while the other bank is not free, and rises again one cycle after that bank becomes free. It never depends combinationally on ``w_valid``. ``w_valid`` may fall without a transfer (the block needs no hold of an offered beat).
+
+East visibility output
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``e_vis_valid``
+     - out
+     - 2
+     - bit l: lane l of a beat is presented
+   * - ``e_vis``
+     - out
+     - 16
+     - bits [7:0] lane 0, [15:8] lane 1; bit c is 1 if the triangle survives cascade c
+   * - ``e_vis_idx``
+     - out
+     - 14
+     - batch index of lane 0 (even); lane 1 is this plus 1
+
+There is no back-pressure. A beat taken at edge n is presented on these ports from edge n + 10 and is taken by the shadow setup unit at edge n + 11, so the latency is exactly 11 cycles (``VIS_LATENCY``). ``e_vis_valid`` is 0 for a beat lane that was absent, and is 0 in every cycle without a beat. ``e_vis`` and ``e_vis_idx`` are 0 when ``e_vis_valid`` is 0. A visibility bit of a cascade that is disabled for the beat's batch is 0.
+
+East replay output
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``e_rep_valid``
+     - out
+     - 2
+     - survivors in lane 0 and lane 1 (01 or 11)
+   * - ``e_rep_idx``
+     - out
+     - 28
+     - batch index of lane 0 [13:0] and lane 1 [27:14]
+   * - ``e_rep_casc``
+     - out
+     - 6
+     - cascade of lane 0 [2:0] and lane 1 [5:3]
+   * - ``e_rep_eob``
+     - out
+     - 1
+     - end-of-batch transfer; ``e_rep_valid`` is 00 with it
+   * - ``e_rep_credit``
+     - in
+     - 2
+     - each set bit returns one credit
+
+A transfer is a cycle in which ``e_rep_valid`` is not 00 or ``e_rep_eob`` is 1, and it takes exactly one credit. The block's credit counter is 0 after ``geo_rst_n`` and holds at most 32 credits. The receiver supplies the initial credits: after reset it returns one credit for each free entry of its buffer (at most 32 in all) and later one for each entry that it frees. The block never sends without a credit. A credit returned in the same cycle as a transfer is counted in that cycle. Because the counter restarts at 0, the receiver must be reset together with ``geo_rst_n``; the block never sends a transfer during reset.
+
+Order: batches are replayed in the order in which they closed. Within a batch, the enabled cascades that have survivors are replayed in ascending cascade order, and within a cascade the survivors come in ascending batch index. Lane 0 of a transfer precedes lane 1. The two lanes of one transfer may belong to one cascade only. Every batch ends with exactly one end-of-batch transfer, also a batch without survivors or without an enabled cascade. A transfer never holds survivors of two batches. ``e_rep_idx`` and ``e_rep_casc`` are 0 in lanes that are not valid.
+
+AHB-Lite register port
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``hsel``
+     - in
+     - 1
+     - slave select
+   * - ``haddr``
+     - in
+     - 12
+     - byte address
+   * - ``htrans``
+     - in
+     - 2
+     - IDLE, BUSY, NONSEQ, SEQ
+   * - ``hwrite``
+     - in
+     - 1
+     - write
+   * - ``hsize``
+     - in
+     - 3
+     - must be 010 (word)
+   * - ``hwdata``
+     - in
+     - 32
+     - write data, in the data phase
+   * - ``hready``
+     - in
+     - 1
+     - the bus's ready (the previous transfer's data phase ends)
+   * - ``hreadyout``
+     - out
+     - 1
+     - this slave's ready
+   * - ``hrdata``
+     - out
+     - 32
+     - read data
+   * - ``hresp``
+     - out
+     - 1
+     - 0 OKAY, 1 ERROR
+
+An address phase is taken when ``hsel``, ``hready`` and ``htrans[1]`` are 1. IDLE and BUSY get a zero-wait OKAY. A transfer gets the two-cycle ERROR response (``hreadyout`` 0 with ``hresp`` 1, then ``hreadyout`` 1 with ``hresp`` 1) when ``hsize`` is not 010, when ``haddr[1:0]`` is not 00, when the address is unmapped (below), or when the geo_clk side is in reset or has been reset while the transfer was pending. Any other transfer inserts wait states until the geo_clk side has completed it, then answers OKAY with ``hreadyout`` 1. One transfer is in flight at a time. ``hrdata`` is 0 except in the last cycle of an OKAY read.
+
+Address map: the top's registers at 0x000 to 0x0FF, slice c at 0x100 x (c + 1) to 0x100 x (c + 1) + 0xFF for c below ``SLICES``. Inside a present slice every word address answers (unlisted words read 0 and ignore writes). Unlisted words of the top's range, slices at or above ``SLICES`` and 0x900 and up answer ERROR.
+
+Top registers
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - [31:16] 0x5343, [7:0] ``SLICES``
+   * - 0x004
+     - ``ENABLE``
+     - RW
+     - [SLICES-1:0] programmed cascade enable mask; other bits read 0
+   * - 0x008
+     - ``APPLY``
+     - RW
+     - write 1 to bit 0 to request an apply; bit 0 reads 1 while the request is pending; writing 0 has no effect
+   * - 0x00C
+     - ``ACTIVE_ENABLE``
+     - RO
+     - [7:0] the enable mask taken by the last apply
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - [1:0] bank 0 state, [3:2] bank 1 state (0 free, 1 filling, 2 full, 3 replaying), [5:4] close queue entries, [6] replay busy, [7] ``w_ready``, [9:8] bank b read: every cascade of the batch in bank b that is replayed has reported its last read, [21:16] credits
+   * - 0x014
+     - ``BATCHES``
+     - RO
+     - batches closed since reset, wraps at 2^32
+   * - 0x018
+     - ``REPLAYED``
+     - RO
+     - end-of-batch transfers sent since reset
+   * - 0x01C
+     - ``SURVIVORS``
+     - RO
+     - survivors sent since reset (a transfer with 11 counts 2)
+
+Every register resets to 0 on ``geo_rst_n`` (``ID`` aside).
+
+Slice registers
+---------------
+
+Each slice c holds a programmed set, written by software, and an active set, which the slice uses. Word address w of slice c is at byte 0x100 x (c + 1) + 4w.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - name
+     - access
+     - fields
+   * - 0x00 to 0x05
+     - ``XLO``, ``XHI``, ``YLO``, ``YHI``, ``ZLO``, ``ZHI``
+     - RW
+     - [23:0] cascade c's region bound (coordinate format)
+   * - 0x06 to 0x0B
+     - ``FINER_XLO`` to ``FINER_ZHI``
+     - RW
+     - [23:0] cascade c - 1's region, for exclusion
+   * - 0x0C, 0x0D
+     - ``ORIGIN_X``, ``ORIGIN_Y``
+     - RW
+     - [23:0] texel grid origin (coordinate format)
+   * - 0x0E, 0x0F
+     - ``SCALE_X``, ``SCALE_Y``
+     - RW
+     - [23:0] texels per coordinate unit, unsigned, 8 fraction bits
+   * - 0x10
+     - ``CONTROL``
+     - RW
+     - [0] ``FINER_ENABLE``: cascade c - 1 is enabled and excludes; other bits read 0
+   * - 0x20 to 0x30
+     - ``ACTIVE_*``
+     - RO
+     - the active copy of words 0x00 to 0x10
+   * - 0x3F
+     - ``SLICE_STATUS``
+     - RO
+     - [0] replay reader busy, [1] bank 0 has a non-empty word, [2] bank 1 has a non-empty word
+
+Coordinate-format fields read back sign-extended to 32 bits. Every register resets to 0. A bound holding 0x800000 (a low bound) or 0x7FFFFF (a high bound) leaves that side open. Software programs ``FINER_ENABLE`` of slice c equal to bit c - 1 of ``ENABLE``, and 0 in slice 0.
+
+Applying a register set
+-----------------------
+
+Software writes the programmed sets and ``ENABLE``, then writes 1 to ``APPLY``. The first beat of a batch that is taken after the write has reached the geo_clk side loads every slice's active set from its programmed set and takes ``ENABLE`` as that batch's enable mask. ``APPLY`` then reads 0 and ``ACTIVE_ENABLE`` shows the mask. A first beat taken in the same cycle as the write arrives does not load. Every beat is judged with the set that was active for its batch, also while the previous batch is still in the pipeline. A batch without an apply keeps the previous batch's sets and mask.
+
+Requests that meet:
+
+- A write to a programmed register while ``APPLY`` reads 1 lands in this apply or the next one, and the order is free. Software waits for ``APPLY`` to read 0 before writing the next set.
+- A register never tears: each write lands whole before or after a load.
+- A write of ``APPLY`` while a request is already pending has no further effect.
+
+Replay and fill of one bank
+---------------------------
+
+A bank is written by one batch and read by that batch's replay, and the two never meet on the same SRAM: the replay starts no earlier than 12 cycles after the closing beat was taken (``BANK_FULL_DELAY``), when every slice has written the last word, and a new batch fills a bank only after it has been freed. If they were ever to meet, the write wins the port. The testbench asserts that no SRAM sees a read and a write in one cycle.
+
+Resets alone
+------------
+
+- ``geo_rst_n`` alone: the whole geo_clk side returns to its reset state. Beats in flight are dropped without a visibility output, closed and filling batches are dropped without replay or end-of-batch transfer, and credits restart at 0. ``w_ready`` and every ``e_*`` valid are 0 during reset. An AHB-Lite transfer that is pending when the fab_clk side sees the reset ends with ERROR, and later transfers get ERROR until the fab_clk side sees the reset end (at most 4 fab_clk cycles after ``geo_rst_n`` rises). Register writes whose OKAY was given before the reset are lost with the registers.
+- ``fab_rst_n`` alone: the fab_clk side returns to idle (``hreadyout`` 1, ``hresp`` 0) and abandons a pending transfer. The geo_clk side finishes the abandoned access (a write may still land) but discards its answer, and serves the next transfer afresh. The geo_clk side and the traffic on the west and east ports carry on.
+- Both together: the block as after power-up.
+
+Scan
+----
+
+``scan_en`` (in), ``scan_in[SCAN_CHAINS-1:0]`` (in) and ``scan_out[SCAN_CHAINS-1:0]`` (out), with ``SCAN_CHAINS`` = 2 x ``SLICES`` + 4 (20). Chain 4j + k (j below ``SLICES`` / 2, k below 4) runs through chain k of slice 2j and then chain k of slice 2j + 1. Chains 2 x ``SLICES`` to 2 x ``SLICES`` + 2 hold the top's own geo_clk flops and the last chain its fab_clk flops. ``scan_en`` is 0 in functional mode. In shift mode every clock runs at 100 MHz and each chain shifts one bit a cycle. The flops have only an inverted output, so a chain may invert: the chain lengths and inversions are listed with the layout.
+
+Slice ports
+-----------
+
+Every slice input goes straight into a register and every output comes straight from one. Unless a row says otherwise, an output is 0 when it has nothing to say, so that the top can merge slices with OR gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``geo_clk``, ``geo_rst_n``
+     - in
+     - 1, 1
+     - clock, and the reset delayed by two stages at the top
+   * - ``bx_valid``
+     - in
+     - 2
+     - lanes of a beat
+   * - ``bx_first``, ``bx_last``
+     - in
+     - 1, 1
+     - the beat opens or closes its batch
+   * - ``bx_load``
+     - in
+     - 1
+     - copy the programmed set to the active set with this beat
+   * - ``bx_keep``
+     - in
+     - 2
+     - the lane has a NaN coordinate and passes every cascade
+   * - ``bx_bank``
+     - in
+     - 1
+     - bank (SRAM 0 or 1) of the beat's batch
+   * - ``bx_beat``
+     - in
+     - 13
+     - beat number k in the batch
+   * - ``bx_box``
+     - in
+     - 288
+     - lane l's box at [l*144 +: 144]: xmin, xmax, ymin, ymax, zmin, zmax, 24 bits each
+   * - ``ps_pass``
+     - out
+     - 2
+     - pass bits of the beat that entered 4 cycles earlier (register stages: input, multiply 1, multiply 2, pass)
+   * - ``cf_sel``, ``cf_we``, ``cf_re``
+     - in
+     - 1, 1, 1
+     - register access to this slice (``cf_sel``) with write or read
+   * - ``cf_addr``, ``cf_wdata``
+     - in
+     - 6, 32
+     - word address and write data
+   * - ``cf_rdata``
+     - out
+     - 32
+     - read data, 2 cycles after the read's request is at the pins, for one cycle
+   * - ``rp_start``
+     - in
+     - 1
+     - start the replay of bank ``rp_bank`` up to word ``rp_last_word``
+   * - ``rp_bank``, ``rp_last_word``
+     - in
+     - 1, 8
+     - valid with ``rp_start``
+   * - ``rp_go``
+     - in
+     - 1
+     - the slice may send transfers
+   * - ``rp_valid``, ``rp_idx``
+     - out
+     - 2, 28
+     - up to two survivors (batch indices) a cycle, lane 0 the lower
+   * - ``rp_done``
+     - out
+     - 1
+     - with the cascade's last transfer, or alone if it had none
+   * - ``rp_lastrd``
+     - out
+     - 1
+     - one cycle: the reader will not read the bank again for this start, also when there was no non-empty word to read
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan; ``scan_out`` is tied to 0 in the RTL and driven by the chains in the layout

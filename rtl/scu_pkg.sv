@@ -1,0 +1,65 @@
+// Shared sizes, field positions and fixed latencies of the cull unit
+package scu_pkg;
+
+  // Number formats
+  localparam int COORD_W      = 24;
+  localparam int COORD_FRAC   = 22;
+  localparam int TEXEL_W      = 22;
+  localparam int TEXEL_FRAC   = 2;
+  localparam int SCALE_W      = 24;
+  localparam int SCALE_FRAC   = 8;
+  localparam logic signed [COORD_W-1:0] COORD_MIN = 24'sh800000;
+  localparam logic signed [COORD_W-1:0] COORD_MAX = 24'sh7fffff;
+
+  // Box of one lane: xmin, xmax, ymin, ymax, zmin, zmax
+  localparam int BOX_FIELDS = 6;
+  localparam int BOX_W      = BOX_FIELDS * COORD_W;
+  localparam int LANES      = 2;
+  localparam int BOX_BUS_W  = LANES * BOX_W;
+  localparam int F_XMIN     = 0;
+  localparam int F_XMAX     = 1;
+  localparam int F_YMIN     = 2;
+  localparam int F_YMAX     = 3;
+  localparam int F_ZMIN     = 4;
+  localparam int F_ZMAX     = 5;
+
+  // Input beat
+  localparam int POS_W      = LANES * 9 * 32;
+
+  // Batch and survivor bitmask
+  localparam int BATCH_TRIS   = 16384;
+  localparam int BATCH_BEATS  = 8192;
+  localparam int BEAT_W       = 13;
+  localparam int INDEX_W      = 14;
+  localparam int WORD_BITS    = 64;
+  localparam int WORDS        = 256;
+  localparam int WORD_ADDR_W  = 8;
+  localparam int BEATS_PER_WORD = WORD_BITS / LANES;
+
+  // Register bus
+  localparam int CF_ADDR_W = 6;
+  localparam int CF_DATA_W = 32;
+
+  // Slice register word addresses
+  localparam logic [CF_ADDR_W-1:0] SR_XLO        = 6'h00;
+  localparam logic [CF_ADDR_W-1:0] SR_XHI        = 6'h01;
+  localparam logic [CF_ADDR_W-1:0] SR_YLO        = 6'h02;
+  localparam logic [CF_ADDR_W-1:0] SR_YHI        = 6'h03;
+  localparam logic [CF_ADDR_W-1:0] SR_ZLO        = 6'h04;
+  localparam logic [CF_ADDR_W-1:0] SR_ZHI        = 6'h05;
+  localparam logic [CF_ADDR_W-1:0] SR_FINER_XLO  = 6'h06;
+  localparam logic [CF_ADDR_W-1:0] SR_FINER_ZHI  = 6'h0b;
+  localparam logic [CF_ADDR_W-1:0] SR_ORIGIN_X   = 6'h0c;
+  localparam logic [CF_ADDR_W-1:0] SR_ORIGIN_Y   = 6'h0d;
+  localparam logic [CF_ADDR_W-1:0] SR_SCALE_X    = 6'h0e;
+  localparam logic [CF_ADDR_W-1:0] SR_SCALE_Y    = 6'h0f;
+  localparam logic [CF_ADDR_W-1:0] SR_CONTROL    = 6'h10;
+  localparam logic [CF_ADDR_W-1:0] SR_ACTIVE     = 6'h20;
+  localparam logic [CF_ADDR_W-1:0] SR_STATUS     = 6'h3f;
+  localparam int SLICE_SET_REGS = 17;
+
+  // Fixed latencies in geo_clk cycles
+  localparam int VIS_LATENCY     = 11;
+  localparam int BANK_FULL_DELAY = 12;
+
+endpackage
