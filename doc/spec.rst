@@ -1,0 +1,158 @@
+Shadow cascade cull unit: specification
+=======================================
+
+The shadow cascade cull unit (SCU) sits in the geometry engine of each processing cluster, between the primitive assembler on its west side and the shadow setup unit on its east side. The shader array's position-only pass has already moved every vertex into light view space. The SCU takes two triangles per geo_clk cycle, tests each against up to eight shadow cascades at once, and reports an 8-bit visibility vector per triangle a fixed 11 cycles later. Each cascade also keeps a bitmask of its survivors, and once a batch of up to 16,384 triangles has closed, the survivors are replayed east, cascade after cascade, at up to two a cycle over a credit-based link.
+
+The block is one top level (``scu_top``) and one hardened slice (``scu_slice``) placed ``SLICES`` = 8 times. Slice c holds cascade c, cascade 0 being the finest. Ports and registers are in `Interface`, and the review of the plan is in `Design review`.
+
+Number formats
+--------------
+
+Positions arrive as IEEE-754 single precision x, y and z in light view space, normalized so that the coarsest cascade lies inside [-1, 1). The top converts each coordinate to a 24-bit two's complement fixed-point code with 22 fraction bits, so a code c stands for c / 2^22 and the range is [-2, 2). One code is 2^-22 (about 2.4e-7), well below a texel of the finest cascade.
+
+Every conversion gives two codes, a floor (rounded toward minus infinity) for box minima and a ceiling (rounded toward plus infinity) for box maxima, so a box only ever grows. The rules for special values are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - floor and ceiling
+   * - finite, inside [-2, 2)
+     - floor(v x 2^22) and ceil(v x 2^22), exact
+   * - at or above 2, and +infinity
+     - both 0x7FFFFF
+   * - below -2, and -infinity
+     - both 0x800000 (a ceiling that would be 2^23 also saturates to 0x7FFFFF)
+   * - zero of either sign
+     - both 0
+   * - denormal
+     - converted by its exact value like any nonzero value below one code: a positive one gives floor 0 and ceiling 1, a negative one floor -1 (0xFFFFFF) and ceiling 0
+   * - NaN (any payload)
+     - the lane is marked to keep (``bx_keep``); its box codes are 0 and are not used
+
+A box is (xmin, xmax, ymin, ymax, zmin, zmax): for each axis, the minimum of the three vertices' floors and the maximum of their ceilings. A box whose true extent lies beyond the range saturates to the extreme codes, which keeps every test below conservative.
+
+A cascade region is six bounds in the same code. The region holds the closed intervals [XLO, XHI], [YLO, YHI], [ZLO, ZHI]. A low bound of 0x800000 or a high bound of 0x7FFFFF opens that side, because every code compares inside it. Every other code is a closed bound that no saturated box coordinate can reach from beyond the range. For example a wall with every vertex at z = -3.0 saturates to zmin = zmax = 0x800000 and still overlaps a cascade whose near bound ZLO is 0x800000, the open code (finding DR-8 of the review).
+
+Texel grid: each cascade has an origin (coordinate code) and a scale in texels per coordinate unit (unsigned, 16 integer and 8 fraction bits). The texel coordinate of a box coordinate x is t = (x - origin) x scale, formed exactly with 30 fraction bits and then rounded outward to quarter texels (2 fraction bits): floor for minima and ceiling for maxima. It saturates to a 22-bit signed quarter-texel code.
+
+Cull function
+-------------
+
+For a lane of a beat that is present, in cascade c:
+
+- overlap: the box overlaps cascade c's region on all three axes, xmax >= XLO and xmin <= XHI and the same for y and z, all signed compares;
+- excluded: ``FINER_ENABLE`` is 1 and the box lies wholly inside cascade c - 1's region, xmin >= FINER_XLO and xmax <= FINER_XHI and the same for y and z;
+- small: the texel box [tmin, tmax] holds no texel sample centre in x or none in y, where a sample centre is k + 0.5 for an integer k, so the test in x is that some integer k has tmin <= k + 0.5 <= tmax;
+- pass = keep or (overlap and not excluded and not small).
+
+The visibility bit of cascade c is pass and the cascade is enabled in the beat's batch. A kept lane (NaN) therefore survives in every enabled cascade, and neither exclusion nor the small test removes it. A disabled finer cascade excludes nothing, since software programs ``FINER_ENABLE`` from ``ENABLE`` (see `Interface`, section Slice registers).
+
+Example: with origin 0 and scale 256.0 (0x010000), a triangle whose x extent is [0.0005, 0.0006] has the texel box [0.128, 0.154], which rounds outward to [0, 1] quarter texels, [0, 0.25] texels. It holds no centre, so the triangle is small and culled. One with x extent [0.0010, 0.0012] has the exact texel box [0.256, 0.307], which holds no centre either, but it rounds outward to [1, 2] quarter texels, [0.25, 0.5] texels, which touches the centre 0.5, so the triangle passes. Rounding outward can let a triangle pass that exact arithmetic would cull, never the reverse.
+
+Pipeline and latency
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - where
+   * - n
+     - west input register: ``w_pos``, lanes, last, and the beat's tags
+     - top, west zone
+   * - n + 1
+     - converter stage 1
+     - top, west zone
+   * - n + 2
+     - converter stage 2: floors, ceilings, NaN flags
+     - top, west zone
+   * - n + 3
+     - box former: boxes and tags, the spine launch register
+     - top, west zone
+   * - n + 4
+     - slice input (columns 1 and 2), or spine midpoint register (columns 3 and 4)
+     - slice, corridor
+   * - n + 5 to n + 7
+     - multiply 1, multiply 2, pass (columns 1 and 2); columns 3 and 4 one cycle later
+     - slice
+   * - n + 8
+     - pass bits of columns 1 and 2 at the corridor midpoint; ``ps_pass`` of columns 3 and 4
+     - corridor, slice
+   * - n + 9
+     - visibility assembly
+     - top, east zone
+   * - n + 10
+     - east output register
+     - top, east zone
+
+A beat taken at edge n therefore reaches ``e_vis`` at edge n + 10 and the receiver takes it at edge n + 11: 11 cycles, of the 18 allowed. Every slice sees the beat 4 or 5 cycles after it was taken and every pass bit arrives at the assembler at edge n + 8, so every slice has the same depth and the assembler needs no alignment. Nothing after the west input register ever stalls. The 7 spare cycles are left for closure, and no wire in the plan spans more than about 230 um in one cycle.
+
+Tags: the west input register stores for each beat its bank, its beat number k, whether it is the first or last of its batch, whether it loads a register set, and the lane bits. The box former adds ``bx_keep``. These travel with the beat on the spine (309 bits: 288 of boxes, 21 of tags).
+
+Batches and banks
+-----------------
+
+A batch of up to 8,192 beats fills one bank. Each slice holds two 256 x 64 SRAMs, bank 0 in SRAM 0 and bank 1 in SRAM 1. Beat k's pass bits go to word k / 32, bits 2(k mod 32) and 2(k mod 32) + 1, so word w holds indices 64w to 64w + 63. The slice packs pass bits in a 64-bit word register and writes the word when it is full or when the batch closes, padding the rest with zeros because the SRAM has no write mask. It also keeps, for each bank, a 256-bit map of the words that have a set bit. The map of a bank is cleared by the first beat of a batch that fills it.
+
+The top keeps the bank states: free, filling, full and replaying. After reset both banks are free and the first beat fills bank 0. When a beat closes the filling bank:
+
+- the top pushes an entry (bank, last word, the batch's enable mask and a per-cascade flag of whether any enabled pass bit was seen) into the two-entry close queue;
+- the bank becomes full ``BANK_FULL_DELAY`` = 12 cycles after the closing beat was taken, when every slice has written its last word (the last write reaches an SRAM of columns 3 and 4 at edge n + 10), and only then is its entry visible to the replay sequencer;
+- if the other bank is free, the next beat fills it without a gap; otherwise ``w_ready`` falls and rises again the cycle after that bank becomes free.
+
+A bank becomes free when its batch's end-of-batch transfer has left on ``e_rep_*``. The top also computes, for each bank, whether every cascade of its batch has finished reading it. A cascade that is not replayed (disabled, or without survivors) counts as read at once, and a replayed one when its slice pulses ``rp_lastrd``, which the slice does also when it had no non-empty word to read. This status is readable in ``STATUS`` and is the term that a later stepping may use to free a bank earlier.
+
+Replay
+------
+
+The sequencer serves close queue entries in order. When it starts a batch it copies the head entry into its own registers and pops it, so the queue holds only batches that wait. For the batch it serves it starts each cascade that is enabled and has survivors, in ascending order, with ``rp_start`` to that slice. It starts the next cascade once the current one has reported ``rp_lastrd``, so the next slice reads its first words while the current slice still sends. Only one slice at a time has ``rp_go``, and the next slice gets it after the current one's ``rp_done``. When the last cascade is done (or at once when no cascade is replayed), the sequencer queues the end-of-batch transfer and moves on to the next entry.
+
+The replay reader in each slice reads the bank's non-empty words in order, up to the batch's last word, with the next word prefetched so that a full word costs no bubble. It works from a registered copy of the word, never from the SRAM output directly, and sends the two lowest set bits each cycle as batch indices while ``rp_go`` allows. The top merges the slices' replay outputs, adds the cascade number, and holds transfers in a 16-entry east FIFO in front of the credit counter. It lowers a slice's ``rp_go`` early enough that every transfer in flight fits in the FIFO.
+
+Throughput
+----------
+
+The input keeps two triangles per cycle as long as each batch's replay, end-of-batch transfer included, is done by the time the next batch has filled (its beat count plus 12 cycles). The replay of a batch takes at most
+
+    sum over replayed cascades of (sum over its non-empty words of ceil(n / 2)) + 8 x (replayed cascades) + 16
+
+cycles, with n the survivors in a word, provided credits do not run out. At 0.9 survivors per triangle over all cascades, a batch of B beats holds about 1.8 B survivors, which take about 0.9 B cycles plus up to 80 cycles of overhead for eight cascades. Such batches keep pace with the input from B = 800 beats (1,600 triangles). Shorter batches, or a higher density, stall the input for the difference. The workload run of the testbench uses this density with full batches and some of 1,024 beats.
+
+Dense replay, in which every triangle survives and credits never run out, sends close to two survivors a cycle (at least 1.9 over a window).
+
+Resets
+------
+
+Both resets are synchronous and active low, and each may be asserted alone.
+
+``geo_rst_n`` must stay low for at least 16 geo_clk cycles. The slices get it through a pipeline of two registers at the top, and every valid bit of the pipeline, the spine and the slices clears on the first reset edge that reaches it, so 3 cycles would clear the datapath. The binding term is the register bridge: the fab_clk side must see the reset through its two-flop synchronizer, which needs the reset to span two fab_clk edges plus a setup margin, 5.5 ns at most, and 16 cycles (14.5 ns) leave margin for the fab_clk edge that samples the release too.
+
+``fab_rst_n`` must stay low for at least 4 fab_clk cycles (10 ns). The request of the bridge is then low for at least 10 ns, and the geo_clk side, which samples it through two flops, sees the low level within 3 geo_clk cycles (2.7 ns), so it abandons the pending access. The fab_clk side's copy of the acknowledge resets to 1, and the fab_clk side raises a new request only after it has seen the acknowledge low through its synchronizer. If the geo_clk side has seen the request fall before it raises the acknowledge, it completes the access internally, does not raise the acknowledge, and serves the next request afresh. A new request can therefore never take the answer of an abandoned one.
+
+Register bridge
+---------------
+
+The AHB-Lite slave runs on fab_clk. It holds the address, write data and direction of a transfer in fab_clk registers and raises a request level, which crosses into geo_clk through a two-flop synchronizer. The geo_clk side performs the access (top register, or slice over ``cf_*`` with a fixed round trip), holds the read data and an error bit in geo_clk registers, and raises the acknowledge level, which crosses back the same way. The fab_clk side then ends the transfer and drops the request, and the geo_clk side drops the acknowledge once it sees the request low. The data held on either side is stable whenever the other side samples it, so those paths are bounded by a maximum delay and need no synchronizer. A synchronized copy of ``geo_rst_n`` in fab_clk ends a pending transfer with ERROR.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop (ASAP7's SDFH, whose only output is QN, so a chain can invert). A chain holds flops of one clock and never ends on the first stage of a synchronizer. Each slice has 4 chains, and the top joins them in pairs and adds its own chains (see `Interface`, section Scan), none longer than about 1,500 flops. Clock gates are ASAP7 ICGs behind a wrapper, with the test enable tied to ``scan_en``, one for each register group that shares an enable: the slice's programmed and active sets, its word register, its replay state, and the bridge's holding registers.
+
+Power and supply
+----------------
+
+The block runs from one supply. Static IR drop is held to 3% of the supply on each rail, shared out because the two levels' drops add: at most 0.6% inside a slice and 2.4% at the top, counting 3 mW for each SRAM. At 1.5 to 3 W/mm2 the top needs a dense M8/M9 mesh fed from supply bumps at most 50 um apart on each rail, modelled as pad-sized feed points on the M9 straps. The slice's straps end on M6. At most 28% of the cells at each level are SLVT.
+
+Floorplan and clocking
+----------------------
+
+The slice is a rectangle of about 105 x 90 um. Its cells take about 2,900 um2 and its two SRAMs (16.7 x 42.0 um each) 1,400 um2, so 46% starting utilization gives about 9,400 um2 of core. All signal pins sit on the edge that faces the spine, on M5, in the spine's bus order. The SRAMs stand upright (R0 and MY) near the far edge, one towards each side, with their pin edges facing the slice's centre, because their M4 supply straps must cross the slice's M5 straps. The multipliers and compare trees fill the space between the SRAMs and the pin edge.
+
+The top is a rectangle of about 530 x 196 um (2.7:1), long side west to east: a west zone of about 45 um for the input register, converters, box former, bridge and registers, four columns of two slices (north row R0, south row MX, so both pin edges face the spine corridor), and an east zone of about 20 um for the visibility assembler, replay FIFO and east registers. Every gap between slices, the corridor included, is at most 12 um. The corridor carries about 470 nets at its busiest point against about 700 tracks on M2, M4 and M6 in 12 um. ``w_*`` pins are on the west edge, ``e_*`` pins on the east edge, and AHB-Lite and ``fab_clk`` on the south edge within the west zone.
+
+geo_clk enters at the middle of the west edge. The top's tree runs a trunk along the corridor and balances its own flops against each slice's clock pin, using the insertion delay in the slice's timing views. Inside a slice the SRAMs' clock pins hang on the register tree. fab_clk clocks only the AHB-Lite slave and its side of the bridge.
+
+Timing budget: of the 909 ps cycle, 27 ps go to setup uncertainty and about 5% to on-chip variation and flop overhead, which leaves about 690 ps of logic inside a slice and 660 ps on a path across the slice boundary. Revision A keeps at least 60 ps of setup slack on the multiply-to-compare path and on the ``w_ready`` path, which later changes extend.
