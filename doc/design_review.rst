@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan of the cull unit was reviewed before design work by working concrete cases through it. A second reading of the plan added the cases SR-1 to SR-4. Each row gives the failing case, the fix that is now in the specification, and the test or run that covers it. Test names are the testbench's runs (``+test=NAME``) and the protocol models run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - A one-beat batch is marked full at once and its slices read word 0 before the last word is written, so the replay returns the previous batch's word, or the read meets the write on the one SRAM port.
+     - A bank becomes full 12 cycles after the closing beat, after the last write at edge n + 10. A write wins the port.
+     - ``short_batches`` with the SRAM wrapper's assertion that no cycle has a read and a write; ``replay_protocol`` model
+   * - DR-2
+     - high
+     - Slice 1's bounds and slice 2's copy of them are written 30 cycles apart, and a first beat between the writes loads new bounds in one slice and old ones in the other, so a triangle is lost from every cascade.
+     - Apply register; every slice loads its set on the first beat of the next batch (``bx_load``); the top latches the enable mask per batch; late-stage values travel with the beat.
+     - ``apply_midstream``
+   * - DR-3
+     - high
+     - One midpoint register feeding every slice, plus separate read-back and replay buses per slice, put about 940 nets in the 12 um corridor.
+     - Columns 1 and 2 fed from the launch register and columns 3 and 4 from the midpoint; pass bits of columns 1 and 2 registered at the midpoint on the way back; read-back and replay merged per column with OR gates. About 470 nets remain.
+     - first top-level global route, overflow and corridor congestion in runs/
+   * - DR-4
+     - high
+     - A batch lies wholly inside cascade 6, so cascade 7 has no survivors; a release on the last cascade's last survivor never comes and ``w_ready`` stays low for good.
+     - Every batch ends with an end-of-batch transfer that takes a credit, and the bank is freed when it leaves.
+     - ``special_values`` (batches with no survivors, no cascade enabled, survivors only in cascade 0); ``replay_protocol`` model
+   * - DR-5
+     - high
+     - With an early release, two closed batches sit in the two banks and nothing records which closed first; a register change for the next batch alters the replay of the last one.
+     - Close queue with bank, last word, enable mask and survivor flags, served in order.
+     - ``credit_starvation``; ``replay_protocol`` model under both release rules
+   * - DR-6
+     - high
+     - A geo_clk reset during a pending write loses the handshake, the write lands later and answers OKAY, and every later access is one behind.
+     - Four-phase level handshake, each side waits for the other's level low after its reset; a synchronized copy of the geo_clk reset ends a pending access with ERROR; minimum reset lengths derived.
+     - ``resets``
+   * - DR-7
+     - medium
+     - Reading every word of a bank for every cascade costs 2,048 cycles a batch, and with ``w_last`` every 32 beats the input falls to 0.83 triangles a cycle.
+     - Cascades without survivors are skipped, empty words are skipped through a map, the next word is prefetched, the next cascade starts while the current one drains, and the specification states the density and shortest batch that keep pace.
+     - ``workload`` (``tris_per_cycle``) and ``dense_replay`` (``rep_per_cycle``)
+   * - DR-8
+     - medium
+     - A wall at z = -3.0 saturates to the lowest code, which no bound could reach, and loses its shadow.
+     - An extreme code in a bound opens that side; any other code is a closed bound.
+     - ``special_values``
+   * - DR-9
+     - medium
+     - An M8/M9 mesh fed from one point per bump at 50 um reaches 2.5 to 5% drop, over the 2.0% first given to the top.
+     - 0.6% inside a slice and 2.4% at the top, bumps at most 50 um apart on each rail as pad-sized feed points.
+     - sign-off IR check at each level and the sum of both (not run yet)
+   * - DR-10
+     - low
+     - The 750 ps of logic time left out OCV and the common-path derate across the slice boundary.
+     - About 690 ps inside a slice and 660 ps across the boundary.
+     - placed timing at the slow corner with OCV, in runs/
+   * - DR-11
+     - low
+     - SRAMs rotated by 90 degrees put their M4 supply straps parallel to the slice's M5 straps, so they never connect.
+     - SRAMs upright (R0 or MY), pins towards the slice's centre.
+     - slice floorplan and the floorplan check
+   * - DR-12
+     - low
+     - Two sections counted 12 and 11 register stages.
+     - The box former's register is the launch register; the specification fixes 11 cycles.
+     - every run checks each beat at exactly 11 cycles
+   * - DR-13
+     - low
+     - An 8-bit word address per slice needs 8 KB for eight slices, more than the 12-bit ``haddr`` reaches.
+     - 64 registers per slice, slice c at 0x100 x (c + 1).
+     - ``registers``
+   * - SR-1
+     - high
+     - With cascades 0 and 1 enabled and every survivor in cascade 0, slice 1 gets no ``rp_start`` and never reports its last read, so a release that waits for every enabled slice never frees the bank. The same happens in a started slice whose last word is empty.
+     - ``rp_lastrd`` means that the reader will not read the bank again for this start, also after skipping empty last words or with nothing to read. The top counts cascades that are not replayed as read at once. This status exists in revision A (``STATUS``).
+     - ``special_values`` (survivors only in cascade 0, empty last words); ``replay_protocol`` model under the early release rule
+   * - SR-2
+     - high
+     - After a fab_clk reset during a slow read, the new request is raised when the acknowledge is still low, and the abandoned read's acknowledge then completes the new transfer with the old data.
+     - The geo_clk side that sees the request fall before its acknowledge suppresses that acknowledge and serves the next request afresh; the fab_clk side's acknowledge synchronizer resets to 1; both reset lengths derived from the bridge as well.
+     - ``resets`` (fab_clk reset swept over every cycle of a read and a write)
+   * - SR-3
+     - high
+     - With an early release, batch A waits for credits while B is full and C closes, so three batches are unfinished and a third push overflows the two-entry queue.
+     - The sequencer copies the head entry into its own registers and pops it when it starts the batch, so the queue only holds waiting batches.
+     - ``credit_starvation``; ``replay_protocol`` model under both release rules
+   * - SR-4
+     - medium
+     - The replay link's starting credit was undefined, so the sender and receiver could both count the receiver's buffer and lose survivors, or neither could, and nothing would ever leave.
+     - The block's counter resets to 0 and the receiver returns one credit per free entry after reset (at most 32); both ends are reset together.
+     - every run that replays (the bench's receiver returns the initial credits); ``replay_protocol`` model
