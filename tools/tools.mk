@@ -1,0 +1,16 @@
+# Commands of the installed tools, used by flow/flow.mk and the bench rules
+
+THREADS ?= 4
+
+# Synthesis
+SYNTH_RUN = gatesyn tools/synth.tcl -threads $(THREADS)
+# An SDC line that synthesis cannot apply, unmatched names included, is only a warning there.
+SYNTH_LOG_FAULTS = -pattern {\[SDC-\d+\]} -pattern {^ERROR}
+
+# Place and route
+PNR_RUN = laypnr -threads $(THREADS) -no_splash -exit
+PNR_LOG_FAULTS = -pattern {^ERROR}
+
+# Simulation and equivalence
+SIM_RUN = poppy sim
+EQUIV_RUN = eqcheck --config
