@@ -1,12 +1,12 @@
 # Synthesis of one level
-# gatesyn tools/synth.tcl -top T -out DIR -sdc FILE [-vt "RVT LVT"] [-blackbox M].. [-threads N] FILES..
-set options {-vt {RVT LVT} -threads 4 -blackbox {}}
+# gatesyn tools/synth.tcl -top T -out DIR -sdc FILE [-vt "RVT LVT"] [-effort medium] [-figures "NAME VALUE"] [-blackbox M].. [-threads N] FILES..
+set options {-vt {RVT LVT} -effort medium -figures {} -threads 4 -blackbox {}}
 set sources {}
 for {set i 0} {$i < [llength $argv]} {incr i} {
     set word [lindex $argv $i]
     switch -- $word {
         -blackbox { dict lappend options -blackbox [lindex $argv [incr i]] }
-        -top - -out - -sdc - -vt - -threads { dict set options $word [lindex $argv [incr i]] }
+        -top - -out - -sdc - -vt - -effort - -figures - -threads { dict set options $word [lindex $argv [incr i]] }
         default { lappend sources $word }
     }
 }
@@ -48,7 +48,10 @@ read_rtl -top $top {*}$blackboxes {*}$sources
 read_sdc -read_dir /opt/signoff [dict get $options -sdc]
 
 # Build
-synthesize -stages $out_dir/stages
+if {[llength [dict get $options -figures]]} {
+    set_layout_estimate -figures [dict get $options -figures]
+}
+synthesize -effort [dict get $options -effort] -stages $out_dir/stages
 report_results
 report_checks -path_count 5
 report_cell_usage -flat

@@ -3,7 +3,9 @@
 THREADS ?= 4
 
 # Synthesis
-SYNTH_RUN = gatesyn tools/synth.tcl -threads $(THREADS)
+# SLVT cells count 40% larger than their RVT twins, which held the slice's first netlist to 10%
+# SLVT (36% at the default 4%) while its estimate still met geo_clk.
+SYNTH_RUN = gatesyn tools/synth.tcl -threads $(THREADS) -figures "leak_price 0.4"
 # An SDC line that synthesis cannot apply, unmatched names included, is only a warning there.
 SYNTH_LOG_FAULTS = -pattern {\[SDC-\d+\]} -pattern {^ERROR}
 
