@@ -1,0 +1,85 @@
+# Flow stages of scu_slice and scu_top, included by the top Makefile after tools/tools.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+export PLATFORM_DIR THREADS
+
+RTL_PACKAGE = rtl/scu_pkg.sv
+RTL_FILES = $(RTL_PACKAGE) $(sort $(filter-out $(RTL_PACKAGE),$(wildcard rtl/*.sv)))
+FLOW_COMMON = $(wildcard flow/common/*.tcl)
+CHECK_LOG = tclsh flow/common/check_log.tcl
+
+# A stage is redone when the content of its inputs changes, not their dates. Each stage depends on a
+# hash file that is rewritten only when the hash of its input files and settings differs.
+# $(call content_stamp,STAMP,FILES,SETTINGS)
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.DELETE_ON_ERROR:
+.PHONY: content-always
+content-always:
+
+# scu_slice
+SLICE = $(BUILD)/scu_slice
+SLICE_VTS = RVT LVT SLVT
+SLICE_SDC = constraints/scu_slice.func.sdc
+SLICE_SCRIPTS = $(FLOW_COMMON) $(wildcard flow/scu_slice/*.tcl)
+
+.PHONY: slice-synth slice-floorplan slice-place
+slice-synth: $(SLICE)/synth.v
+slice-floorplan: $(SLICE)/floorplan.odb
+slice-place: $(SLICE)/placed.odb
+
+$(SLICE)/synth.hash: content-always
+	$(call content_stamp,$@,$(RTL_FILES) $(SLICE_SDC) tools/synth.tcl,$(SYNTH_RUN) $(SLICE_VTS))
+
+$(SLICE)/synth.v: $(SLICE)/synth.hash
+	@mkdir -p $(SLICE)/logs
+	$(SYNTH_RUN) -top scu_slice -out $(SLICE) -sdc $(SLICE_SDC) -vt "$(SLICE_VTS)" $(RTL_FILES) \
+	    > $(SLICE)/logs/synth.log 2>&1 || { tail -20 $(SLICE)/logs/synth.log; exit 1; }
+	$(CHECK_LOG) $(SYNTH_LOG_FAULTS) $(SLICE)/logs/synth.log
+
+$(SLICE)/floorplan.hash: $(SLICE)/synth.v content-always
+	$(call content_stamp,$@,$(SLICE)/synth.v $(SLICE_SDC) $(SLICE_SCRIPTS),$(PNR_RUN) $(SLICE_VTS))
+
+$(SLICE)/floorplan.odb: $(SLICE)/floorplan.hash
+	@mkdir -p $(SLICE)/logs
+	BUILD_DIR=$(SLICE) NETLIST=$(SLICE)/synth.v VTS="$(SLICE_VTS)" \
+	    $(PNR_RUN) flow/scu_slice/floorplan.tcl > $(SLICE)/logs/floorplan.log 2>&1 \
+	    || { tail -20 $(SLICE)/logs/floorplan.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(SLICE)/logs/floorplan.log
+
+$(SLICE)/placed.hash: $(SLICE)/floorplan.odb content-always
+	$(call content_stamp,$@,$(SLICE)/floorplan.odb $(SLICE_SDC) $(SLICE_SCRIPTS),$(PNR_RUN) $(SLICE_VTS))
+
+$(SLICE)/placed.odb: $(SLICE)/placed.hash
+	BUILD_DIR=$(SLICE) VTS="$(SLICE_VTS)" \
+	    $(PNR_RUN) flow/scu_slice/place.tcl > $(SLICE)/logs/place.log 2>&1 \
+	    || { tail -20 $(SLICE)/logs/place.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(SLICE)/logs/place.log
+
+# Floorplan and scan targets of the slice
+.PHONY: slice-check-floorplan check-floorplan-bad
+slice-check-floorplan: $(SLICE)/floorplan.odb $(SLICE)/placed.odb
+	BLOCK=scu_slice STAGE=floorplan DB=$(SLICE)/floorplan.odb \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(SLICE)/logs/check_floorplan.log 2>&1 \
+	    || { cat $(SLICE)/logs/check_floorplan.log; exit 1; }
+	BLOCK=scu_slice STAGE=placed DB=$(SLICE)/placed.odb \
+	    $(PNR_RUN) scripts/check_floorplan.tcl >> $(SLICE)/logs/check_floorplan.log 2>&1 \
+	    || { cat $(SLICE)/logs/check_floorplan.log; exit 1; }
+	@grep -E "^(ok|FAIL|check_floorplan)" $(SLICE)/logs/check_floorplan.log
+
+# The check must reject a placed slice with a turned SRAM, a pin off its edge and a cut chain.
+check-floorplan-bad: $(SLICE)/placed.odb
+	GOOD_DB=$(SLICE)/placed.odb BAD_DB=$(SLICE)/check_bad.odb \
+	    $(PNR_RUN) tests/cases/check_floorplan_bad.tcl > $(SLICE)/logs/check_floorplan_bad.log 2>&1
+	if BLOCK=scu_slice STAGE=placed DB=$(SLICE)/check_bad.odb \
+	    $(PNR_RUN) scripts/check_floorplan.tcl >> $(SLICE)/logs/check_floorplan_bad.log 2>&1; then \
+	    echo "check_floorplan passed a spoiled floorplan"; exit 1; fi
+	@for fault in 'in R90' 'pin bx_valid\[0\] on M4' 'chain 2 from scan_in\[2\] ends'; do \
+	    grep -q "FAIL: .*$$fault" $(SLICE)/logs/check_floorplan_bad.log \
+	        || { echo "check_floorplan missed: $$fault"; exit 1; }; done
+	@echo "check_floorplan rejects the spoiled slice as expected"
