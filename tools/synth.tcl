@@ -1,11 +1,11 @@
 # Synthesis of one level
-# gatesyn tools/synth.tcl -top T -out DIR -sdc FILE [-vt "RVT LVT"] [-effort medium] [-figures "NAME VALUE"] [-blackbox M].. [-threads N] FILES..
-set options {-vt {RVT LVT} -effort medium -figures {} -threads 4 -blackbox {}}
+# gatesyn tools/synth.tcl -top T -out DIR -sdc FILE [-vt "RVT LVT"] [-effort medium] [-figures "NAME VALUE"] [-blackbox M].. [-lib FILE].. [-threads N] FILES..
+set options {-vt {RVT LVT} -effort medium -figures {} -threads 4 -blackbox {} -lib {}}
 set sources {}
 for {set i 0} {$i < [llength $argv]} {incr i} {
     set word [lindex $argv $i]
     switch -- $word {
-        -blackbox { dict lappend options -blackbox [lindex $argv [incr i]] }
+        -blackbox - -lib { dict lappend options $word [lindex $argv [incr i]] }
         -top - -out - -sdc - -vt - -effort - -figures - -threads { dict set options $word [lindex $argv [incr i]] }
         default { lappend sources $word }
     }
@@ -26,6 +26,9 @@ foreach vt [dict get $options -vt] {
     read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
 }
 read_liberty $lib_dir/fakeram_256x64.lib
+foreach lib [dict get $options -lib] {
+    read_liberty $lib
+}
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 
 # Cells left out
