@@ -83,3 +83,77 @@ check-floorplan-bad: $(SLICE)/placed.odb
 	    grep -q "FAIL: .*$$fault" $(SLICE)/logs/check_floorplan_bad.log \
 	        || { echo "check_floorplan missed: $$fault"; exit 1; }; done
 	@echo "check_floorplan rejects the spoiled slice as expected"
+
+# Views of the placed slice for the top
+$(SLICE)/views.sdc: $(SLICE_SDC)
+	grep -v '^set_driving_cell' $< > $@
+
+$(SLICE)/abstract.hash: $(SLICE)/placed.odb $(SLICE)/views.sdc content-always
+	$(call content_stamp,$@,$(SLICE)/placed.odb $(SLICE)/views.sdc $(SLICE_SCRIPTS),$(PNR_RUN) $(SLICE_VTS))
+
+$(SLICE)/scu_slice.lef $(SLICE)/scu_slice_ss.lib &: $(SLICE)/abstract.hash
+	BUILD_DIR=$(SLICE) VTS="$(SLICE_VTS)" VIEW_SDC=$(SLICE)/views.sdc \
+	    $(PNR_RUN) flow/scu_slice/abstract.tcl > $(SLICE)/logs/abstract.log 2>&1 \
+	    || { tail -20 $(SLICE)/logs/abstract.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(SLICE)/logs/abstract.log
+
+.PHONY: slice-views
+slice-views: $(SLICE)/scu_slice.lef $(SLICE)/scu_slice_ss.lib
+
+# scu_top, with the slice as a hardened block from its placed views
+TOP = $(BUILD)/scu_top
+TOP_VTS = RVT LVT SLVT
+TOP_SDC = constraints/scu_top.func.sdc
+TOP_SCRIPTS = $(FLOW_COMMON) $(wildcard flow/scu_top/*.tcl)
+SLICE_VIEWS = $(SLICE)/scu_slice.lef $(SLICE)/scu_slice_ss.lib
+TOP_ENV = BUILD_DIR=$(TOP) VTS="$(TOP_VTS)" SLICE_LEF=$(SLICE)/scu_slice.lef SLICE_LIB=$(SLICE)/scu_slice_ss.lib
+
+.PHONY: top-synth top-floorplan top-place top-groute
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-place: $(TOP)/placed.odb
+top-groute: $(TOP)/groute.odb
+
+$(TOP)/synth.hash: $(SLICE_VIEWS) content-always
+	$(call content_stamp,$@,$(RTL_FILES) $(TOP_SDC) tools/synth.tcl $(SLICE)/scu_slice_ss.lib,$(SYNTH_RUN) $(TOP_VTS))
+
+$(TOP)/synth.v: $(TOP)/synth.hash
+	@mkdir -p $(TOP)/logs
+	$(SYNTH_RUN) -top scu_top -out $(TOP) -sdc $(TOP_SDC) -vt "$(TOP_VTS)" \
+	    -blackbox scu_slice -lib $(SLICE)/scu_slice_ss.lib $(RTL_FILES) \
+	    > $(TOP)/logs/synth.log 2>&1 || { tail -20 $(TOP)/logs/synth.log; exit 1; }
+	$(CHECK_LOG) $(SYNTH_LOG_FAULTS) $(TOP)/logs/synth.log
+
+$(TOP)/floorplan.hash: $(TOP)/synth.v content-always
+	$(call content_stamp,$@,$(TOP)/synth.v $(SLICE_VIEWS) $(TOP_SDC) $(TOP_SCRIPTS),$(PNR_RUN) $(TOP_VTS))
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.hash
+	$(TOP_ENV) NETLIST=$(TOP)/synth.v $(PNR_RUN) flow/scu_top/floorplan.tcl > $(TOP)/logs/floorplan.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/floorplan.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(TOP)/logs/floorplan.log
+
+$(TOP)/placed.hash: $(TOP)/floorplan.odb content-always
+	$(call content_stamp,$@,$(TOP)/floorplan.odb $(SLICE_VIEWS) $(TOP_SDC) $(TOP_SCRIPTS),$(PNR_RUN) $(TOP_VTS))
+
+$(TOP)/placed.odb: $(TOP)/placed.hash
+	$(TOP_ENV) $(PNR_RUN) flow/scu_top/place.tcl > $(TOP)/logs/place.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/place.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(TOP)/logs/place.log
+
+$(TOP)/groute.hash: $(TOP)/placed.odb content-always
+	$(call content_stamp,$@,$(TOP)/placed.odb $(SLICE_VIEWS) $(TOP_SDC) $(TOP_SCRIPTS),$(PNR_RUN) $(TOP_VTS))
+
+$(TOP)/groute.odb: $(TOP)/groute.hash
+	$(TOP_ENV) $(PNR_RUN) flow/scu_top/groute.tcl > $(TOP)/logs/groute.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/groute.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(TOP)/logs/groute.log
+
+.PHONY: top-check-floorplan
+top-check-floorplan: $(TOP)/floorplan.odb $(TOP)/placed.odb
+	BLOCK=scu_top STAGE=floorplan DB=$(TOP)/floorplan.odb \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(TOP)/logs/check_floorplan.log 2>&1 \
+	    || { cat $(TOP)/logs/check_floorplan.log; exit 1; }
+	BLOCK=scu_top STAGE=placed DB=$(TOP)/placed.odb SLICE_CHAINS=$(SLICE)/scan_chains.txt \
+	    $(PNR_RUN) scripts/check_floorplan.tcl >> $(TOP)/logs/check_floorplan.log 2>&1 \
+	    || { cat $(TOP)/logs/check_floorplan.log; exit 1; }
+	@grep -E "^(ok|FAIL|check_floorplan)" $(TOP)/logs/check_floorplan.log

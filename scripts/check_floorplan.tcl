@@ -1,5 +1,6 @@
 # Holds a block's floorplan and placed databases to the plan's floorplan and scan targets
-# Environment: BLOCK (scu_slice or scu_top), STAGE (floorplan or placed) and DB
+# Environment: BLOCK (scu_slice or scu_top), STAGE (floorplan or placed), DB, and for the top
+# SLICE_CHAINS, the slice's chain report, which gives the length of each chain inside a slice
 
 set targets {
     scu_slice {
@@ -19,7 +20,7 @@ set targets {
         orientations {R0 MX}
         halo_um 0.0
         pin_layer {M4 M5}
-        pin_edges {w_* west e_* east h* south fab_clk south * south}
+        pin_edges {w_* west geo_* west e_* east * south}
         chain_count 20
     }
 }
@@ -139,7 +140,16 @@ foreach bterm [$block getBTerms] {
 }
 if {!$misplaced} { pass "every signal pin on its edge and layer" } else { fail "$misplaced pins misplaced" }
 
-# Scan chains, traced from scan_in through buffers to scan_out, once they are stitched
+# Scan chains, traced from scan_in through buffers and hardened slices to scan_out, once they are stitched
+set slice_chain {}
+if {[info exists ::env(SLICE_CHAINS)]} {
+    set in [open $::env(SLICE_CHAINS)]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^chain (\d+) clock \S+ flops (\d+)} $line -> index flops]} { dict set slice_chain $index $flops }
+    }
+    close $in
+}
+
 proc next_scan_flop {net} {
     set pending [list $net]
     while {[llength $pending]} {
@@ -152,6 +162,9 @@ proc next_scan_flop {net} {
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SI"} { return [list flop $inst] }
+            if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+                return [list block [list $inst $index]]
+            }
             set master [[$inst getMaster] getName]
             if {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
                 lappend pending [[$inst findITerm Y] getNet]
@@ -174,6 +187,13 @@ if {$stage eq "placed"} {
             if {![llength $step]} break
             lassign $step kind object
             if {$kind eq "port"} { set end $object; break }
+            if {$kind eq "block"} {
+                lassign $object inst inner
+                if {![dict exists $slice_chain $inner]} { fail "no length for chain $inner of [$inst getName]"; break }
+                incr length [dict get $slice_chain $inner]
+                set net [[$inst findITerm "scan_out\[$inner\]"] getNet]
+                continue
+            }
             incr length
             if {$length > 100000} break
             set net [[$object findITerm QN] getNet]

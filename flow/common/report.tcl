@@ -1,10 +1,14 @@
 # Placed and later timing reports of a block
 
 proc report_stage {name} {
-    set srams [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]
     group_path -name in2reg -from [all_inputs]
     group_path -name reg2out -to [all_outputs]
-    if {[llength $srams]} {
+    set sram_names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "fakeram_256x64"} { lappend sram_names [$inst getName] }
+    }
+    if {[llength $sram_names]} {
+        set srams [get_cells $sram_names]
         group_path -name to_sram -to [get_pins -of_objects $srams -filter "direction == input"]
         group_path -name from_sram -from $srams
     }

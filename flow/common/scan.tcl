@@ -64,6 +64,18 @@ proc order_chain {flops} {
     return $order
 }
 
+# A chain must not end on a synchronizer's first stage, whose output would then reach a port
+# unsynchronized: the last flop that is no such stage moves to the end.
+proc end_off_synchronizer {chain} {
+    for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
+        if {![string match *sync_stage1* [[lindex $chain $i] getName]]} {
+            set last [lindex $chain $i]
+            return [concat [lreplace $chain $i $i] [list $last]]
+        }
+    }
+    stop_flow "chain holds only synchronizer first stages"
+}
+
 proc connect_output {iterm block} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -96,6 +108,7 @@ proc stitch_scan_chains {groups {report ""}} {
             set from [expr {$k * $total / $count}]
             set to [expr {($k + 1) * $total / $count - 1}]
             set chain [order_chain [lmap entry [lrange $by_x $from $to] { lindex $entry 1 }]]
+            set chain [end_off_synchronizer $chain]
             set index [expr {$first + $k}]
 
             set scan_in [$block findBTerm "scan_in\[$index\]"]

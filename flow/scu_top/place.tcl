@@ -1,0 +1,33 @@
+# scu_top placement: a first spread, scan stitching of the top's own flops, then timing-driven placement
+source flow/scu_top/setup.tcl
+read_platform $vts
+read_slice_views
+load_stage floorplan
+
+# First spread for the scan order
+global_placement -density 0.60
+
+# Scan chains
+# Chains 0 to 15 run through the slices as the RTL joins them. The top's own geo_clk flops fill
+# chains 16 to 18 and its fab_clk flops chain 19.
+stitch_scan_chains {{geo_clk 16 3} {fab_clk 19 1}} $build_dir/scan_chains.txt
+
+# Port buffers
+buffer_ports -inputs -outputs
+
+# Timing-driven placement
+global_placement -timing_driven -skip_initial_place -density 0.60
+
+# Repair and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+check_macros {R0 MX}
+
+# Placed timing, SS with OCV and uncertainty
+estimate_parasitics -placement
+check_constraints
+source flow/common/report.tcl
+report_stage placed
+save_stage placed
