@@ -22,6 +22,15 @@ global_placement -timing_driven -skip_initial_place -density 0.60
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Setup repair
+# Sizing and buffering only in RVT and LVT, so the SLVT share stays as synthesis left it.
+estimate_parasitics -placement
+puts "before setup repair"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 check_macros {R0 MX}
 
