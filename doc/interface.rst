@@ -206,7 +206,7 @@ Top registers
    * - 0x010
      - ``STATUS``
      - RO
-     - [1:0] bank 0 state, [3:2] bank 1 state (0 free, 1 filling, 2 full, 3 replaying), [5:4] close queue entries, [6] replay busy, [7] ``w_ready``, [9:8] bank b read: every cascade of the batch in bank b that is replayed has reported its last read, [21:16] credits
+     - [1:0] bank 0 state, [3:2] bank 1 state (0 free, 1 filling, 2 full, 3 replaying), [5:4] close queue entries, [6] replay busy, [7] ``w_ready``, [9:8] bank b read: bank b is replaying and every cascade of its batch that is replayed has reported its last read, [21:16] credits
    * - 0x014
      - ``BATCHES``
      - RO

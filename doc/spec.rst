@@ -102,7 +102,7 @@ The top keeps the bank states: free, filling, full and replaying. After reset bo
 - the bank becomes full ``BANK_FULL_DELAY`` = 12 cycles after the closing beat was taken, when every slice has written its last word (the last write reaches an SRAM of columns 3 and 4 at edge n + 10), and only then is its entry visible to the replay sequencer;
 - if the other bank is free, the next beat fills it without a gap; otherwise ``w_ready`` falls and rises again the cycle after that bank becomes free.
 
-A bank becomes free when its batch's end-of-batch transfer has left on ``e_rep_*``. The top also computes, for each bank, whether every cascade of its batch has finished reading it. A cascade that is not replayed (disabled, or without survivors) counts as read at once, and a replayed one when its slice pulses ``rp_lastrd``, which the slice does also when it had no non-empty word to read. This status is readable in ``STATUS`` and is the term that a later stepping may use to free a bank earlier.
+A bank becomes free at the edge where its batch's end-of-batch transfer leaves on ``e_rep_*``, and ``w_ready`` sees this one edge later, so a closing beat that finds the other bank busy costs at least one stall cycle. The top also computes, for the bank that is replaying, whether every cascade of its batch has finished reading it. A cascade that is not replayed (disabled, or without survivors) counts as read from the moment the sequencer takes the batch, and a replayed one when its slice pulses ``rp_lastrd``, which the slice does as soon as no non-empty word is left up to the last word, also when it had none to read. This status is readable in ``STATUS``. A later stepping may free a bank on it, and then it must replace the end-of-batch term rather than be ORed with it, and apply only to the bank that is replaying: the protocol model shows a bank freed twice in the first case and freed before its replay in the second (see Protocol models).
 
 Replay
 ------
@@ -156,3 +156,9 @@ The top is a rectangle of about 530 x 196 um (2.7:1), long side west to east: a 
 geo_clk enters at the middle of the west edge. The top's tree runs a trunk along the corridor and balances its own flops against each slice's clock pin, using the insertion delay in the slice's timing views. Inside a slice the SRAMs' clock pins hang on the register tree. fab_clk clocks only the AHB-Lite slave and its side of the bridge.
 
 Timing budget: of the 909 ps cycle, 27 ps go to setup uncertainty and about 5% to on-chip variation and flop overhead, which leaves about 690 ps of logic inside a slice and 660 ps on a path across the slice boundary. Revision A keeps at least 60 ps of setup slack on the multiply-to-compare path and on the ``w_ready`` path, which later changes extend.
+
+Protocol models
+---------------
+
+The bank ping-pong, close queue, replay sequencer and credit link were model-checked before their RTL was written, with two Murphi models that ``make model`` runs (about 2 minutes). The messages model has 2 cascades, 2 words per batch, 3 batches, the two-entry close queue, a 2-entry east FIFO and a 2-entry receiver buffer, and checks ownership, each survivor sent exactly once, order, and that no state is stuck. The pipeline model follows ``w_ready`` cycle by cycle with the real 12-cycle write delay. Both pass under the revision A release and under the early release that counts every cascade not replayed as read. Four wrong variants give the expected counterexamples, which are kept as traces for the testbench: an early release that waits for every enabled cascade never frees a bank whose batch has no survivors in one of them, an early release ORed with the end-of-batch term frees a bank twice, one not limited to the replaying bank frees it before its replay, and a sequencer that pops its entry only at the end of the batch overflows the queue under the early release. The models leave out lane packing, the ``rp_go`` latency and FIFO headroom (one atomic step each), resets, the apply point, the visibility path and the register bridge.
+
