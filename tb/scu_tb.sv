@@ -1,0 +1,983 @@
+// Self-checking top-level testbench of the shadow cascade cull unit.
+// Each run (+test=NAME) drives the west port and the register port, and the
+// scoreboard checks every visibility vector and replay transfer against the
+// reference model. The replay receiver owns the credits and checks their use.
+module scu_tb;
+  import scu_ref_model::*;
+  import scu_tb_common::*;
+  import scu_tb_stimulus::*;
+
+  localparam int FAB_HALF_PS   = 1250;
+  localparam int FAB_OFFSET_PS = 317;
+  localparam int GEO_RESET_CYCLES = 16;
+  localparam int FAB_RESET_CYCLES = 4;
+  localparam logic [11:0] A_ID            = 12'h000;
+  localparam logic [11:0] A_ENABLE        = 12'h004;
+  localparam logic [11:0] A_APPLY         = 12'h008;
+  localparam logic [11:0] A_ACTIVE_ENABLE = 12'h00c;
+  localparam logic [11:0] A_STATUS        = 12'h010;
+  localparam logic [31:0] ID_VALUE        = 32'h5343_0008;
+
+  // Clocks and resets
+  logic geo_clk = 1'b0;
+  logic fab_clk = 1'b0;
+  logic geo_rst_n = 1'b0;
+  logic fab_rst_n = 1'b0;
+
+  // West port
+  logic         w_valid = 1'b0;
+  logic         w_ready;
+  logic [1:0]   w_tri_en = 2'b00;
+  logic         w_last = 1'b0;
+  logic [575:0] w_pos = '0;
+
+  // East ports
+  logic [1:0]  e_vis_valid;
+  logic [15:0] e_vis;
+  logic [13:0] e_vis_idx;
+  logic [1:0]  e_rep_valid;
+  logic [27:0] e_rep_idx;
+  logic [5:0]  e_rep_casc;
+  logic        e_rep_eob;
+  logic [1:0]  e_rep_credit;
+
+  // Register port
+  logic        hsel;
+  logic [11:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [31:0] hwdata;
+  logic        hready;
+  logic        hreadyout;
+  logic [31:0] hrdata;
+  logic        hresp;
+
+  // Scan is off
+  logic        scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  scu_top dut (
+    .geo_clk      (geo_clk),
+    .fab_clk      (fab_clk),
+    .geo_rst_n    (geo_rst_n),
+    .fab_rst_n    (fab_rst_n),
+    .w_valid      (w_valid),
+    .w_ready      (w_ready),
+    .w_tri_en     (w_tri_en),
+    .w_last       (w_last),
+    .w_pos        (w_pos),
+    .e_vis_valid  (e_vis_valid),
+    .e_vis        (e_vis),
+    .e_vis_idx    (e_vis_idx),
+    .e_rep_valid  (e_rep_valid),
+    .e_rep_idx    (e_rep_idx),
+    .e_rep_casc   (e_rep_casc),
+    .e_rep_eob    (e_rep_eob),
+    .e_rep_credit (e_rep_credit),
+    .hsel         (hsel),
+    .haddr        (haddr),
+    .htrans       (htrans),
+    .hwrite       (hwrite),
+    .hsize        (hsize),
+    .hwdata       (hwdata),
+    .hready       (hready),
+    .hreadyout    (hreadyout),
+    .hrdata       (hrdata),
+    .hresp        (hresp),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // A single-slave bus: the bus's ready is this slave's own
+  assign hready = hreadyout;
+
+  scu_tb_ahb_master ahb (
+    .fab_clk   (fab_clk),
+    .fab_rst_n (fab_rst_n),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hreadyout (hreadyout),
+    .hrdata    (hrdata),
+    .hresp     (hresp)
+  );
+
+  scu_tb_credit_rx rx (
+    .geo_clk      (geo_clk),
+    .geo_rst_n    (geo_rst_n),
+    .e_rep_valid  (e_rep_valid),
+    .e_rep_eob    (e_rep_eob),
+    .e_rep_credit (e_rep_credit)
+  );
+
+  scu_tb_scoreboard sb (
+    .geo_clk     (geo_clk),
+    .geo_rst_n   (geo_rst_n),
+    .w_valid     (w_valid),
+    .w_ready     (w_ready),
+    .w_tri_en    (w_tri_en),
+    .w_last      (w_last),
+    .w_pos       (w_pos),
+    .e_vis_valid (e_vis_valid),
+    .e_vis       (e_vis),
+    .e_vis_idx   (e_vis_idx),
+    .e_rep_valid (e_rep_valid),
+    .e_rep_idx   (e_rep_idx),
+    .e_rep_casc  (e_rep_casc),
+    .e_rep_eob   (e_rep_eob)
+  );
+
+  // Run settings
+  string  test = "workload";
+  int     seed = 1;
+  real    period_ns = 0.909;
+  int     geo_high_ps = 454;
+  int     geo_low_ps = 455;
+  longint run_cycles = 0;
+  longint cycle_limit = 200000;
+
+  // Beat driver settings
+  bit     hold_first = 1'b0;
+  int     single_percent = 0;
+  int     gap_percent = 0;
+  bit     lane_one_only = 1'b0;
+  int     outside_from = -1;
+  bit     close_by_count = 1'b0;
+  bit     stop_stream = 1'b0;
+
+  // Clocks: fab_clk starts at an odd offset so that the two clocks drift through every phase.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.909;
+    geo_high_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
+    geo_low_ps  = $rtoi(period_ns * 1000.0 + 0.5) - geo_high_ps;
+    forever begin
+      #(geo_low_ps * 1ps);
+      geo_clk = 1'b1;
+      #(geo_high_ps * 1ps);
+      geo_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(FAB_OFFSET_PS * 1ps);
+    forever begin
+      #(FAB_HALF_PS * 1ps);
+      fab_clk = ~fab_clk;
+    end
+  end
+
+  always @(posedge geo_clk)
+    run_cycles <= run_cycles + 1;
+
+  // Watchdog, and an early end once the errors are many
+  initial begin
+    wait (run_cycles > cycle_limit || errors > 200);
+    if (run_cycles > cycle_limit)
+      error($sformatf("watchdog: run %s still going after %0d geo_clk cycles", test, cycle_limit));
+    finish_run();
+  end
+
+  // Register addresses and access
+  function automatic logic [11:0] slice_addr(int slice, int word);
+    return 12'(256 * (slice + 1) + 4 * word);
+  endfunction
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    ahb_status_t status;
+    ahb.write(addr, data, status);
+    if (status != AHB_OKAY)
+      error($sformatf("write %h to %h answered %s", data, addr, status.name()));
+    else
+      sb.write_model(addr, data);
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    ahb_status_t status;
+    ahb.read(addr, data, status);
+    if (status != AHB_OKAY)
+      error($sformatf("read of %h answered %s", addr, status.name()));
+  endtask
+
+  // Reads one address and compares it with the register model
+  task automatic reg_check(logic [11:0] addr);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] care;
+    ahb_status_t status;
+    bit          mapped;
+
+    mapped = sb.read_model(addr, expected, care);
+    ahb.read(addr, data, status);
+    if (!mapped) begin
+      if (status != AHB_ERROR)
+        error($sformatf("read of unmapped %h answered %s", addr, status.name()));
+      return;
+    end
+    if (status != AHB_OKAY)
+      error($sformatf("read of %h answered %s", addr, status.name()));
+    else if ((data & care) !== (expected & care))
+      error($sformatf("read of %h gives %h, expected %h (mask %h)", addr, data, expected, care));
+    if (addr == A_STATUS && status == AHB_OKAY && int'(data[21:16]) != rx.held)
+      error($sformatf("STATUS credits %0d, the receiver has granted %0d", data[21:16], rx.held));
+  endtask
+
+  task automatic expect_status(logic [11:0] addr, logic write, logic [2:0] size, ahb_status_t expected);
+    ahb.add(2'b10, write, addr, size, 32'hdead_beef);
+    ahb.run();
+    if (ahb.responses[0].status != expected)
+      error($sformatf("%s of %h with hsize %b answered %s, expected %s", write ? "write" : "read",
+                      addr, size, ahb.responses[0].status.name(), expected.name()));
+  endtask
+
+  // Resets: asserted at a falling edge, low for exactly the given number of rising edges.
+  // The task returns after the last low edge; the release follows at the next falling edge.
+  task automatic geo_reset(int cycles);
+    @(negedge geo_clk);
+    geo_rst_n = 1'b0;
+    repeat (cycles) @(posedge geo_clk);
+    fork
+      begin
+        @(negedge geo_clk);
+        geo_rst_n = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic fab_reset(int cycles);
+    @(negedge fab_clk);
+    fab_rst_n = 1'b0;
+    repeat (cycles) @(posedge fab_clk);
+    fork
+      begin
+        @(negedge fab_clk);
+        fab_rst_n = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic power_up();
+    geo_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    fork
+      geo_reset(GEO_RESET_CYCLES + 4);
+      fab_reset(FAB_RESET_CYCLES + 1);
+    join
+    @(negedge fab_clk);
+    repeat (8) @(negedge geo_clk);
+  endtask
+
+  // Register sets
+  task automatic program_sets(slice_set_t sets [CASCADES], logic [7:0] enable);
+    for (int c = 0; c < CASCADES; c++)
+      for (int word = 0; word < SET_WORDS; word++)
+        if (sb.programmed[c][word] !== sets[c][word] || word == W_CONTROL)
+          reg_write(slice_addr(c, word), slice_word_read(sets[c], word));
+    reg_write(A_ENABLE, {24'b0, enable});
+  endtask
+
+  // The nested cascades of a real scene, finer inside coarser, exclusion as software sets it
+  task automatic program_nested(logic [7:0] enable);
+    slice_set_t sets [CASCADES];
+    for (int c = 0; c < CASCADES; c++)
+      sets[c] = nested_set(c, c > 0 && enable[c - 1]);
+    program_sets(sets, enable);
+  endtask
+
+  // No first beat may be taken while the apply write is on its way, so that the bench
+  // knows which batch loads the new sets.
+  task automatic request_apply();
+    hold_first = 1'b1;
+    repeat (2) @(negedge geo_clk);
+    reg_write(A_APPLY, 32'h1);
+    hold_first = 1'b0;
+  endtask
+
+  task automatic wait_apply_taken();
+    logic [31:0] data;
+    int          polls;
+    polls = 0;
+    do begin
+      reg_read(A_APPLY, data);
+      polls++;
+      if (polls > 2000) begin
+        error("APPLY still pending after 2000 reads");
+        break;
+      end
+    end while (data[0] === 1'b1);
+    if (sb.apply_armed)
+      error("APPLY reads 0 before any first beat loaded the sets");
+  endtask
+
+  task automatic wait_idle(int limit);
+    int waited;
+    waited = 0;
+    while (!sb.idle() || rx.drain_at.size() != 0) begin
+      @(negedge geo_clk);
+      waited++;
+      if (waited > limit) begin
+        error($sformatf("not idle after %0d cycles: %0d beats and %0d batches outstanding",
+                        limit, sb.beats.size(), sb.batches.size()));
+        break;
+      end
+    end
+    repeat (4) @(negedge geo_clk);
+  endtask
+
+  // Beat driver: batches of the given lengths back to back. The batch position comes from
+  // the scoreboard, so that a batch dropped by a reset simply starts again.
+  task automatic stream(int lengths[$], scene_t scene);
+    int           length;
+    int           position;
+    bit           presented;
+    bit           closes;
+    longint       taken_before;
+    logic [575:0] pos;
+
+    length    = lengths.pop_front();
+    presented = 1'b0;
+    closes    = 1'b0;
+    taken_before = sb.beats_taken;
+    forever begin
+      @(negedge geo_clk);
+      if (presented && sb.beats_taken != taken_before) begin
+        presented = 1'b0;
+        if (closes) begin
+          if (lengths.size() == 0 || stop_stream)
+            break;
+          length = lengths.pop_front();
+        end
+      end
+
+      position = sb.batch_open ? sb.beat_count : 0;
+      if (!presented) begin
+        pos = beat((outside_from >= 0 && position >= outside_from) ? SCENE_OUTSIDE : scene);
+        w_tri_en = 2'b11;
+        if ($urandom_range(99) < single_percent) begin
+          w_tri_en = (lane_one_only && $urandom_range(1) == 1) ? 2'b10 : 2'b01;
+          // The absent lane carries junk, NaN included, which must be ignored.
+          if (w_tri_en == 2'b01)
+            pos[575:288] = {9{32'h7fc0_0000 ^ 32'($urandom_range(255))}};
+          else
+            pos[287:0] = {9{32'h7fc0_0000 ^ 32'($urandom_range(255))}};
+        end
+        w_pos  = pos;
+        closes = position == length - 1;
+        w_last = closes && !(close_by_count && length == BATCH_BEATS);
+      end
+
+      w_valid = 1'b1;
+      if (gap_percent > 0 && $urandom_range(99) < gap_percent)
+        w_valid = 1'b0;
+      if (position == 0 && hold_first)
+        w_valid = 1'b0;
+      presented    = w_valid;
+      taken_before = sb.beats_taken;
+    end
+    w_valid = 1'b0;
+    w_last  = 1'b0;
+  endtask
+
+  // One sustained stream, then wait for every replay to finish
+  task automatic run_batches(int lengths[$], scene_t scene, int limit);
+    stream(lengths, scene);
+    wait_idle(limit);
+  endtask
+
+  // ---------------------------------------------------------------- runs
+
+  task automatic test_workload();
+    int  lengths[$];
+    real rate;
+
+    program_nested(8'hff);
+    request_apply();
+    rx.drain_delay = 2;
+    close_by_count = 1'b1;
+    lengths = '{1024, 1024, 1024, 1024, 8192, 8192};
+    stream(lengths, SCENE_CASCADES);
+    wait_idle(40000);
+    rate = real'(sb.triangles) / real'(sb.last_beat_cycle - sb.first_beat_cycle + 1);
+    note($sformatf("%0d triangles, %0d survivors, %.3f survivors per triangle, %0d input stalls",
+                   sb.triangles, sb.survivors_expected, real'(sb.survivors_expected) / real'(sb.triangles),
+                   sb.stalls_seen));
+    $display("FIGURE tris_per_cycle %.3f", rate);
+  endtask
+
+  task automatic test_dense_replay();
+    slice_set_t sets [CASCADES];
+    int         lengths[$];
+
+    for (int c = 0; c < CASCADES; c++)
+      sets[c] = open_set();
+    program_sets(sets, 8'hff);
+    request_apply();
+    rx.drain_delay = 1;
+    lengths = '{512, 512};
+    run_batches(lengths, SCENE_DENSE, 20000);
+    if (sb.survivors_expected != 8 * sb.triangles)
+      error($sformatf("dense scene: %0d survivors for %0d triangles", sb.survivors_expected, sb.triangles));
+    if (sb.rep_windows == 0)
+      error("no replay window measured");
+    $display("FIGURE rep_per_cycle %.3f", sb.min_rep_rate);
+  endtask
+
+  task automatic test_short_batches();
+    int lengths[$];
+    int choices[$];
+
+    program_nested(8'hff);
+    request_apply();
+    choices = '{1, 1, 1, 2, 2, 3, 3, 4, 5, 31, 32, 33, 33, 64, 65};
+    lengths = '{1, 1, 2, 1, 3, 33, 1, 2};
+    for (int i = 0; i < 70; i++)
+      lengths.push_back(choices[$urandom_range(choices.size() - 1)]);
+    single_percent = 15;
+    run_batches(lengths, SCENE_CASCADES, 20000);
+  endtask
+
+  task automatic test_credit_starvation();
+    int lengths[$];
+    bit done;
+
+    program_nested(8'hff);
+    request_apply();
+    for (int i = 0; i < 24; i++)
+      lengths.push_back(1 + int'($urandom_range(47)));
+    rx.withhold  = 1'b1;
+    rx.drain_gap = 2;
+    done = 1'b0;
+    fork
+      begin
+        stream(lengths, SCENE_CASCADES);
+        done = 1'b1;
+      end
+      begin
+        // Long stretches without credit, short bursts of credit
+        while (!done) begin
+          repeat (600 + $urandom_range(900)) @(negedge geo_clk);
+          rx.withhold = 1'b0;
+          repeat (10 + $urandom_range(60)) @(negedge geo_clk);
+          rx.withhold = 1'b1;
+        end
+        rx.withhold = 1'b0;
+      end
+    join
+    wait_idle(20000);
+    if (sb.stalls_seen == 0)
+      error("credit starvation never filled both banks");
+    note($sformatf("%0d input stalls on full banks", sb.stalls_seen));
+  endtask
+
+  // A new set for each apply: moved regions, new scales, a new enable mask
+  task automatic next_midstream_sets(int round, output slice_set_t sets [CASCADES], output logic [7:0] enable);
+    real shift;
+    enable = 8'($urandom) | 8'h81;
+    if (round == 2)
+      enable = 8'h0f;
+    for (int c = 0; c < CASCADES; c++) begin
+      sets[c] = nested_set(c, c > 0 && enable[c - 1]);
+      shift = uniform(-0.25, 0.25) * radius(c);
+      for (int word = W_XLO; word <= W_YHI; word++)
+        sets[c][word] = sets[c][word] + code(shift);
+      if (c > 0)
+        for (int word = W_FINER; word < W_FINER + 4; word++)
+          sets[c][word] = sets[c][word] + code(shift);
+      sets[c][W_SCALE_X] = sets[c][W_SCALE_X] >> $urandom_range(1);
+    end
+  endtask
+
+  task automatic test_apply_midstream();
+    int          lengths[$];
+    slice_set_t  sets [CASCADES];
+    logic [7:0]  enable;
+    logic [31:0] data;
+
+    program_nested(8'hff);
+    request_apply();
+    for (int i = 0; i < 200; i++)
+      lengths.push_back(60 + int'($urandom_range(300)));
+    fork
+      stream(lengths, SCENE_CASCADES);
+      begin
+        for (int round = 0; round < 5; round++) begin
+          repeat (200 + $urandom_range(400)) @(negedge geo_clk);
+
+          // Rewrite the programmed sets while beats flow
+          next_midstream_sets(round, sets, enable);
+          program_sets(sets, enable);
+          reg_check(slice_addr(round, W_XLO));
+          reg_check(slice_addr(round, W_ACTIVE + W_XHI));
+          reg_check(A_ACTIVE_ENABLE);
+
+          // Apply, and read the request back while no first beat can take it
+          hold_first = 1'b1;
+          repeat (2) @(negedge geo_clk);
+          reg_write(A_APPLY, 32'h1);
+          if (round == 1)
+            reg_write(A_APPLY, 32'h1);
+          reg_read(A_APPLY, data);
+          if (data !== 32'h1)
+            error($sformatf("APPLY reads %h while the request is pending", data));
+          reg_check(A_ACTIVE_ENABLE);
+          hold_first = 1'b0;
+
+          wait_apply_taken();
+          reg_check(A_ACTIVE_ENABLE);
+          reg_check(slice_addr(CASCADES - 1 - round, W_ACTIVE + W_SCALE_X));
+          reg_check(slice_addr(round + 1, W_ACTIVE + W_CONTROL));
+        end
+        stop_stream = 1'b1;
+      end
+    join
+    wait_idle(20000);
+    note($sformatf("%0d applies taken", sb.applies_taken));
+    if (sb.applies_taken != 6)
+      error($sformatf("%0d applies taken, expected 6", sb.applies_taken));
+  endtask
+
+  // Bounds at and near the extreme codes, texel grids at extreme origins and scales
+  task automatic special_sets(output slice_set_t sets [CASCADES]);
+    for (int c = 0; c < CASCADES; c++)
+      sets[c] = open_set();
+    sets[1][W_XLO] = 24'h800001;
+    sets[1][W_XHI] = 24'h7ffffe;
+    sets[1][W_YLO] = 24'h800001;
+    sets[1][W_YHI] = 24'h7ffffe;
+    sets[1][W_ZLO] = 24'h800001;
+    sets[1][W_ZHI] = 24'h7ffffe;
+    sets[2] = nested_set(5, 1'b0);
+    sets[2][W_ZHI] = 24'h7ffffe;
+    for (int word = 0; word < 6; word++)
+      sets[2][W_FINER + word] = sets[1][word];
+    sets[2][W_CONTROL] = 24'h1;
+    sets[3][W_XLO] = CODE_MAX;
+    sets[4][W_XHI] = CODE_MIN;
+    sets[5] = nested_set(7, 1'b0);
+    sets[5] = with_region(sets[5], W_FINER, 0.25);
+    sets[5][W_CONTROL] = 24'h1;
+    sets[6][W_ORIGIN_X] = CODE_MIN;
+    sets[6][W_SCALE_X]  = 24'hffffff;
+    sets[6][W_SCALE_Y]  = 24'h000000;
+    sets[7][W_ORIGIN_X] = CODE_MAX;
+    sets[7][W_ORIGIN_Y] = CODE_MIN;
+    sets[7][W_SCALE_X]  = 24'hffffff;
+    sets[7][W_SCALE_Y]  = 24'hffffff;
+  endtask
+
+  // Open sides for casters beyond the range, near-extreme closed sides for comparison
+  task automatic beyond_sets(output slice_set_t sets [CASCADES]);
+    for (int c = 0; c < CASCADES; c++)
+      sets[c] = nested_set(c, 1'b0);
+    for (int axis = 0; axis < 3; axis++) begin
+      sets[7][W_XLO + 2 * axis] = CODE_MIN;
+      sets[7][W_XHI + 2 * axis] = CODE_MAX;
+    end
+    sets[6][W_ZLO] = 24'h800001;
+    sets[5][W_XLO] = CODE_MIN;
+    sets[5][W_XHI] = CODE_MAX;
+    sets[4][W_YLO] = CODE_MIN;
+    sets[4][W_YHI] = CODE_MAX;
+    sets[4][W_ZHI] = CODE_MAX;
+    sets[3][W_XHI] = 24'h7ffffe;
+    sets[3][W_XLO] = 24'h800001;
+    for (int c = 0; c < CASCADES; c++) begin
+      sets[c][W_SCALE_X] = 24'h004000;
+      sets[c][W_SCALE_Y] = 24'h004000;
+    end
+  endtask
+
+  task automatic test_special_values();
+    slice_set_t sets [CASCADES];
+    int         lengths[$];
+
+    // Special coordinates, single lanes in either position
+    special_sets(sets);
+    program_sets(sets, 8'hff);
+    request_apply();
+    single_percent = 20;
+    lane_one_only  = 1'b1;
+    lengths = '{64, 40, 1};
+    run_batches(lengths, SCENE_SPECIAL, 10000);
+    single_percent = 0;
+    lane_one_only  = 1'b0;
+
+    // Casters beyond each side of the range
+    beyond_sets(sets);
+    program_sets(sets, 8'hff);
+    request_apply();
+    lengths = '{48};
+    run_batches(lengths, SCENE_BEYOND, 10000);
+
+    // No survivors at all, then no cascade enabled
+    program_nested(8'hff);
+    request_apply();
+    lengths = '{40, 1};
+    run_batches(lengths, SCENE_OUTSIDE, 10000);
+    program_nested(8'h00);
+    request_apply();
+    lengths = '{30, 1};
+    run_batches(lengths, SCENE_CASCADES, 10000);
+
+    // Survivors only in the first cascade, the rest excluded
+    program_nested(8'hff);
+    request_apply();
+    lengths = '{70, 2};
+    run_batches(lengths, SCENE_FINEST, 10000);
+
+    // Only cascades 0 and 1 enabled, every survivor in cascade 0
+    program_nested(8'h03);
+    request_apply();
+    lengths = '{20};
+    run_batches(lengths, SCENE_FINEST, 10000);
+
+    // Survivors in the first words only, empty last words
+    program_nested(8'hff);
+    request_apply();
+    outside_from = 40;
+    lengths = '{200, 130};
+    run_batches(lengths, SCENE_CASCADES, 10000);
+    outside_from = -1;
+    note($sformatf("%0d lanes with a NaN coordinate", sb.kept_lanes));
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] pattern;
+    int          base;
+    int          lengths[$];
+
+    // Reset values
+    for (int word = 0; word < 64; word++)
+      reg_check(12'(4 * word));
+    for (int c = 0; c < CASCADES; c++)
+      for (int word = 0; word < 64; word++)
+        reg_check(slice_addr(c, word));
+
+    // Every word of every slice: write a pattern, then read all back
+    for (int c = 0; c < CASCADES; c++)
+      for (int word = 0; word < 64; word++) begin
+        pattern = $urandom;
+        if (word % 3 == 0)
+          pattern[23] = 1'b1;
+        reg_write(slice_addr(c, word), pattern);
+      end
+    reg_write(A_ENABLE, $urandom | 32'hffff_ff00);
+    for (int word = 0; word < 8; word++)
+      if (word != 1 && word != 2)
+        reg_write(12'(4 * word), $urandom);
+    for (int c = 0; c < CASCADES; c++)
+      for (int word = 0; word < 64; word++)
+        reg_check(slice_addr(c, word));
+    for (int word = 0; word < 8; word++)
+      reg_check(12'(4 * word));
+
+    // Sign extension at the edges of the coordinate field
+    reg_write(slice_addr(3, W_XLO), 32'h0080_0000);
+    reg_write(slice_addr(3, W_XHI), 32'hff7f_ffff);
+    reg_write(slice_addr(3, W_ORIGIN_Y), 32'hffff_ffff);
+    reg_write(slice_addr(3, W_SCALE_Y), 32'hffff_ffff);
+    reg_write(slice_addr(3, W_CONTROL), 32'hffff_ffff);
+    for (int word = 0; word < SET_WORDS; word++)
+      reg_check(slice_addr(3, word));
+
+    // Error responses
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        expect_status(A_ENABLE, 1'b1, 3'(size), AHB_ERROR);
+        expect_status(slice_addr(2, W_XLO), 1'b0, 3'(size), AHB_ERROR);
+      end
+    for (int offset = 1; offset < 4; offset++) begin
+      expect_status(A_ENABLE + 12'(offset), 1'b1, 3'b010, AHB_ERROR);
+      expect_status(slice_addr(5, W_YHI) + 12'(offset), 1'b0, 3'b010, AHB_ERROR);
+    end
+    for (int word = 8; word < 64; word++) begin
+      expect_status(12'(4 * word), 1'b0, 3'b010, AHB_ERROR);
+      expect_status(12'(4 * word), 1'b1, 3'b010, AHB_ERROR);
+    end
+    for (int addr = 'h900; addr < 'h1000; addr += 'hf4) begin
+      expect_status(12'(addr), 1'b0, 3'b010, AHB_ERROR);
+      expect_status(12'(addr), 1'b1, 3'b010, AHB_ERROR);
+    end
+    expect_status(12'hffc, 1'b1, 3'b010, AHB_ERROR);
+    reg_check(A_ENABLE);
+    for (int c = 0; c < CASCADES; c++)
+      reg_check(slice_addr(c, W_XLO));
+
+    // IDLE and BUSY answer at once, and pipelined transfers back to back
+    base = int'(slice_addr(6, W_XLO));
+    ahb.add(2'b00, 1'b0, 12'(base), 3'b010, 0);
+    ahb.add(2'b10, 1'b1, 12'(base), 3'b010, 32'h0012_3456);
+    ahb.add(2'b01, 1'b1, 12'(base + 4), 3'b010, 0);
+    ahb.add(2'b11, 1'b1, 12'(base + 4), 3'b010, 32'h00ab_cdef);
+    ahb.add(2'b10, 1'b0, 12'(base + 8), 3'b010, 0);
+    ahb.add(2'b10, 1'b0, 12'(base), 3'b010, 0);
+    ahb.add(2'b10, 1'b0, 12'(base + 4), 3'b010, 0);
+    ahb.add(2'b10, 1'b1, 12'h0fc, 3'b010, 32'h1);
+    ahb.add(2'b10, 1'b0, A_ID, 3'b010, 0);
+    ahb.add(2'b01, 1'b0, A_ID + 12'h4, 3'b010, 0);
+    ahb.add(2'b00, 1'b1, A_ID, 3'b010, 0);
+    ahb.run();
+    for (int i = 0; i < 11; i++)
+      if (ahb.responses[i].status != ((i == 7) ? AHB_ERROR : AHB_OKAY))
+        error($sformatf("pipelined transfer %0d answered %s", i, ahb.responses[i].status.name()));
+    for (int i = 0; i < 11; i++)
+      if ((i == 0 || i == 2 || i == 9 || i == 10) && ahb.responses[i].waits != 0)
+        error($sformatf("IDLE or BUSY transfer %0d took %0d wait states", i, ahb.responses[i].waits));
+    if (ahb.responses[5].rdata !== 32'h0012_3456 || ahb.responses[6].rdata !== 32'hffab_cdef)
+      error($sformatf("read after write back to back gives %h %h", ahb.responses[5].rdata, ahb.responses[6].rdata));
+    if (ahb.responses[8].rdata !== ID_VALUE)
+      error($sformatf("ID after an ERROR reads %h", ahb.responses[8].rdata));
+    sb.write_model(12'(base), 32'h0012_3456);
+    sb.write_model(12'(base + 4), 32'h00ab_cdef);
+    reg_check(12'(base + 8));
+
+    // Random idle cycles between transfers
+    for (int i = 0; i < 40; i++) begin
+      int word;
+      int slice;
+      word    = int'($urandom_range(SET_WORDS - 1));
+      slice   = int'($urandom_range(CASCADES - 1));
+      pattern = $urandom;
+      repeat ($urandom_range(3)) ahb.add(2'b00, 1'b0, 12'h0, 3'b010, 0);
+      ahb.add(2'b10, 1'b1, slice_addr(slice, word), 3'b010, pattern);
+      ahb.add(2'b10, 1'b0, slice_addr(slice, word), 3'b010, 0);
+      ahb.run();
+      sb.write_model(slice_addr(slice, word), pattern);
+      data = ahb.responses[ahb.responses.size() - 1].rdata;
+      if (data !== slice_word_read(sb.programmed[slice], word))
+        error($sformatf("slice %0d word %0d reads %h after writing %h", slice, word, data, pattern));
+    end
+
+    // Apply with no traffic: pending until a first beat, then the active sets follow
+    program_nested(8'h5b);
+    reg_write(A_APPLY, 32'h0);
+    reg_check(A_APPLY);
+    reg_write(A_APPLY, 32'h1);
+    reg_check(A_APPLY);
+    reg_check(A_ACTIVE_ENABLE);
+    reg_check(slice_addr(4, W_ACTIVE + W_XLO));
+    lengths = '{1};
+    run_batches(lengths, SCENE_CASCADES, 5000);
+    reg_check(A_APPLY);
+    reg_check(A_ACTIVE_ENABLE);
+    for (int c = 0; c < CASCADES; c++)
+      for (int word = 0; word < SET_WORDS; word++)
+        reg_check(slice_addr(c, W_ACTIVE + word));
+    lengths = '{3, 1, 40};
+    run_batches(lengths, SCENE_CASCADES, 5000);
+    for (int word = 3; word < 8; word++)
+      reg_check(12'(4 * word));
+    reg_check(slice_addr(0, W_STATUS));
+  endtask
+
+  // Bridge transfer cut by a reset at every cycle of its length
+  task automatic sweep_bridge();
+    logic [31:0] data;
+    logic [31:0] start;
+    ahb_status_t status;
+    longint      asserted;
+    int          length;
+    int          points;
+
+    // Length of a plain transfer in fab_clk cycles
+    reg_write(A_ENABLE, 32'h3c);
+    reg_write(slice_addr(0, W_XLO), 32'h0012_3456);
+    ahb.read(slice_addr(0, W_XLO), data, status);
+    length = int'(ahb.responses[0].end_cycle - ahb.address_cycle);
+    note($sformatf("a register read takes %0d fab_clk cycles", length));
+
+    // geo_clk reset at each geo_clk cycle of a read and of a write
+    points = (length + 2) * FAB_HALF_PS * 2 / (geo_high_ps + geo_low_ps) + 1;
+    for (int write = 0; write < 2; write++)
+      for (int point = 0; point < points; point++) begin
+        reg_write(A_ENABLE, 32'ha5);
+        fork
+          begin
+            if (write == 1)
+              ahb.write(A_ENABLE, 32'h5a, status);
+            else
+              ahb.read(A_ENABLE, data, status);
+          end
+          begin
+            start = 32'(ahb.cycle);
+            wait (ahb.busy && ahb.address_cycle >= longint'(start));
+            repeat (point) @(negedge geo_clk);
+            asserted = ahb.cycle;
+            geo_reset(GEO_RESET_CYCLES);
+          end
+        join
+        if (status == AHB_OKAY && ahb.responses[0].end_cycle > asserted + 4)
+          error($sformatf("transfer pending at a geo_clk reset answered OKAY %0d fab_clk cycles later",
+                          ahb.responses[0].end_cycle - asserted));
+        if (status == AHB_OKAY && write == 0 && data !== 32'ha5)
+          error($sformatf("read cut by a geo_clk reset returned %h", data));
+        if (status == AHB_ABANDONED)
+          error("transfer abandoned without a fab_clk reset");
+
+        // A transfer in the first fab_clk cycle after the reset may still see it
+        @(negedge geo_clk);
+        ahb.read(A_ID, data, status);
+        if (status == AHB_OKAY && data !== ID_VALUE)
+          error($sformatf("first read after a geo_clk reset gives %h", data));
+        repeat (5) @(negedge fab_clk);
+        reg_check(A_ENABLE);
+        reg_check(A_ID);
+      end
+
+    // fab_clk reset at each fab_clk cycle of a read and of a write
+    for (int write = 0; write < 2; write++)
+      for (int point = 0; point <= length + 1; point++) begin
+        reg_write(A_ENABLE, 32'h3c);
+        reg_write(slice_addr(0, W_XLO), 32'h0012_3456);
+        fork
+          begin
+            if (write == 1)
+              ahb.write(A_ENABLE, 32'h69, status);
+            else
+              ahb.read(A_ENABLE, data, status);
+          end
+          begin
+            start = 32'(ahb.cycle);
+            wait (ahb.busy && ahb.address_cycle >= longint'(start));
+            repeat (point) @(negedge fab_clk);
+            fab_reset(FAB_RESET_CYCLES);
+          end
+        join
+        if (status == AHB_OKAY && write == 0 && data !== 32'h3c)
+          error($sformatf("read cut by a fab_clk reset returned %h", data));
+        if (status == AHB_ERROR)
+          error("transfer cut by a fab_clk reset answered ERROR");
+
+        // The next transfer gets its own data, never the abandoned one's
+        ahb.read(slice_addr(0, W_XLO), data, status);
+        if (status != AHB_OKAY || data !== 32'h0012_3456)
+          error($sformatf("first read after a fab_clk reset answered %s with %h", status.name(), data));
+        ahb.read(A_ENABLE, data, status);
+        if (status != AHB_OKAY || !(data === 32'h3c || (write == 1 && data === 32'h69)))
+          error($sformatf("ENABLE after an abandoned transfer answered %s with %h", status.name(), data));
+        else
+          sb.write_model(A_ENABLE, data);
+      end
+  endtask
+
+  task automatic test_resets();
+    int          lengths[$];
+    bit          done;
+    logic [31:0] data;
+    ahb_status_t status;
+
+    // geo_clk reset alone in mid-traffic, with w_valid held high across it
+    program_nested(8'hff);
+    request_apply();
+    for (int i = 0; i < 12; i++)
+      lengths.push_back(150 + int'($urandom_range(150)));
+    done = 1'b0;
+    fork
+      begin
+        stream(lengths, SCENE_CASCADES);
+        done = 1'b1;
+      end
+      begin
+        repeat (700) @(negedge geo_clk);
+        fork
+          geo_reset(GEO_RESET_CYCLES);
+          begin
+            // A transfer that starts while the geo_clk side is in reset gets ERROR
+            repeat (12) @(negedge geo_clk);
+            ahb.read(A_ID, data, status);
+            if (status != AHB_ERROR)
+              error($sformatf("read during geo_rst_n answered %s", status.name()));
+          end
+        join
+        ahb.read(A_ID, data, status);
+        if (status == AHB_OKAY && data !== ID_VALUE)
+          error($sformatf("first read after geo_rst_n gives %h", data));
+        repeat (5) @(negedge fab_clk);
+
+        // Registers are back at reset: program again while beats flow
+        program_nested(8'hff);
+        request_apply();
+
+        // fab_clk reset alone: traffic goes on, and the first transfer after it works
+        repeat (300) @(negedge geo_clk);
+        fab_reset(FAB_RESET_CYCLES);
+        ahb.read(A_ENABLE, data, status);
+        if (status != AHB_OKAY || data !== 32'hff)
+          error($sformatf("first read after fab_rst_n answered %s with %h", status.name(), data));
+
+        // Both together
+        repeat (400) @(negedge geo_clk);
+        fork
+          geo_reset(GEO_RESET_CYCLES);
+          begin
+            repeat (3) @(negedge geo_clk);
+            fab_reset(FAB_RESET_CYCLES);
+          end
+        join
+        repeat (6) @(negedge fab_clk);
+        reg_check(A_ENABLE);
+        program_nested(8'h7e);
+        request_apply();
+      end
+    join
+    wait_idle(20000);
+
+    sweep_bridge();
+    lengths = '{5, 1};
+    run_batches(lengths, SCENE_CASCADES, 5000);
+  endtask
+
+  // ---------------------------------------------------------------- end of run
+
+  task automatic finish_run();
+    if (sb.latency_seen)
+      $display("FIGURE vis_latency_cycles %0d", sb.max_latency);
+    if (!sb.idle())
+      error($sformatf("run ends with %0d beats and %0d batches outstanding", sb.beats.size(), sb.batches.size()));
+    note($sformatf("%0d beats, %0d batches, %0d survivors sent, %0d geo_clk cycles",
+                   sb.beats_taken, sb.batches_closed, sb.survivors_sent, run_cycles));
+    if (sb.ready_rise_max > 0)
+      note($sformatf("w_ready rose %0d to %0d cycles after the end-of-batch transfer that freed a bank",
+                     sb.ready_rise_min, sb.ready_rise_max));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("NOTE test %s seed %0d geo_clk period %0d ps", test, seed, geo_high_ps + geo_low_ps);
+    if (self_test() != 0)
+      error("reference model self-test failed");
+    if (test == "workload")
+      cycle_limit = 120000;
+
+    power_up();
+    case (test)
+      "workload":          test_workload();
+      "dense_replay":      test_dense_replay();
+      "short_batches":     test_short_batches();
+      "credit_starvation": test_credit_starvation();
+      "apply_midstream":   test_apply_midstream();
+      "special_values":    test_special_values();
+      "registers":         test_registers();
+      "resets":            test_resets();
+      default:             error($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,457 @@
+// Scoreboard: predicts every visibility vector and replay transfer from the
+// beats taken on the west port and the register sets that software applied.
+// Each beat is checked at exactly VIS_LATENCY cycles; each batch's survivors
+// must leave in cascade and index order, once each, followed by one
+// end-of-batch transfer. It also predicts w_ready from the bank use.
+module scu_tb_scoreboard (
+  input logic         geo_clk,
+  input logic         geo_rst_n,
+  input logic         w_valid,
+  input logic         w_ready,
+  input logic [1:0]   w_tri_en,
+  input logic         w_last,
+  input logic [575:0] w_pos,
+  input logic [1:0]   e_vis_valid,
+  input logic [15:0]  e_vis,
+  input logic [13:0]  e_vis_idx,
+  input logic [1:0]   e_rep_valid,
+  input logic [27:0]  e_rep_idx,
+  input logic [5:0]   e_rep_casc,
+  input logic         e_rep_eob
+);
+  import scu_ref_model::*;
+  import scu_tb_common::*;
+
+  class batch_record;
+    int           number;
+    logic [7:0]   enable;
+    bit [BATCH_TRIS-1:0] survivors [CASCADES];
+    bit [7:0]     has_survivors;
+    int           beats;
+    bit           closed;
+    longint       close_cycle;
+    int           cascade;
+    int           index;
+    longint       expected;
+    longint       sent;
+    longint       first_sent;
+    longint       last_sent;
+  endclass
+
+  typedef struct {
+    longint      taken;
+    logic [1:0]  valid;
+    logic [15:0] vis;
+    logic [13:0] idx;
+    bit          flagged;
+  } beat_record;
+
+  typedef enum int {READY_HIGH, READY_LOW, READY_FREE} ready_rule_t;
+
+  // Register state as software sees it
+  slice_set_t  programmed [CASCADES];
+  slice_set_t  active [CASCADES];
+  logic [7:0]  enable_programmed = '0;
+  logic [7:0]  active_enable = '0;
+  bit          apply_armed = 0;
+
+  // Traffic state
+  longint      cycle = 0;
+  int          reset_edges = 0;
+  bit          reset_seen = 0;
+  bit          batch_open = 0;
+  int          beat_count = 0;
+  batch_record batches[$];
+  beat_record  beats[$];
+  ready_rule_t ready_rule = READY_HIGH;
+  longint      ready_free_until = 0;
+  batch_record stall_batch;
+  longint      eob_cycle = -10;
+  longint      stall_release = -1;
+
+  // Counts since the last geo_clk reset, as the block's registers hold them
+  longint      batches_closed = 0;
+  longint      eobs_sent = 0;
+  longint      survivors_sent = 0;
+
+  // Counts over the whole run
+  longint      beats_taken = 0;
+  longint      triangles = 0;
+  longint      survivors_expected = 0;
+  longint      first_beat_cycle = -1;
+  longint      last_beat_cycle = -1;
+  int          max_latency = 0;
+  bit          latency_seen = 0;
+  real         min_rep_rate = 0.0;
+  int          rep_windows = 0;
+  int          stalls_seen = 0;
+  int          ready_rise_min = 1000;
+  int          ready_rise_max = 0;
+  int          applies_taken = 0;
+  int          kept_lanes = 0;
+
+  initial begin
+    for (int c = 0; c < CASCADES; c++) begin
+      programmed[c] = '0;
+      active[c]     = '0;
+    end
+  end
+
+  // Register model, used by the tests for read-back
+  function automatic bit read_model(logic [11:0] addr, output logic [31:0] value, output logic [31:0] care);
+    int word;
+    int slice;
+
+    value = '0;
+    care  = '1;
+    word  = int'(addr[7:2]);
+    if (addr[1:0] != 2'b00 || addr >= 12'h900)
+      return 1'b0;
+
+    if (addr < 12'h100) begin
+      case (word)
+        0: value = 32'h5343_0008;
+        1: value = {24'b0, enable_programmed};
+        2: value = {31'b0, apply_armed};
+        3: value = {24'b0, active_enable};
+        4: begin
+          // At rest: both banks free, queue empty, w_ready high; credits are checked by the caller
+          value = 32'h0000_0080;
+          care  = ~32'h003f_0300;
+        end
+        5: value = 32'(batches_closed);
+        6: value = 32'(eobs_sent);
+        7: value = 32'(survivors_sent);
+        default: return 1'b0;
+      endcase
+      return 1'b1;
+    end
+
+    slice = int'(addr[11:8]) - 1;
+    if (word < SET_WORDS)
+      value = slice_word_read(programmed[slice], word);
+    else if (word >= W_ACTIVE && word < W_ACTIVE + SET_WORDS)
+      value = slice_word_read(active[slice], word - W_ACTIVE);
+    else if (word == W_STATUS)
+      care = ~32'h0000_0006;
+    return 1'b1;
+  endfunction
+
+  // A write that was answered OKAY
+  function automatic void write_model(logic [11:0] addr, logic [31:0] data);
+    int word;
+    int slice;
+
+    word = int'(addr[7:2]);
+    if (addr < 12'h100) begin
+      if (word == 1)
+        enable_programmed = data[7:0];
+      if (word == 2 && data[0])
+        apply_armed = 1'b1;
+      return;
+    end
+    slice = int'(addr[11:8]) - 1;
+    if (slice < CASCADES && word < SET_WORDS)
+      programmed[slice][word] = slice_word_hold(word, data);
+  endfunction
+
+  function automatic bit idle();
+    return beats.size() == 0 && batches.size() == 0 && !batch_open;
+  endfunction
+
+  // Next survivor still to be sent in a batch
+  function automatic bit next_survivor(batch_record batch, output int cascade, output int index);
+    while (batch.cascade < CASCADES) begin
+      if (batch.enable[batch.cascade] && batch.has_survivors[batch.cascade]) begin
+        while (batch.index < 2 * batch.beats) begin
+          if (batch.survivors[batch.cascade][batch.index]) begin
+            cascade = batch.cascade;
+            index   = batch.index;
+            return 1'b1;
+          end
+          batch.index++;
+        end
+      end
+      batch.cascade++;
+      batch.index = 0;
+    end
+    cascade = -1;
+    index   = -1;
+    return 1'b0;
+  endfunction
+
+  function automatic void clear_traffic();
+    batches    = {};
+    beats      = {};
+    batch_open = 1'b0;
+    beat_count = 0;
+    ready_rule = READY_HIGH;
+    stall_batch = null;
+  endfunction
+
+  function automatic void clear_registers();
+    for (int c = 0; c < CASCADES; c++) begin
+      programmed[c] = '0;
+      active[c]     = '0;
+    end
+    enable_programmed = '0;
+    active_enable     = '0;
+    apply_armed       = 1'b0;
+    batches_closed    = 0;
+    eobs_sent         = 0;
+    survivors_sent    = 0;
+  endfunction
+
+  // w_ready against the bank use
+  function automatic void check_ready();
+    if (ready_rule == READY_FREE && cycle > ready_free_until)
+      ready_rule = READY_HIGH;
+    if ($isunknown(w_ready))
+      error("w_ready is unknown");
+    else if (ready_rule == READY_HIGH && w_ready !== 1'b1)
+      error("w_ready low while a bank is free for the next batch");
+    else if (ready_rule == READY_LOW && w_ready !== 1'b0)
+      error($sformatf("w_ready high while batch %0d still holds the other bank", stall_batch.number));
+    if (stall_release >= 0 && w_ready === 1'b1) begin
+      if (cycle - stall_release < ready_rise_min)
+        ready_rise_min = int'(cycle - stall_release);
+      if (cycle - stall_release > ready_rise_max)
+        ready_rise_max = int'(cycle - stall_release);
+      stall_release = -1;
+    end
+  endfunction
+
+  function automatic void check_vis();
+    beat_record expected;
+    int         latency;
+
+    if ($isunknown({e_vis_valid, e_vis, e_vis_idx})) begin
+      error($sformatf("e_vis outputs unknown: valid %b vis %h idx %h", e_vis_valid, e_vis, e_vis_idx));
+      return;
+    end
+
+    if (e_vis_valid != 2'b00) begin
+      if (beats.size() == 0) begin
+        error($sformatf("e_vis_valid %b without a beat: vis %h idx %0d", e_vis_valid, e_vis, e_vis_idx));
+        return;
+      end
+      expected = beats.pop_front();
+      latency  = int'(cycle - expected.taken);
+      latency_seen = 1'b1;
+      if (latency > max_latency)
+        max_latency = latency;
+      if (latency != VIS_LATENCY)
+        error($sformatf("beat %0d presented %0d cycles after it was taken, not %0d",
+                        expected.idx / 2, latency, VIS_LATENCY));
+      if (e_vis_valid !== expected.valid || e_vis !== expected.vis || e_vis_idx !== expected.idx)
+        error($sformatf("visibility of index %0d: valid %b vis %h idx %0d, expected valid %b vis %h idx %0d",
+                        expected.idx, e_vis_valid, e_vis, e_vis_idx, expected.valid, expected.vis, expected.idx));
+      return;
+    end
+
+    if (e_vis !== '0 || e_vis_idx !== '0)
+      error($sformatf("e_vis %h e_vis_idx %h while e_vis_valid is 00", e_vis, e_vis_idx));
+    if (beats.size() > 0 && !beats[0].flagged && beats[0].taken + VIS_LATENCY <= cycle) begin
+      error($sformatf("no visibility output for index %0d, taken at cycle %0d", beats[0].idx, beats[0].taken));
+      beats[0].flagged = 1'b1;
+    end
+  endfunction
+
+  function automatic void check_replay();
+    batch_record batch;
+    bit          transfer;
+    int          cascade;
+    int          index;
+    int          lane_cascade;
+    int          lane_index;
+    real         rate;
+
+    if ($isunknown({e_rep_valid, e_rep_idx, e_rep_casc, e_rep_eob})) begin
+      error($sformatf("e_rep outputs unknown: valid %b idx %h casc %h eob %b",
+                      e_rep_valid, e_rep_idx, e_rep_casc, e_rep_eob));
+      return;
+    end
+
+    transfer = e_rep_valid != 2'b00 || e_rep_eob;
+    if (!transfer) begin
+      if (e_rep_idx != '0 || e_rep_casc != '0)
+        error($sformatf("e_rep_idx %h e_rep_casc %h without a transfer", e_rep_idx, e_rep_casc));
+      return;
+    end
+
+    if (batches.size() == 0 || !batches[0].closed) begin
+      error($sformatf("replay transfer (valid %b eob %b idx %h casc %h) with no closed batch waiting",
+                      e_rep_valid, e_rep_eob, e_rep_idx, e_rep_casc));
+      return;
+    end
+    batch = batches[0];
+    if (cycle <= batch.close_cycle + BANK_FULL_DELAY)
+      error($sformatf("batch %0d replayed %0d cycles after it closed, before its bank is full",
+                      batch.number, cycle - batch.close_cycle));
+
+    if (e_rep_eob) begin
+      if (e_rep_valid != 2'b00 || e_rep_idx != '0 || e_rep_casc != '0)
+        error($sformatf("end-of-batch transfer carries valid %b idx %h casc %h", e_rep_valid, e_rep_idx, e_rep_casc));
+      if (next_survivor(batch, cascade, index))
+        error($sformatf("end-of-batch of batch %0d before cascade %0d index %0d (%0d of %0d survivors sent)",
+                        batch.number, cascade, index, batch.sent, batch.expected));
+      void'(batches.pop_front());
+      eobs_sent++;
+      eob_cycle = cycle;
+      if (ready_rule == READY_LOW && stall_batch == batch) begin
+        ready_rule       = READY_FREE;
+        ready_free_until = cycle + 2;
+        stall_release    = cycle;
+      end
+      if (batch.sent >= 64) begin
+        rate = real'(batch.sent) / real'(batch.last_sent - batch.first_sent + 1);
+        if (rep_windows == 0 || rate < min_rep_rate)
+          min_rep_rate = rate;
+        rep_windows++;
+      end
+      return;
+    end
+
+    if (e_rep_valid == 2'b10)
+      error("replay lane 1 valid without lane 0");
+    if (e_rep_valid == 2'b11 && e_rep_casc[2:0] != e_rep_casc[5:3])
+      error($sformatf("one transfer holds cascades %0d and %0d", e_rep_casc[2:0], e_rep_casc[5:3]));
+
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_cascade = int'(e_rep_casc[lane * 3 +: 3]);
+      lane_index   = int'(e_rep_idx[lane * 14 +: 14]);
+      if (!e_rep_valid[lane]) begin
+        if (lane_cascade != 0 || lane_index != 0)
+          error($sformatf("replay lane %0d not valid but carries casc %0d idx %0d", lane, lane_cascade, lane_index));
+        continue;
+      end
+      if (!next_survivor(batch, cascade, index))
+        error($sformatf("batch %0d: survivor casc %0d idx %0d after every expected survivor was sent",
+                        batch.number, lane_cascade, lane_index));
+      else begin
+        if (lane_cascade != cascade || lane_index != index)
+          error($sformatf("batch %0d: survivor casc %0d idx %0d, expected casc %0d idx %0d",
+                          batch.number, lane_cascade, lane_index, cascade, index));
+        batch.index++;
+      end
+      if (batch.sent == 0)
+        batch.first_sent = cycle;
+      batch.last_sent = cycle;
+      batch.sent++;
+      survivors_sent++;
+    end
+  endfunction
+
+  function automatic void take_beat();
+    batch_record batch;
+    beat_record  expected;
+    logic [7:0]  vector;
+    box_t        box;
+
+    if (!batch_open) begin
+      if (apply_armed) begin
+        for (int c = 0; c < CASCADES; c++)
+          active[c] = programmed[c];
+        active_enable = enable_programmed;
+        apply_armed   = 1'b0;
+        applies_taken++;
+      end
+      batch = new();
+      batch.number        = int'(batches_closed);
+      batch.enable        = active_enable;
+      batch.has_survivors = '0;
+      batch.beats         = 0;
+      batch.closed        = 1'b0;
+      batch.cascade       = 0;
+      batch.index         = 0;
+      batch.expected      = 0;
+      batch.sent          = 0;
+      for (int c = 0; c < CASCADES; c++)
+        batch.survivors[c] = '0;
+      batches.push_back(batch);
+      batch_open = 1'b1;
+      beat_count = 0;
+    end
+    batch = batches[batches.size() - 1];
+
+    expected.taken   = cycle;
+    expected.valid   = w_tri_en;
+    expected.idx     = 14'(2 * beat_count);
+    expected.flagged = 1'b0;
+    for (int lane = 0; lane < 2; lane++) begin
+      vector = visibility(w_pos, lane, w_tri_en[lane], active, batch.enable);
+      expected.vis[lane * 8 +: 8] = vector;
+      if (w_tri_en[lane]) begin
+        box = form_box(w_pos, lane);
+        if (box.keep)
+          kept_lanes++;
+      end
+      for (int c = 0; c < CASCADES; c++)
+        if (vector[c]) begin
+          batch.survivors[c][2 * beat_count + lane] = 1'b1;
+          batch.has_survivors[c] = 1'b1;
+          batch.expected++;
+          survivors_expected++;
+        end
+    end
+    beats.push_back(expected);
+
+    if (first_beat_cycle < 0)
+      first_beat_cycle = cycle;
+    last_beat_cycle = cycle;
+    beats_taken++;
+    triangles += int'(w_tri_en[0]) + int'(w_tri_en[1]);
+    beat_count++;
+    batch.beats = beat_count;
+
+    if (w_last || beat_count == BATCH_BEATS) begin
+      batch.closed      = 1'b1;
+      batch.close_cycle = cycle;
+      batch_open        = 1'b0;
+      batches_closed++;
+
+      // The other bank is still held while an older batch waits for its end-of-batch transfer.
+      if (batches.size() >= 2) begin
+        ready_rule  = READY_LOW;
+        stall_batch = batches[batches.size() - 2];
+        stalls_seen++;
+      end else if (eob_cycle >= cycle - 1) begin
+        ready_rule       = READY_FREE;
+        ready_free_until = eob_cycle + 2;
+      end
+    end
+  endfunction
+
+  always @(posedge geo_clk) begin
+    cycle <= cycle + 1;
+
+    if (geo_rst_n !== 1'b1) begin
+      if (reset_edges >= 1) begin
+        if (w_ready !== 1'b0)
+          error($sformatf("w_ready %b during geo_rst_n", w_ready));
+        if (e_vis_valid !== 2'b00 || e_vis !== '0 || e_vis_idx !== '0)
+          error($sformatf("e_vis_valid %b e_vis %h during geo_rst_n", e_vis_valid, e_vis));
+        if (e_rep_valid !== 2'b00 || e_rep_eob !== 1'b0 || e_rep_idx !== '0 || e_rep_casc !== '0)
+          error($sformatf("e_rep_valid %b e_rep_eob %b during geo_rst_n", e_rep_valid, e_rep_eob));
+      end
+      reset_edges <= reset_edges + 1;
+      reset_seen  <= 1'b1;
+      clear_traffic();
+      clear_registers();
+    end else if (reset_seen) begin
+      if (reset_edges > 0) begin
+        // First edge after the reset: w_ready rises here, so it was still low before it.
+        if (w_ready !== 1'b0)
+          error("w_ready high at the first edge after geo_rst_n");
+        ready_rule  = READY_HIGH;
+        reset_edges <= 0;
+      end else
+        check_ready();
+      check_vis();
+      check_replay();
+      if (w_valid === 1'b1 && w_ready === 1'b1)
+        take_beat();
+    end
+  end
+
+endmodule
