@@ -262,15 +262,12 @@ module scu_batch_ctrl
   // Checks
   always @(posedge clk) begin
     if (rst_n) begin
-      if (batch_closed && (queue_count == 2'd2) && !head_pop) begin
-        $error("close queue overflow");
-      end
-      if (head_pop && !head_ready) begin
-        $error("close queue popped while its head is not full");
-      end
-      if (batch_closed && (queue_count == '0) && (fill_bank != head_bank)) begin
-        $error("batch closed out of bank order");
-      end
+      assert (!(batch_closed && (queue_count == 2'd2) && !head_pop))
+        else $error("close queue overflow");
+      assert (!(head_pop && !head_ready))
+        else $error("close queue popped while its head is not full");
+      assert (!(batch_closed && (queue_count == '0) && (fill_bank != head_bank)))
+        else $error("batch closed out of bank order");
     end
   end
 

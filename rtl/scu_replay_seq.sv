@@ -258,18 +258,14 @@ module scu_replay_seq
   // Checks
   always @(posedge clk) begin
     if (rst_n) begin
-      if (credits_next > 7'(MAX_CREDITS)) begin
-        $error("replay receiver returned more than %0d credits", MAX_CREDITS);
-      end
-      if (push && !send && (fifo_count == (FIFO_PTR_W+1)'(FIFO_DEPTH))) begin
-        $error("east replay FIFO overflow");
-      end
-      if (push_transfer && finish) begin
-        $error("replay transfer met the end-of-batch push");
-      end
-      if (push_transfer && !sending) begin
-        $error("replay transfer from a slice without rp_go");
-      end
+      assert (credits_next <= 7'(MAX_CREDITS))
+        else $error("replay receiver returned more than %0d credits", MAX_CREDITS);
+      assert (!(push && !send && (fifo_count == (FIFO_PTR_W+1)'(FIFO_DEPTH))))
+        else $error("east replay FIFO overflow");
+      assert (!(push_transfer && finish))
+        else $error("replay transfer met the end-of-batch push");
+      assert (!(push_transfer && !sending))
+        else $error("replay transfer from a slice without rp_go");
     end
   end
 
