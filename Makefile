@@ -1,0 +1,38 @@
+# Sanday-SCU: shadow cascade cull unit
+
+SHELL := /bin/bash
+BUILD ?= build
+THREADS ?= 4
+export BUILD THREADS
+
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+include tb/bench.mk
+include model/model.mk
+
+.PHONY: help ci ci-checks signoff-early signoff-function
+
+help:
+	@echo "make bench            testbench runs on the RTL"
+	@echo "make model            protocol model checks (outside CI)"
+	@echo "make slice-place      slice through global placement"
+	@echo "make top-groute       top through global route"
+	@echo "make signoff-early    sign-off's constraint checks at both levels"
+	@echo "make ci               what CI runs"
+
+# Sign-off's function and constraint checks
+signoff-function:
+	signoff run signoff/scu_slice.toml --only lock,design,bench
+	signoff run signoff/scu_top.toml --only lock,design,bench
+
+signoff-early: $(SLICE)/placed.def $(TOP)/synth.v
+	signoff run signoff/scu_slice.toml --early $(SLICE)/placed.def
+	signoff run signoff/scu_top.toml --early $(TOP)/synth.v
+
+ci:
+	bash .ci/run
+
+ci-checks:
+	bash scripts/ci_checks.sh

@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# The checks that every landing runs; each step's log is kept in build/ci
+set -uo pipefail
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - started)) s)"
+        tail -n 40 "build/ci/$name.log"
+    fi
+}
+
+# Function: testbench, mutants
+step slice-function signoff run signoff/scu_slice.toml --only lock,design,bench
+step top-function signoff run signoff/scu_top.toml --only lock,design,bench
+
+# Slice through global placement, and its netlist against the RTL
+step slice-place make slice-place
+step slice-floorplan-check make slice-check-floorplan
+step floorplan-check-sees-bad-input make check-floorplan-bad
+step slice-equivalence make slice-equiv
+
+# Constraints at both levels
+step top-synth make top-synth
+step slice-early signoff run signoff/scu_slice.toml --early build/scu_slice/placed.def
+step top-early signoff run signoff/scu_top.toml --early build/scu_top/synth.v
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
