@@ -51,15 +51,20 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # Keep-outs
+# Rows stop 1.08 um above and below each slice, so the corridor keeps its rows. Across the column
+# gaps the rows are cut whole: only M7 crosses a slice, and logic placed in a gap could reach the
+# corridor and the zones only over the slices, which have no horizontal track.
 set halo 1.08
-set halo_dbu [expr {round($halo * $dbu)}]
+set gap_halo [expr {ceil(($pitch_x - $slice_width) / 2 / 0.054) * 0.054 + 0.054}]
+set halo_x [expr {round($gap_halo * $dbu)}]
+set halo_y [expr {round($halo * $dbu)}]
 foreach name $slices {
-    odb::dbBox_create [[ord::get_db_block] findInst $name] $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+    odb::dbBox_create [[ord::get_db_block] findInst $name] $halo_x $halo_y $halo_x $halo_y
 }
 
 # Taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x $halo -halo_width_y $halo
+    -halo_width_x $gap_halo -halo_width_y $halo
 
 # Power grid
 source flow/scu_top/pdn.tcl
