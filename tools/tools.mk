@@ -16,3 +16,5 @@ PNR_LOG_FAULTS = -pattern {^ERROR}
 # Simulation and equivalence
 SIM_RUN = poppy sim
 EQUIV_RUN = eqcheck --config
+
+include tools/equiv.mk
