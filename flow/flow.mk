@@ -91,21 +91,23 @@ $(SLICE)/views.sdc: $(SLICE_SDC)
 $(SLICE)/abstract.hash: $(SLICE)/placed.odb $(SLICE)/views.sdc content-always
 	$(call content_stamp,$@,$(SLICE)/placed.odb $(SLICE)/views.sdc $(SLICE_SCRIPTS),$(PNR_RUN) $(SLICE_VTS))
 
-$(SLICE)/scu_slice.lef $(SLICE)/scu_slice_ss.lib &: $(SLICE)/abstract.hash
-	BUILD_DIR=$(SLICE) VTS="$(SLICE_VTS)" VIEW_SDC=$(SLICE)/views.sdc \
-	    $(PNR_RUN) flow/scu_slice/abstract.tcl > $(SLICE)/logs/abstract.log 2>&1 \
-	    || { tail -20 $(SLICE)/logs/abstract.log; exit 1; }
-	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(SLICE)/logs/abstract.log
+$(SLICE)/scu_slice.lef $(SLICE)/scu_slice_ss.lib $(SLICE)/scu_slice_tt.lib $(SLICE)/scu_slice_ff.lib &: $(SLICE)/abstract.hash
+	for corner in SS TT FF; do \
+	    BUILD_DIR=$(SLICE) VTS="$(SLICE_VTS)" VIEW_SDC=$(SLICE)/views.sdc CORNER=$$corner \
+	        $(PNR_RUN) flow/scu_slice/abstract.tcl > $(SLICE)/logs/abstract_$$corner.log 2>&1 \
+	        || { tail -20 $(SLICE)/logs/abstract_$$corner.log; exit 1; }; \
+	    $(CHECK_LOG) $(PNR_LOG_FAULTS) $(SLICE)/logs/abstract_$$corner.log || exit 1; \
+	done
 
 .PHONY: slice-views
-slice-views: $(SLICE)/scu_slice.lef $(SLICE)/scu_slice_ss.lib
+slice-views: $(SLICE)/scu_slice.lef $(SLICE)/scu_slice_ss.lib $(SLICE)/scu_slice_tt.lib $(SLICE)/scu_slice_ff.lib
 
 # scu_top, with the slice as a hardened block from its placed views
 TOP = $(BUILD)/scu_top
 TOP_VTS = RVT LVT SLVT
 TOP_SDC = constraints/scu_top.func.sdc
 TOP_SCRIPTS = $(FLOW_COMMON) $(wildcard flow/scu_top/*.tcl)
-SLICE_VIEWS = $(SLICE)/scu_slice.lef $(SLICE)/scu_slice_ss.lib
+SLICE_VIEWS = $(SLICE)/scu_slice.lef $(SLICE)/scu_slice_ss.lib $(SLICE)/scu_slice_tt.lib $(SLICE)/scu_slice_ff.lib
 TOP_ENV = BUILD_DIR=$(TOP) VTS="$(TOP_VTS)" SLICE_LEF=$(SLICE)/scu_slice.lef SLICE_LIB=$(SLICE)/scu_slice_ss.lib
 
 .PHONY: top-synth top-floorplan top-place top-groute

@@ -1,6 +1,6 @@
 # Reading, saving and checking a stage of a block
 
-proc read_platform {vts} {
+proc read_platform {vts {corner SS}} {
     set platform $::env(PLATFORM_DIR)
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt $vts {
@@ -11,9 +11,9 @@ proc read_platform {vts} {
     set lib_dir $platform/lib/NLDM
     foreach vt $vts {
         foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+            read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
         }
-        read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+        read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
     }
     read_liberty $lib_dir/fakeram_256x64.lib
     set_dont_use $::dont_use

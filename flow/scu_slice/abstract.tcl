@@ -1,6 +1,9 @@
-# scu_slice views for the top: abstract LEF and an SS timing model from the placed slice
+# scu_slice views for the top: abstract LEF and a timing model of one corner from the placed slice
+# Each corner runs in a session of its own, since a session with several corners loaded gives every
+# model the slow corner's clock-to-output.
 source flow/scu_slice/setup.tcl
-read_platform $vts
+set corner $::env(CORNER)
+read_platform $vts $corner
 read_db $build_dir/placed.odb
 
 # The views are timed from an SDC without driving cells, which would otherwise count the clock
@@ -9,5 +12,7 @@ read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers $build_dir/scu_slice.lef
-write_timing_model -library_name scu_slice_ss $build_dir/scu_slice_ss.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $build_dir/scu_slice.lef
+}
+write_timing_model -library_name scu_slice_[string tolower $corner] $build_dir/scu_slice_[string tolower $corner].lib
