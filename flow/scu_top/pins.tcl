@@ -16,15 +16,17 @@ spread_pins [ports_in_order {e_vis_valid e_vis e_vis_idx e_rep_valid e_rep_idx e
     east M4 [expr {$height / 2 - 30.0}] [expr {$height / 2 + 30.0}]
 
 # South edge on M5, inside the west zone: AHB-Lite with fab_clk, scan_en and the top's own chains
+# but the easternmost (18), whose flops lie towards the east zone.
 set south [ports_in_order {fab_clk fab_rst_n hsel haddr htrans hwrite hsize hwdata hready hreadyout hrdata hresp scan_en}]
-foreach chain {16 17 18 19} {
+foreach chain {16 17 19} {
     lappend south "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 spread_pins $south south M5 1.0 [expr {$west_zone - 1.0}]
 
 # South edge east of each column: the ports of the chains that run through that column's slices
 # Chain 4j + k enters slice 2j and leaves slice 2j + 1, so its pins sit in the gap beside column j
-# (the east zone for the last column) and the functional budget of 410 ps needs no wire across the die.
+# (the east zone for the last column, with chain 18) and the functional budget of 410 ps needs no
+# wire across the die.
 set south_row {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq "scu_slice" && [$inst getOrient] eq "MX"} {
@@ -40,6 +42,9 @@ for {set column 0} {$column < 4} {incr column} {
     for {set k 0} {$k < 4} {incr k} {
         set chain [expr {4 * $column + $k}]
         lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    if {$column == 3} {
+        lappend ports {scan_in[18]} {scan_out[18]}
     }
     spread_pins $ports south M5 $from $to
 }
