@@ -9,16 +9,18 @@ BENCH_BUILD   := $(BUILD)/bench
 BENCH_TOP     := scu_tb
 BENCH_FILES   := tb/scu_ref_model.sv tb/scu_tb_common.sv tb/scu_tb_stimulus.sv \
                  tb/scu_tb_ahb_master.sv tb/scu_tb_credit_rx.sv tb/scu_tb_scoreboard.sv tb/scu_tb.sv
-BENCH_MODELS  := tb/fakeram_256x64.sv $(sort $(wildcard tb/cells/*.v))
+FLOW_HOME     ?= /opt/orfs/flow
+BENCH_CELLS   ?= $(or $(sort $(wildcard tb/cells/*.v)),$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v)
+BENCH_MODELS  := tb/fakeram_256x64.sv $(BENCH_CELLS)
 BENCH_SOURCES := $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES)
 BENCH_TESTS   := workload dense_replay short_batches credit_starvation \
                  apply_midstream special_values registers resets
 BENCH_SEED    ?= 1
 BENCH_PERIOD  := 0.909
 
-# A run passes when its last line of its own is BENCH PASS and nothing failed before it.
+# A run passes when it exits with 0, its own last line is BENCH PASS and no error was printed.
 define bench_verdict
-grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(1)
+grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL\|%Error\|^ERROR\|Assertion failed' $(1)
 endef
 
 $(BENCH_BUILD)/obj/V$(BENCH_TOP): $(BENCH_SOURCES) tb/bench.mk
@@ -34,8 +36,9 @@ bench: $(BENCH_BUILD)/obj/V$(BENCH_TOP)
 	  log=$(BENCH_BUILD)/$$test.log; \
 	  start=$$(date +%s.%N); \
 	  $(BENCH_BUILD)/obj/V$(BENCH_TOP) +test=$$test +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if $(call bench_verdict,$$log); then verdict=pass; else verdict=FAIL; failed=1; fi; \
+	  if [ $$status -eq 0 ] && $(call bench_verdict,$$log); then verdict=pass; else verdict=FAIL; failed=1; fi; \
 	  printf '%-20s %-5s %6.1f s  %s\n' $$test $$verdict $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; \
 	exit $$failed
@@ -46,7 +49,8 @@ bench-poppy:
 	for test in $(BENCH_TESTS); do \
 	  log=$(BENCH_BUILD)/poppy/$$test.log; \
 	  $(SIM_POPPY) $(BENCH_SOURCES) +test=$$test +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	  if $(call bench_verdict,$$log); then verdict=pass; else verdict=FAIL; failed=1; fi; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && $(call bench_verdict,$$log); then verdict=pass; else verdict=FAIL; failed=1; fi; \
 	  printf '%-20s %-5s %s\n' $$test $$verdict "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; \
 	exit $$failed

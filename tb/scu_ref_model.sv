@@ -214,7 +214,7 @@ package scu_ref_model;
     return box.keep || (overlaps(box, set) && !excluded(box, set) && !small_box(box, set));
   endfunction
 
-  // Visibility vector of one lane under a batch's sets and enable mask
+  // Visibility vector of one lane
   function automatic logic [7:0] visibility(logic [575:0] pos, int lane, logic present,
                                             cascade_sets_t sets, logic [7:0] enable);
     logic [7:0] vector;
@@ -229,7 +229,7 @@ package scu_ref_model;
     return vector;
   endfunction
 
-  // Read-back of a held slice word: coordinates sign-extended, scales zero-extended
+  // Read-back of a slice word: coordinates sign-extended, scales not
   function automatic logic [31:0] slice_word_read(slice_set_t set, int word);
     if (word == W_CONTROL)
       return {31'b0, set[W_CONTROL][0]};

@@ -1,7 +1,4 @@
-// Self-checking top-level testbench of the shadow cascade cull unit.
-// Each run (+test=NAME) drives the west port and the register port, and the
-// scoreboard checks every visibility vector and replay transfer against the
-// reference model. The replay receiver owns the credits and checks their use.
+// Self-checking top-level testbench, one run per +test=NAME
 module scu_tb;
   import scu_ref_model::*;
   import scu_tb_common::*;
@@ -173,10 +170,12 @@ module scu_tb;
     end
   end
 
-  always @(posedge geo_clk)
+  always @(posedge geo_clk) begin
     run_cycles <= run_cycles + 1;
+    geo_cycle  <= run_cycles + 1;
+  end
 
-  // Watchdog, and an early end once the errors are many
+  // Watchdog and error limit
   initial begin
     wait (run_cycles > cycle_limit || errors > 200);
     if (run_cycles > cycle_limit)
@@ -205,7 +204,7 @@ module scu_tb;
       error($sformatf("read of %h answered %s", addr, status.name()));
   endtask
 
-  // Reads one address and compares it with the register model
+  // Read against the register model
   task automatic reg_check(logic [11:0] addr);
     logic [31:0] data;
     logic [31:0] expected;
@@ -282,7 +281,7 @@ module scu_tb;
     reg_write(A_ENABLE, {24'b0, enable});
   endtask
 
-  // The nested cascades of a real scene, finer inside coarser, exclusion as software sets it
+  // Nested cascades, exclusion as software sets it
   task automatic program_nested(logic [7:0] enable);
     slice_set_t sets [CASCADES];
     for (int c = 0; c < CASCADES; c++)
@@ -349,6 +348,8 @@ module scu_tb;
       if (presented && sb.beats_taken != taken_before) begin
         presented = 1'b0;
         if (closes) begin
+          if (length == BATCH_BEATS)
+            close_by_count = 1'b0;
           if (lengths.size() == 0 || stop_stream)
             break;
           length = lengths.pop_front();
@@ -384,13 +385,13 @@ module scu_tb;
     w_last  = 1'b0;
   endtask
 
-  // One sustained stream, then wait for every replay to finish
+  // Stream, then drain
   task automatic run_batches(int lengths[$], scene_t scene, int limit);
     stream(lengths, scene);
     wait_idle(limit);
   endtask
 
-  // ---------------------------------------------------------------- runs
+  // Runs
 
   task automatic test_workload();
     int  lengths[$];
@@ -439,7 +440,21 @@ module scu_tb;
     for (int i = 0; i < 70; i++)
       lengths.push_back(choices[$urandom_range(choices.size() - 1)]);
     single_percent = 15;
+    gap_percent    = 10;
     run_batches(lengths, SCENE_CASCADES, 20000);
+  endtask
+
+  // Both banks held, the older batch waiting for credit that does not come. The sequencer may
+  // already have moved on to the newer batch, so the close queue holds one entry or none.
+  int status_checks = 0;
+
+  task automatic check_stalled_status();
+    logic [31:0] data;
+    status_checks++;
+    reg_read(A_STATUS, data);
+    if (data[7] !== 1'b0 || data[1:0] < 2 || data[3:2] < 2 || data[5:4] > 2'd1 || data[6] !== 1'b1 ||
+        int'(data[21:16]) != rx.held)
+      error($sformatf("STATUS %h with both banks held and %0d credits granted", data, rx.held));
   endtask
 
   task automatic test_credit_starvation();
@@ -459,9 +474,11 @@ module scu_tb;
         done = 1'b1;
       end
       begin
-        // Long stretches without credit, short bursts of credit
+        // Credit withheld in long stretches
         while (!done) begin
           repeat (600 + $urandom_range(900)) @(negedge geo_clk);
+          if (sb.banks_held() && rx.held == 0)
+            check_stalled_status();
           rx.withhold = 1'b0;
           repeat (10 + $urandom_range(60)) @(negedge geo_clk);
           rx.withhold = 1'b1;
@@ -472,10 +489,13 @@ module scu_tb;
     wait_idle(20000);
     if (sb.stalls_seen == 0)
       error("credit starvation never filled both banks");
-    note($sformatf("%0d input stalls on full banks", sb.stalls_seen));
+    note($sformatf("%0d input stalls on full banks, STATUS read %0d times while both were held",
+                   sb.stalls_seen, status_checks));
+    if (status_checks == 0)
+      error("STATUS never read while both banks were held");
   endtask
 
-  // A new set for each apply: moved regions, new scales, a new enable mask
+  // Next set for an apply
   task automatic next_midstream_sets(int round, output slice_set_t sets [CASCADES], output logic [7:0] enable);
     real shift;
     enable = 8'($urandom) | 8'h81;
@@ -503,20 +523,21 @@ module scu_tb;
     request_apply();
     for (int i = 0; i < 200; i++)
       lengths.push_back(60 + int'($urandom_range(300)));
+    gap_percent = 5;
     fork
       stream(lengths, SCENE_CASCADES);
       begin
         for (int round = 0; round < 5; round++) begin
           repeat (200 + $urandom_range(400)) @(negedge geo_clk);
 
-          // Rewrite the programmed sets while beats flow
+          // Rewrite sets while beats flow
           next_midstream_sets(round, sets, enable);
           program_sets(sets, enable);
           reg_check(slice_addr(round, W_XLO));
           reg_check(slice_addr(round, W_ACTIVE + W_XHI));
           reg_check(A_ACTIVE_ENABLE);
 
-          // Apply, and read the request back while no first beat can take it
+          // Apply and read back pending
           hold_first = 1'b1;
           repeat (2) @(negedge geo_clk);
           reg_write(A_APPLY, 32'h1);
@@ -542,7 +563,7 @@ module scu_tb;
       error($sformatf("%0d applies taken, expected 6", sb.applies_taken));
   endtask
 
-  // Bounds at and near the extreme codes, texel grids at extreme origins and scales
+  // Extreme bounds, origins and scales
   task automatic special_sets(output slice_set_t sets [CASCADES]);
     for (int c = 0; c < CASCADES; c++)
       sets[c] = open_set();
@@ -571,7 +592,7 @@ module scu_tb;
     sets[7][W_SCALE_Y]  = 24'hffffff;
   endtask
 
-  // Open sides for casters beyond the range, near-extreme closed sides for comparison
+  // Sets for casters beyond the range
   task automatic beyond_sets(output slice_set_t sets [CASCADES]);
     for (int c = 0; c < CASCADES; c++)
       sets[c] = nested_set(c, 1'b0);
@@ -597,7 +618,7 @@ module scu_tb;
     slice_set_t sets [CASCADES];
     int         lengths[$];
 
-    // Special coordinates, single lanes in either position
+    // Special coordinates and single lanes
     special_sets(sets);
     program_sets(sets, 8'hff);
     request_apply();
@@ -625,19 +646,25 @@ module scu_tb;
     lengths = '{30, 1};
     run_batches(lengths, SCENE_CASCADES, 10000);
 
+    // Boxes ending on region bounds
+    program_nested(8'hff);
+    request_apply();
+    lengths = '{256};
+    run_batches(lengths, SCENE_EDGES, 10000);
+
     // Survivors only in the first cascade, the rest excluded
     program_nested(8'hff);
     request_apply();
     lengths = '{70, 2};
     run_batches(lengths, SCENE_FINEST, 10000);
 
-    // Only cascades 0 and 1 enabled, every survivor in cascade 0
+    // Survivors in cascade 0 of 0 and 1
     program_nested(8'h03);
     request_apply();
     lengths = '{20};
     run_batches(lengths, SCENE_FINEST, 10000);
 
-    // Survivors in the first words only, empty last words
+    // Empty last words
     program_nested(8'hff);
     request_apply();
     outside_from = 40;
@@ -660,7 +687,7 @@ module scu_tb;
       for (int word = 0; word < 64; word++)
         reg_check(slice_addr(c, word));
 
-    // Every word of every slice: write a pattern, then read all back
+    // Write every word, read all back
     for (int c = 0; c < CASCADES; c++)
       for (int word = 0; word < 64; word++) begin
         pattern = $urandom;
@@ -710,7 +737,7 @@ module scu_tb;
     for (int c = 0; c < CASCADES; c++)
       reg_check(slice_addr(c, W_XLO));
 
-    // IDLE and BUSY answer at once, and pipelined transfers back to back
+    // IDLE, BUSY and back-to-back transfers
     base = int'(slice_addr(6, W_XLO));
     ahb.add(2'b00, 1'b0, 12'(base), 3'b010, 0);
     ahb.add(2'b10, 1'b1, 12'(base), 3'b010, 32'h0012_3456);
@@ -873,7 +900,7 @@ module scu_tb;
     logic [31:0] data;
     ahb_status_t status;
 
-    // geo_clk reset alone in mid-traffic, with w_valid held high across it
+    // geo_clk reset alone in mid-traffic
     program_nested(8'hff);
     request_apply();
     for (int i = 0; i < 12; i++)
@@ -921,6 +948,9 @@ module scu_tb;
             fab_reset(FAB_RESET_CYCLES);
           end
         join
+        ahb.read(A_ID, data, status);
+        if (status == AHB_OKAY && data !== ID_VALUE)
+          error($sformatf("first read after both resets gives %h", data));
         repeat (6) @(negedge fab_clk);
         reg_check(A_ENABLE);
         program_nested(8'h7e);
@@ -934,7 +964,7 @@ module scu_tb;
     run_batches(lengths, SCENE_CASCADES, 5000);
   endtask
 
-  // ---------------------------------------------------------------- end of run
+  // End of a run
 
   task automatic finish_run();
     if (sb.latency_seen)

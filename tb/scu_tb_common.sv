@@ -7,13 +7,14 @@ package scu_tb_common;
     AHB_ABANDONED
   } ahb_status_t;
 
-  int errors = 0;
-  int shown_limit = 40;
+  int     errors = 0;
+  int     shown_limit = 40;
+  longint geo_cycle = 0;
 
   function automatic void error(string message);
     errors++;
     if (errors <= shown_limit)
-      $display("ERROR %0t ps: %s", $time, message);
+      $display("ERROR cycle %0d: %s", geo_cycle, message);
     else if (errors == shown_limit + 1)
       $display("ERROR further errors are counted but not shown");
   endfunction

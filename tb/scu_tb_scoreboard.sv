@@ -1,8 +1,4 @@
-// Scoreboard: predicts every visibility vector and replay transfer from the
-// beats taken on the west port and the register sets that software applied.
-// Each beat is checked at exactly VIS_LATENCY cycles; each batch's survivors
-// must leave in cascade and index order, once each, followed by one
-// end-of-batch transfer. It also predicts w_ready from the bank use.
+// Scoreboard of the visibility and replay outputs and of w_ready
 module scu_tb_scoreboard (
   input logic         geo_clk,
   input logic         geo_rst_n,
@@ -153,6 +149,10 @@ module scu_tb_scoreboard (
     slice = int'(addr[11:8]) - 1;
     if (slice < CASCADES && word < SET_WORDS)
       programmed[slice][word] = slice_word_hold(word, data);
+  endfunction
+
+  function automatic bit banks_held();
+    return ready_rule == READY_LOW;
   endfunction
 
   function automatic bit idle();

@@ -8,7 +8,8 @@ package scu_tb_stimulus;
     SCENE_SPECIAL,
     SCENE_OUTSIDE,
     SCENE_FINEST,
-    SCENE_BEYOND
+    SCENE_BEYOND,
+    SCENE_EDGES
   } scene_t;
 
   // Cluster state of the cascade scene
@@ -214,6 +215,39 @@ package scu_tb_stimulus;
     return pos;
   endfunction
 
+  // Boxes that end on a bound of the nested cascades, or one code either side of it. The codes
+  // are exact in FP32, so floor and ceiling are the code itself.
+  function automatic logic [575:0] edge_beat();
+    logic [575:0] pos;
+    int           cascade;
+    int           axis;
+    int           edge_code;
+    int           inward;
+    real          texel;
+    real          centre;
+
+    pos = '0;
+    for (int lane = 0; lane < 2; lane++) begin
+      cascade = int'($urandom_range(CASCADES - 1));
+      texel   = radius(cascade) / 256.0;
+      axis    = int'($urandom_range(2));
+      centre  = uniform(-radius(cascade), radius(cascade)) * 0.5;
+      pos     = triangle(pos, lane, centre, centre, 3.0 * texel);
+      if ($urandom_range(1) == 1) begin
+        edge_code = (axis == 2) ? int'($signed(code(1.0))) - 1 : int'($signed(code(radius(cascade)))) - 1;
+        inward    = -1;
+      end else begin
+        edge_code = (axis == 2) ? int'($signed(code(-0.9))) : int'($signed(code(-radius(cascade))));
+        inward    = 1;
+      end
+      edge_code = edge_code + int'($urandom_range(2)) - 1;
+      for (int vertex = 0; vertex < 3; vertex++)
+        pos[at(lane, vertex, axis) +: 32] =
+          fp32(real'(edge_code + inward * vertex * int'(texel * 4194304.0 * 2.0)) / 4194304.0);
+    end
+    return pos;
+  endfunction
+
   function automatic logic [575:0] beat(scene_t scene);
     logic [575:0] pos;
 
@@ -221,6 +255,7 @@ package scu_tb_stimulus;
       SCENE_CASCADES: return cascade_beat();
       SCENE_SPECIAL:  return special_beat();
       SCENE_BEYOND:   return beyond_beat();
+      SCENE_EDGES:    return edge_beat();
       default: ;
     endcase
 
