@@ -804,33 +804,37 @@ module scu_tb;
     reg_check(slice_addr(0, W_STATUS));
   endtask
 
-  // Bridge transfer cut by a reset at every cycle of its length
+  // Bridge transfer cut by a reset at every cycle of its length, to a top and to a slice register
   task automatic sweep_bridge();
     logic [31:0] data;
     logic [31:0] start;
+    logic [11:0] target;
     ahb_status_t status;
     longint      asserted;
     int          length;
     int          points;
+    int          geo_outcomes [3] = '{0, 0, 0};
+    int          fab_outcomes [3] = '{0, 0, 0};
 
-    // Length of a plain transfer in fab_clk cycles
-    reg_write(A_ENABLE, 32'h3c);
+    // Length of a slice read in fab_clk cycles
     reg_write(slice_addr(0, W_XLO), 32'h0012_3456);
     ahb.read(slice_addr(0, W_XLO), data, status);
     length = int'(ahb.responses[0].end_cycle - ahb.address_cycle);
-    note($sformatf("a register read takes %0d fab_clk cycles", length));
-
-    // geo_clk reset at each geo_clk cycle of a read and of a write
+    note($sformatf("a slice register read takes %0d fab_clk cycles", length));
     points = (length + 2) * FAB_HALF_PS * 2 / (geo_high_ps + geo_low_ps) + 1;
-    for (int write = 0; write < 2; write++)
+
+    for (int kind = 0; kind < 4; kind++) begin
+      target = (kind < 2) ? slice_addr(CASCADES - 1, W_ZHI) : A_ENABLE;
+
+      // geo_clk reset at each geo_clk cycle
       for (int point = 0; point < points; point++) begin
-        reg_write(A_ENABLE, 32'ha5);
+        reg_write(target, 32'ha5);
         fork
           begin
-            if (write == 1)
-              ahb.write(A_ENABLE, 32'h5a, status);
+            if (kind % 2 == 1)
+              ahb.write(target, 32'h5a, status);
             else
-              ahb.read(A_ENABLE, data, status);
+              ahb.read(target, data, status);
           end
           begin
             start = 32'(ahb.cycle);
@@ -840,11 +844,12 @@ module scu_tb;
             geo_reset(GEO_RESET_CYCLES);
           end
         join
+        geo_outcomes[int'(status)]++;
         if (status == AHB_OKAY && ahb.responses[0].end_cycle > asserted + 4)
           error($sformatf("transfer pending at a geo_clk reset answered OKAY %0d fab_clk cycles later",
                           ahb.responses[0].end_cycle - asserted));
-        if (status == AHB_OKAY && write == 0 && data !== 32'ha5)
-          error($sformatf("read cut by a geo_clk reset returned %h", data));
+        if (status == AHB_OKAY && kind % 2 == 0 && data !== 32'ha5)
+          error($sformatf("read of %h cut by a geo_clk reset returned %h", target, data));
         if (status == AHB_ABANDONED)
           error("transfer abandoned without a fab_clk reset");
 
@@ -854,21 +859,20 @@ module scu_tb;
         if (status == AHB_OKAY && data !== ID_VALUE)
           error($sformatf("first read after a geo_clk reset gives %h", data));
         repeat (5) @(negedge fab_clk);
-        reg_check(A_ENABLE);
+        reg_check(target);
         reg_check(A_ID);
       end
 
-    // fab_clk reset at each fab_clk cycle of a read and of a write
-    for (int write = 0; write < 2; write++)
+      // fab_clk reset at each fab_clk cycle; the next transfer gets its own data
       for (int point = 0; point <= length + 1; point++) begin
-        reg_write(A_ENABLE, 32'h3c);
+        reg_write(target, 32'h3c);
         reg_write(slice_addr(0, W_XLO), 32'h0012_3456);
         fork
           begin
-            if (write == 1)
-              ahb.write(A_ENABLE, 32'h69, status);
+            if (kind % 2 == 1)
+              ahb.write(target, 32'h69, status);
             else
-              ahb.read(A_ENABLE, data, status);
+              ahb.read(target, data, status);
           end
           begin
             start = 32'(ahb.cycle);
@@ -877,21 +881,27 @@ module scu_tb;
             fab_reset(FAB_RESET_CYCLES);
           end
         join
-        if (status == AHB_OKAY && write == 0 && data !== 32'h3c)
-          error($sformatf("read cut by a fab_clk reset returned %h", data));
+        fab_outcomes[int'(status)]++;
+        if (status == AHB_OKAY && kind % 2 == 0 && data !== 32'h3c)
+          error($sformatf("read of %h cut by a fab_clk reset returned %h", target, data));
         if (status == AHB_ERROR)
           error("transfer cut by a fab_clk reset answered ERROR");
 
-        // The next transfer gets its own data, never the abandoned one's
         ahb.read(slice_addr(0, W_XLO), data, status);
         if (status != AHB_OKAY || data !== 32'h0012_3456)
           error($sformatf("first read after a fab_clk reset answered %s with %h", status.name(), data));
-        ahb.read(A_ENABLE, data, status);
-        if (status != AHB_OKAY || !(data === 32'h3c || (write == 1 && data === 32'h69)))
-          error($sformatf("ENABLE after an abandoned transfer answered %s with %h", status.name(), data));
+        ahb.read(target, data, status);
+        if (status != AHB_OKAY || !(data === 32'h3c || (kind % 2 == 1 && data === 32'h69)))
+          error($sformatf("%h after an abandoned transfer answered %s with %h", target, status.name(), data));
         else
-          sb.write_model(A_ENABLE, data);
+          sb.write_model(target, data);
       end
+    end
+
+    note($sformatf("geo_clk reset at %0d points: %0d transfers OKAY, %0d ERROR", 4 * points,
+                   geo_outcomes[AHB_OKAY], geo_outcomes[AHB_ERROR]));
+    note($sformatf("fab_clk reset at %0d points: %0d transfers OKAY, %0d abandoned", 4 * (length + 2),
+                   fab_outcomes[AHB_OKAY], fab_outcomes[AHB_ABANDONED]));
   endtask
 
   task automatic test_resets();
