@@ -60,7 +60,7 @@ West triangle input
 
 A beat is taken at a rising edge where ``w_valid`` and ``w_ready`` are both 1. The two lanes of the k-th beat of a batch carry batch indices 2k and 2k+1. Each ``w_tri_en`` bit is honoured alone, so a lane that is absent never passes, is never replayed and has its visibility bits and valid bit at 0, while the beat still takes its two indices. A batch closes on a beat with ``w_last`` or on its 8,192nd beat, whichever comes first, and the next beat starts a new batch at index 0.
 
-``w_ready`` is 0 during ``geo_rst_n`` and rises at the first edge after reset ends. It falls only when a beat closes the filling bank while the other bank is not free, and rises again one cycle after that bank becomes free. It never depends combinationally on ``w_valid``. ``w_valid`` may fall without a transfer (the block needs no hold of an offered beat).
+``w_ready`` is 0 during ``geo_rst_n`` and rises at the first edge after reset ends. It falls only when a beat closes the filling bank while the other bank is not free, and rises again at the edge after the one at which that bank's end-of-batch transfer is sent. It never depends combinationally on ``w_valid``. ``w_valid`` may fall without a transfer (the block needs no hold of an offered beat).
 
 East visibility output
 ----------------------
@@ -206,7 +206,7 @@ Top registers
    * - 0x010
      - ``STATUS``
      - RO
-     - [1:0] bank 0 state, [3:2] bank 1 state (0 free, 1 filling, 2 full, 3 replaying), [5:4] close queue entries, [6] replay busy, [7] ``w_ready``, [9:8] bank b read: bank b is replaying and every cascade of its batch that is replayed has reported its last read, [21:16] credits
+     - [1:0] bank 0 state, [3:2] bank 1 state (0 free, 1 filling, 2 full, 3 replaying), [5:4] close queue entries, [6] replay busy: a batch is being replayed or a transfer waits in the east FIFO, [7] ``w_ready``, [9:8] bank b read: bank b is replaying and every cascade of its batch that is replayed has reported its last read, [21:16] credits
    * - 0x014
      - ``BATCHES``
      - RO
@@ -263,7 +263,7 @@ Each slice c holds a programmed set, written by software, and an active set, whi
      - RO
      - [0] replay reader busy, [1] bank 0 has a non-empty word, [2] bank 1 has a non-empty word
 
-Coordinate-format fields read back sign-extended to 32 bits. Every register resets to 0. A bound holding 0x800000 (a low bound) or 0x7FFFFF (a high bound) leaves that side open. Software programs ``FINER_ENABLE`` of slice c equal to bit c - 1 of ``ENABLE``, and 0 in slice 0.
+Coordinate-format fields read back sign-extended to 32 bits and scales zero-extended. A write to a read-only register answers OKAY and changes nothing. With ``cf_we`` and ``cf_re`` both set, the write lands and the read returns the value from before it, and a read of ``ACTIVE_*`` in the cycle of a load returns the set from before the load. Every register resets to 0. A bound holding 0x800000 (a low bound) or 0x7FFFFF (a high bound) leaves that side open. Software programs ``FINER_ENABLE`` of slice c equal to bit c - 1 of ``ENABLE``, and 0 in slice 0.
 
 Applying a register set
 -----------------------

@@ -85,7 +85,7 @@ module scu_replay_seq
   assign head_pop = !running && head_ready;
   assign finish   = running && (to_start == '0) && (started == '0) && !sending && !awaiting_lastrd
                     && (fifo_count != (FIFO_PTR_W+1)'(FIFO_DEPTH));
-  assign busy     = running;
+  assign busy     = running || (fifo_count != '0);
 
   // Cascade starts
   // The next cascade starts in the cycle its predecessor's last read comes back, so the next
