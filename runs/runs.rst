@@ -1,0 +1,48 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the setup uncertainty, in ps. Overflow is the global router's total in tracks. Area is the placed cell area (standard cells and macros) in um2. The record of each run is the .rst file of the same number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - commit
+   * - 01
+     - both
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - slice 4,482, top 41,939 with slices
+     - 15fd357
+   * - 02
+     - slice
+     - global placement
+     - +24.4
+     - 0
+     - +19.9 (ideal clock)
+     - -
+     - -
+     - 5,006
+     - 5fa312b
+   * - 03
+     - top
+     - global route
+     - -58.5
+     - -4,860
+     - +19.8 (ideal clock)
+     - 40,771
+     - -
+     - 86,825
+     - 15fd357
