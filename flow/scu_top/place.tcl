@@ -4,6 +4,8 @@ read_platform $vts
 read_slice_views
 load_stage floorplan
 
+source flow/scu_top/regions.tcl
+
 # First spread for the scan order
 global_placement -density 0.60
 
@@ -14,13 +16,16 @@ stitch_scan_chains {{geo_clk 16 3} {fab_clk 19 1}} $build_dir/scan_chains.txt
 
 # Port buffers
 buffer_ports -inputs -outputs
+adopt_zone_cells
 
 # Timing-driven placement
-global_placement -timing_driven -skip_initial_place -density 0.60
+# The placer may not buffer or size here, because its new cells would join no region.
+global_placement -timing_driven -skip_initial_place -density 0.60 -keep_resize_below_overflow 0
 
 # Repair and legalize
 estimate_parasitics -placement
 repair_design
+adopt_zone_cells
 detailed_placement
 
 # Setup repair
@@ -30,6 +35,7 @@ puts "before setup repair"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 repair_timing -setup
+adopt_zone_cells
 detailed_placement
 check_placement -verbose
 check_macros {R0 MX}

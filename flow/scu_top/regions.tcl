@@ -1,0 +1,179 @@
+# scu_top placement regions: spine midpoint registers at the midpoint, the corridor kept for the spine
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Slice rows and corridor
+set north {}
+set south {}
+set slice_west {}
+set slice_east {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "scu_slice"} continue
+    set box [$inst getBBox]
+    lappend slice_west [$box xMin]
+    lappend slice_east [$box xMax]
+    if {[$inst getOrient] eq "R0"} { lappend north [list [$box xMin] [$box xMax] [$box yMin]] } else { lappend south [$box yMax] }
+}
+set corridor_low [tcl::mathfunc::max {*}$south]
+set corridor_high [tcl::mathfunc::min {*}[lmap slice $north { lindex $slice 2 }]]
+set slice_west [tcl::mathfunc::min {*}$slice_west]
+set slice_east [tcl::mathfunc::max {*}$slice_east]
+
+# Midpoint of the spine, the gap between the second and third columns
+set north [lsort -integer -index 0 $north]
+set midpoint [expr {([lindex $north 1 1] + [lindex $north 2 0]) / 2}]
+
+# Midpoint registers, by name
+# The replay sequencer talks to batch control without a register between them, so both sit in
+# the west zone, and every replay register of the spine sits at the midpoint to keep the spine's
+# reach at half the corridor either way.
+set midpoint_patterns {
+    {^u_spine\.(far_(valid|first|last|load|keep|bank|beat|box|cf_we|cf_re|cf_addr|cf_wdata|rdata_q)|pass_aligned|slice_cf_sel)}
+    {^u_spine\.((near|far)_rp_(valid_q|idx_q|bank|last_word)|rp_done|rp_lastrd|slice_rp_(start|go))}
+}
+set group_members {}
+set midpoint_area 0
+foreach inst [$block getInsts] {
+    foreach pattern $midpoint_patterns {
+        if {[regexp $pattern [$inst getName]]} {
+            lappend group_members $inst
+            set master [$inst getMaster]
+            set midpoint_area [expr {$midpoint_area + double([$master getWidth]) * [$master getHeight]}]
+            break
+        }
+    }
+}
+if {![llength $group_members]} { stop_flow "no midpoint registers found" }
+
+# Midpoint region
+# The registers fill the corridor's rows there to about half.
+set row_height [expr {$corridor_high - $corridor_low - 2 * round(1.08 * $dbu)}]
+set midpoint_half [expr {round($midpoint_area / $row_height / 0.5 / 2)}]
+set midpoint_low [expr {$midpoint - $midpoint_half}]
+set midpoint_high [expr {$midpoint + $midpoint_half}]
+set region [odb::dbRegion_create $block spine_midpoint]
+odb::dbBox_create $region $midpoint_low $corridor_low $midpoint_high $corridor_high
+set group [odb::dbGroup_create $region spine_midpoint]
+foreach inst $group_members { $group addInst $inst }
+puts [format "midpoint region: %d registers from x %.2f to %.2f um" [llength $group_members] \
+    [expr {$midpoint_low / double($dbu)}] [expr {$midpoint_high / double($dbu)}]]
+
+# Zone registers, by name
+set zone_patterns {
+    west {^u_(front|batch_ctrl|replay_seq|reg_bridge|ahb_slave|top_regs|reset_pipe)\.}
+    west {^u_spine\.near_rdata_d}
+    east {^u_vis_assembler\.}
+}
+set zone_of [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} continue
+    foreach {zone pattern} $zone_patterns {
+        if {[regexp $pattern [$inst getName]]} { dict set zone_of [$inst getName] $zone; break }
+    }
+}
+
+# Merge cells
+# Logic behind a slice output merges the columns' read-back and replay buses. It belongs to no
+# zone, so it stays in the corridor beside its columns.
+set merge [dict create]
+set todo {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "scu_slice"} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend todo [$iterm getNet] }
+    }
+}
+while {[llength $todo]} {
+    set todo [lassign $todo net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[dict exists $merge $name] || [dict exists $zone_of $name] || [$inst getGroup] ne "NULL"} continue
+        if {[[$inst getMaster] isBlock] || [regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} continue
+        dict set merge $name 1
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend todo [$output getNet] }
+        }
+    }
+}
+
+# Logic in front of each zone register joins its zone; logic that two zones share joins neither.
+set claimed [dict create]
+dict for {name zone} $zone_of {
+    set todo {}
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getMTerm] getName] in {SI SE CLK}} continue
+        lappend todo [$iterm getNet]
+    }
+    set seen [dict create]
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set driver [$inst getName]
+            if {[dict exists $zone_of $driver] || [dict exists $merge $driver] || [$inst getGroup] ne "NULL"} continue
+            if {[[$inst getMaster] isBlock] || [regexp {^(SDF|ICG|TAP)} [[$inst getMaster] getName]]} continue
+            if {[dict exists $claimed $driver] && [dict get $claimed $driver] ne $zone} {
+                dict set claimed $driver shared
+                continue
+            }
+            if {[dict exists $claimed $driver]} continue
+            dict set claimed $driver $zone
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend todo [$input getNet] }
+            }
+        }
+    }
+}
+dict for {name zone} $claimed {
+    if {$zone ne "shared"} { dict set zone_of $name $zone }
+}
+
+# Zone regions
+set zone_boxes [dict create \
+    west [list [$core xMin] [$core yMin] $slice_west [$core yMax]] \
+    east [list $slice_east [$core yMin] [$core xMax] [$core yMax]]]
+set zone_groups [dict create]
+dict for {zone box} $zone_boxes {
+    set region [odb::dbRegion_create $block "zone_$zone"]
+    odb::dbBox_create $region {*}$box
+    dict set zone_groups $zone [odb::dbGroup_create $region "zone_$zone"]
+}
+set counts [dict create west 0 east 0]
+dict for {name zone} $zone_of {
+    [dict get $zone_groups $zone] addInst [$block findInst $name]
+    dict incr counts $zone
+}
+puts "zone cells: west [dict get $counts west], east [dict get $counts east],\
+    merge [dict size $merge], shared [llength [lsearch -all [dict values $claimed] shared]]"
+
+# Cells that repair adds join the zone they stand in, since the legalizer keeps every other cell
+# out of a region.
+proc adopt_zone_cells {} {
+    set block [ord::get_db_block]
+    set adopted 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        lassign [$inst getLocation] x y
+        foreach group [$block getGroups] {
+            set region [$group getRegion]
+            if {$region eq "NULL"} continue
+            foreach box [$region getBoundaries] {
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    $group addInst $inst
+                    incr adopted
+                    break
+                }
+            }
+            if {[$inst getGroup] ne "NULL"} break
+        }
+    }
+    puts "cells joined to their regions: $adopted"
+}
