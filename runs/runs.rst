@@ -46,3 +46,13 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - -
      - 86,825
      - 15fd357
+   * - 04
+     - top
+     - global route
+     - -379.8
+     - -22,298
+     - +18.5 (ideal clock)
+     - 26,461
+     - -
+     - 86,728
+     - 6ac4169
