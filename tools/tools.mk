@@ -15,6 +15,7 @@ PNR_LOG_FAULTS = -pattern {^ERROR}
 
 # Simulation and equivalence
 SIM_RUN = poppy sim
+SIM_POPPY = poppy sim --top scu_tb --threads $(THREADS) --timescale 1ns/1ps
 EQUIV_RUN = eqcheck --config
 
 include tools/equiv.mk
