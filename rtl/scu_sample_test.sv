@@ -1,4 +1,4 @@
-// Does a texel-space interval hold a sample centre (4k + 2 in quarter texels)
+// Sample-centre test of one texel-space interval, centres lying at 4k + 2 quarter texels
 module scu_sample_test
   import scu_pkg::*;
 (

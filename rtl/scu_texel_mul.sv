@@ -1,11 +1,11 @@
 // Scales one box coordinate into the cascade's texel grid, (coordinate - origin) x scale, and
-// rounds it outward to quarter texels: down for a box minimum, up for a maximum (CEILING).
+// rounds it outward to quarter texels, down for a box minimum and up for a maximum (CEILING).
 // The first cycle registers the 25-bit difference. The second multiplies it by the scale,
 // which the caller has registered in the same cycle, adds the rounding offset of a ceiling
 // and registers the result.
 //
-// The whole product sits in the second cycle because a 25 x 12 half product behind the
-// subtract missed the first cycle at the slow corner, while one 25 x 24 product with the
+// The whole product sits in the second cycle because in trial synthesis a 25 x 12 half product
+// behind the subtract missed the first cycle at the slow corner, while one 25 x 24 product with the
 // offset folded into its adder tree fits the second, with fewer registers than a split.
 module scu_texel_mul
   import scu_pkg::*;
