@@ -34,7 +34,7 @@ A box is (xmin, xmax, ymin, ymax, zmin, zmax): for each axis, the minimum of the
 
 A cascade region is six bounds in the same code. The region holds the closed intervals [XLO, XHI], [YLO, YHI], [ZLO, ZHI]. A low bound of 0x800000 or a high bound of 0x7FFFFF opens that side, because every code compares inside it. Every other code is a closed bound that no saturated box coordinate can reach from beyond the range. For example a wall with every vertex at z = -3.0 saturates to zmin = zmax = 0x800000 and still overlaps a cascade whose near bound ZLO is 0x800000, the open code (finding DR-8 of the review).
 
-Texel grid: each cascade has an origin (coordinate code) and a scale in texels per coordinate unit (unsigned, 16 integer and 8 fraction bits). The texel coordinate of a box coordinate x is t = (x - origin) x scale, formed exactly with 30 fraction bits and then rounded outward to quarter texels (2 fraction bits): floor for minima and ceiling for maxima. It saturates to a 22-bit signed quarter-texel code.
+Texel grid: each cascade has an origin (coordinate code) and a scale in texels per coordinate unit (unsigned, 16 integer and 8 fraction bits). The texel coordinate of a box coordinate x is t = (x - origin) x scale, formed exactly with 30 fraction bits and then rounded outward to quarter texels (2 fraction bits): floor for minima and ceiling for maxima. With 24-bit coordinates and scales the result always lies within plus or minus 2^20 quarter texels (the largest case is the ceiling of (2^24 - 1)^2 / 2^28), so it fits a 22-bit signed code without saturation.
 
 Cull function
 -------------
@@ -89,6 +89,8 @@ Pipeline and latency
 
 A beat taken at edge n therefore reaches ``e_vis`` at edge n + 10 and the receiver takes it at edge n + 11: 11 cycles, of the 18 allowed. Every slice sees the beat 4 or 5 cycles after it was taken and every pass bit arrives at the assembler at edge n + 8, so every slice has the same depth and the assembler needs no alignment. Nothing after the west input register ever stalls. The 7 spare cycles are left for closure, and no wire in the plan spans more than about 230 um in one cycle.
 
+Inside a slice the three stages after the input register split the work as follows. The first holds the twelve compares per lane of the box test and the exclusion, registered as one bit per lane, and the 25-bit differences to the texel origin. The second holds the eight 25 x 24 products with their outward rounding, the ceiling's rounding constant added in the multiplier's adder tree. The third holds the sample-centre test and the pass register. The centre test is short, so the texel registers feed a small block of logic that a later change can extend.
+
 Tags: the west input register stores for each beat its bank, its beat number k, whether it is the first or last of its batch, whether it loads a register set, and the lane bits. The box former adds ``bx_keep``. These travel with the beat on the spine (309 bits: 288 of boxes, 21 of tags).
 
 Batches and banks
@@ -122,6 +124,8 @@ cycles, with n the survivors in a word, provided credits do not run out. At 0.9 
 
 Dense replay, in which every triangle survives and credits never run out, sends close to two survivors a cycle (at least 1.9 over a window).
 
+Measured on the RTL, a slice sends its first transfer 5 cycles after ``rp_start`` reaches its pins, and answers a start with nothing to read with ``rp_done`` and ``rp_lastrd`` 2 cycles after. The hand-over between two replayed cascades costs 4 idle cycles, so a batch with eight replayed cascades spends 36 cycles beyond its transfers and one with a single cascade 8, inside the budget above.
+
 Resets
 ------
 
@@ -134,7 +138,7 @@ Both resets are synchronous and active low, and each may be asserted alone.
 Register bridge
 ---------------
 
-The AHB-Lite slave runs on fab_clk. It holds the address, write data and direction of a transfer in fab_clk registers and raises a request level, which crosses into geo_clk through a two-flop synchronizer. The geo_clk side performs the access (top register, or slice over ``cf_*`` with a fixed round trip), holds the read data and an error bit in geo_clk registers, and raises the acknowledge level, which crosses back the same way. The fab_clk side then ends the transfer and drops the request, and the geo_clk side drops the acknowledge once it sees the request low. The data held on either side is stable whenever the other side samples it, so those paths are bounded by a maximum delay and need no synchronizer. A synchronized copy of ``geo_rst_n`` in fab_clk ends a pending transfer with ERROR.
+The AHB-Lite slave runs on fab_clk. It holds the address, write data and direction of a transfer in fab_clk registers and raises a request level, which crosses into geo_clk through a two-flop synchronizer. The geo_clk side performs the access (top register, or slice over ``cf_*`` with a fixed round trip), holds the read data and an error bit in geo_clk registers, and raises the acknowledge level, which crosses back the same way. The fab_clk side then ends the transfer and drops the request, and the geo_clk side drops the acknowledge once it sees the request low. The data held on either side is stable whenever the other side samples it, so those paths are bounded by a maximum delay and need no synchronizer. A synchronized copy of ``geo_rst_n`` in fab_clk ends a pending transfer with ERROR. The geo_clk side answers a top register 1 cycle after it has seen the request and a slice register 6 cycles after, the slice's round trip over the spine being 5 cycles. With the synchronizers, an AHB-Lite read of a top register takes about 5 fab_clk wait states and one of a slice register about 7.
 
 Scan and clock gating
 ---------------------
