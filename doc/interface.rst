@@ -60,7 +60,7 @@ West triangle input
 
 A beat is taken at a rising edge where ``w_valid`` and ``w_ready`` are both 1. The two lanes of the k-th beat of a batch carry batch indices 2k and 2k+1. Each ``w_tri_en`` bit is honoured alone, so a lane that is absent never passes, is never replayed and has its visibility bits and valid bit at 0, while the beat still takes its two indices. A batch closes on a beat with ``w_last`` or on its 8,192nd beat, whichever comes first, and the next beat starts a new batch at index 0.
 
-``w_ready`` is 0 during ``geo_rst_n`` and rises at the first edge after reset ends. It falls only when a beat closes the filling bank while the other bank is not free, and rises again at the edge after the one at which that bank's end-of-batch transfer is sent. It never depends combinationally on ``w_valid``. ``w_valid`` may fall without a transfer (the block needs no hold of an offered beat).
+``w_ready`` is 0 during ``geo_rst_n`` and rises at the first edge after reset ends. It falls only when a beat closes the filling bank while the other bank is not free, and rises again two edges after the one at which that bank's end-of-batch transfer is sent. It never depends combinationally on ``w_valid``. ``w_valid`` may fall without a transfer (the block needs no hold of an offered beat).
 
 East visibility output
 ----------------------

@@ -102,9 +102,9 @@ The top keeps the bank states: free, filling, full and replaying. After reset bo
 
 - the top pushes an entry (bank, last word, the batch's enable mask and a per-cascade flag of whether any enabled pass bit was seen) into the two-entry close queue;
 - the bank becomes full ``BANK_FULL_DELAY`` = 12 cycles after the closing beat was taken, when every slice has written its last word (the last write reaches an SRAM of columns 3 and 4 at edge n + 10), and only then is its entry visible to the replay sequencer;
-- if the other bank is free, the next beat fills it without a gap; otherwise ``w_ready`` falls and rises again the cycle after that bank becomes free.
+- if the other bank is free, the next beat fills it without a gap; otherwise ``w_ready`` falls and rises again at the edge at which that bank becomes free.
 
-A bank becomes free at the edge where its batch's end-of-batch transfer leaves on ``e_rep_*``, and ``w_ready`` sees this one edge later, so a closing beat that finds the other bank busy costs at least one stall cycle. The top also computes, for the bank that is replaying, whether every cascade of its batch has finished reading it. A cascade that is not replayed (disabled, or without survivors) counts as read from the moment the sequencer takes the batch, and a replayed one when its slice pulses ``rp_lastrd``, which the slice does as soon as no non-empty word is left up to the last word, also when it had none to read. This status is readable in ``STATUS``. A later stepping may free a bank on it, and then it must replace the end-of-batch term rather than be ORed with it, and apply only to the bank that is replaying: the protocol model shows a bank freed twice in the first case and freed before its replay in the second (see Protocol models).
+A bank becomes free two edges after the one at which its batch's end-of-batch transfer leaves on ``e_rep_*``, because the sequencer in the east zone reports the departure to batch control in the west zone through a register on each side, and ``w_ready`` rises at that same edge. A closing beat that finds the other bank busy costs at least one stall cycle. The top also computes, for the bank that is replaying, whether every cascade of its batch has finished reading it. A cascade that is not replayed (disabled, or without survivors) counts as read from the moment the sequencer takes the batch, and a replayed one when its slice pulses ``rp_lastrd``, which the slice does as soon as no non-empty word is left up to the last word, also when it had none to read. This status is readable in ``STATUS``. A later stepping may free a bank on it, and then it must replace the end-of-batch term rather than be ORed with it, and apply only to the bank that is replaying: the protocol model shows a bank freed twice in the first case and freed before its replay in the second (see Protocol models).
 
 Replay
 ------
@@ -124,7 +124,7 @@ cycles, with n the survivors in a word, provided credits do not run out. At 0.9 
 
 Dense replay, in which every triangle survives and credits never run out, sends close to two survivors a cycle (at least 1.9 over a window).
 
-Measured on the RTL, a slice sends its first transfer 5 cycles after ``rp_start`` reaches its pins, and answers a start with nothing to read with ``rp_done`` and ``rp_lastrd`` 2 cycles after. The hand-over between two replayed cascades costs 4 idle cycles, so a batch with eight replayed cascades spends 36 cycles beyond its transfers and one with a single cascade 8, inside the budget above.
+Measured on the RTL, a slice sends its first transfer 5 cycles after ``rp_start`` reaches its pins, and answers a start with nothing to read with ``rp_done`` and ``rp_lastrd`` 2 cycles after. The hand-over between two replayed cascades costs 5 idle cycles when the next slice is in column 1 or 2 and 3 when it is in column 3 or 4, because only the slices of columns 1 and 2 reach the sequencer through the corridor's midpoint register, in both directions. A batch with eight replayed cascades therefore spends 37 cycles beyond its transfers, and one with a single cascade 10 (slices 0 to 3) or 8 (slices 4 to 7), inside the budget above.
 
 Resets
 ------

@@ -1,14 +1,13 @@
 // Batch and bank control of the west input.
 // Each beat taken gets its tags here (first, last, load, bank, beat number), and a batch closes on
 // w_last or on its 8,192nd beat. A closed bank becomes full BANK_FULL_DELAY cycles after its
-// closing beat, when every slice has written its last word, and only then is the batch offered to
-// the replay sequencer. w_ready is a register that falls when a batch closes while the other bank
-// is still busy, and rises the cycle after that bank has been freed.
+// closing beat, when every slice has written its last word, and only then is it reported to the
+// replay sequencer in the east zone, which answers with its pops and end-of-batch departures.
+// w_ready is a register that falls when a batch closes while the other bank is still busy, and
+// rises the cycle after the end-of-batch report that frees that bank has arrived.
 module scu_batch_ctrl
   import scu_pkg::*;
-#(
-  parameter int SLICES = 8
-) (
+(
   input  logic                   clk,
   input  logic                   rst_n,
 
@@ -32,28 +31,33 @@ module scu_batch_ctrl
   output logic [7:0]             active_enable,
   output logic                   batch_closed,
 
-  // Visibility assembler
-  output logic [7:0]             bank_mask0,
-  output logic [7:0]             bank_mask1,
-  input  logic [7:0]             seen0,
-  input  logic [7:0]             seen1,
+  // Batch masks towards the assembler
+  output logic                   mask_event,
+  output logic                   mask_bank,
+  output logic [7:0]             mask_value,
 
-  // Close queue head, towards the sequencer
-  output logic                   head_ready,
-  output logic                   head_bank,
-  output logic [WORD_ADDR_W-1:0] head_last_word,
-  output logic [SLICES-1:0]      head_cascades,
-  input  logic                   head_pop,
+  // Full banks towards the sequencer
+  output logic                   full_event,
+  output logic                   full_bank,
+  output logic [WORD_ADDR_W-1:0] full_last_word,
 
-  // Release
-  input  logic                   eob_sent,
-  input  logic                   eob_bank,
-  input  logic [SLICES-1:0]      rp_lastrd,
+  // Events and status from the sequencer
+  input  logic                   seq_popped,
+  input  logic                   seq_eob_sent,
+  input  logic                   seq_eob_bank,
+  input  logic [1:0]             seq_reads_done,
+  input  logic [1:0]             seq_survivors_sent,
+  input  logic                   seq_busy,
+  input  logic [5:0]             seq_credits,
 
   // Status
   output logic [3:0]             bank_states,
   output logic [1:0]             queue_count,
-  output logic [1:0]             bank_read
+  output logic [1:0]             bank_read,
+  output logic                   eob_sent,
+  output logic [1:0]             survivors_sent,
+  output logic                   replay_busy,
+  output logic [5:0]             credits
 );
 
   localparam logic [1:0] FREE      = 2'd0;
@@ -65,14 +69,12 @@ module scu_batch_ctrl
 
   logic [1:0]             bank_state     [2];
   logic                   fill_bank;
+  logic                   head_bank;
   logic [BEAT_W-1:0]      beat_count;
-  logic [7:0]             batch_mask     [2];
-  logic [7:0]             batch_flags    [2];
   logic [WORD_ADDR_W-1:0] batch_last_word[2];
   logic [1:0]             closing;
+  logic [1:0]             full_now;
   logic [DELAY_W-1:0]     full_countdown [2];
-  logic [SLICES-1:0]      read_pending   [2];
-  logic                   serving_bank;
 
   // Beat tags
   assign take      = w_valid && w_ready;
@@ -99,16 +101,51 @@ module scu_batch_ctrl
     end
   end
 
+  // Sequencer events
+  // Every signal from the east zone enters a plain register here, because the path is most of a
+  // cycle of wire.
+  logic       pop_arrived;
+  logic       eob_arrived;
+  logic       eob_arrived_bank;
+  logic [1:0] reads_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_arrived      <= 1'b0;
+      eob_arrived      <= 1'b0;
+      eob_arrived_bank <= 1'b0;
+      reads_done       <= '0;
+      survivors_sent   <= '0;
+      replay_busy      <= 1'b0;
+      credits          <= '0;
+    end else begin
+      pop_arrived      <= seq_popped;
+      eob_arrived      <= seq_eob_sent;
+      eob_arrived_bank <= seq_eob_bank;
+      reads_done       <= seq_reads_done;
+      survivors_sent   <= seq_survivors_sent;
+      replay_busy      <= seq_busy;
+      credits          <= seq_credits;
+    end
+  end
+
+  assign eob_sent = eob_arrived;
+
   // Ready
-  // The next value looks only at registered bank states, so a bank freed at edge e lets the
-  // input go on from edge e + 1.
-  logic ready_next;
+  // A bank counts as free in the cycle its end-of-batch report arrives, one cycle before its
+  // state says so, which keeps w_ready two edges behind the transfer on e_rep_*.
+  logic [1:0] bank_free;
+  logic       ready_next;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_free
+    assign bank_free[bank] = (bank_state[bank] == FREE) || (eob_arrived && (eob_arrived_bank == bank));
+  end
 
   always_comb begin
     if (batch_closed) begin
-      ready_next = (bank_state[!fill_bank] == FREE);
+      ready_next = bank_free[!fill_bank];
     end else if (!w_ready) begin
-      ready_next = (bank_state[fill_bank] == FREE);
+      ready_next = bank_free[fill_bank];
     end else begin
       ready_next = 1'b1;
     end
@@ -123,39 +160,43 @@ module scu_batch_ctrl
   end
 
   // Enable masks
+  // The batch's mask leaves for the assembler with its first beat, and the assembler keeps a copy
+  // per bank.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_enable <= '0;
-      batch_mask[0] <= '0;
-      batch_mask[1] <= '0;
-    end else if (take && tag_first) begin
-      if (tag_load) begin
-        active_enable         <= enable;
-        batch_mask[fill_bank] <= enable;
-      end else begin
-        batch_mask[fill_bank] <= active_enable;
-      end
+    end else if (take && tag_load) begin
+      active_enable <= enable;
     end
   end
 
-  assign bank_mask0 = batch_mask[0];
-  assign bank_mask1 = batch_mask[1];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mask_event <= 1'b0;
+    end else begin
+      mask_event <= take && tag_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mask_bank  <= fill_bank;
+    mask_value <= tag_load ? enable : active_enable;
+  end
 
   // Close queue
   // Batches close in alternate banks, so the queue keeps only its length and the bank of its
-  // head, which turns over on every pop. The rest of an entry stays in the bank's own registers
-  // until the sequencer copies it.
+  // head, which turns over on every pop. The sequencer keeps its own copy of the entries.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= '0;
       head_bank   <= 1'b0;
     end else begin
-      if (batch_closed && !head_pop) begin
+      if (batch_closed && !pop_arrived) begin
         queue_count <= queue_count + 1'b1;
-      end else if (head_pop && !batch_closed) begin
+      end else if (pop_arrived && !batch_closed) begin
         queue_count <= queue_count - 1'b1;
       end
-      if (head_pop) begin
+      if (pop_arrived) begin
         head_bank <= !head_bank;
       end
     end
@@ -170,17 +211,12 @@ module scu_batch_ctrl
     end
   end
 
-  assign head_ready     = (queue_count != '0) && (bank_state[head_bank] == FULL);
-  assign head_last_word = batch_last_word[head_bank];
-  assign head_cascades  = batch_mask[head_bank][SLICES-1:0] & batch_flags[head_bank][SLICES-1:0];
-
   // Bank states
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic close_here;
-    logic full_now;
 
-    assign close_here = batch_closed && (fill_bank == bank);
-    assign full_now   = closing[bank] && (full_countdown[bank] == '0);
+    assign close_here     = batch_closed && (fill_bank == bank);
+    assign full_now[bank] = closing[bank] && (full_countdown[bank] == '0);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -189,20 +225,10 @@ module scu_batch_ctrl
       end else if (close_here) begin
         closing[bank]        <= 1'b1;
         full_countdown[bank] <= DELAY_W'(BANK_FULL_DELAY - 1);
-      end else if (full_now) begin
+      end else if (full_now[bank]) begin
         closing[bank]        <= 1'b0;
       end else if (closing[bank]) begin
         full_countdown[bank] <= full_countdown[bank] - 1'b1;
-      end
-    end
-
-    // The assembler's flags of a batch are final 10 cycles after its closing beat, so they
-    // are copied when the bank becomes full.
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        batch_flags[bank] <= '0;
-      end else if (full_now) begin
-        batch_flags[bank] <= (bank == 0) ? seen0 : seen1;
       end
     end
 
@@ -217,17 +243,17 @@ module scu_batch_ctrl
             end
           end
           FILLING: begin
-            if (full_now) begin
+            if (full_now[bank]) begin
               bank_state[bank] <= FULL;
             end
           end
           FULL: begin
-            if (head_pop && (head_bank == bank)) begin
+            if (pop_arrived && (head_bank == bank)) begin
               bank_state[bank] <= REPLAYING;
             end
           end
           default: begin
-            if (eob_sent && (eob_bank == bank)) begin
+            if (eob_arrived && (eob_arrived_bank == bank)) begin
               bank_state[bank] <= FREE;
             end
           end
@@ -235,37 +261,34 @@ module scu_batch_ctrl
       end
     end
 
-    // Read status
-    // Cascades that are not replayed count as read from the start of the batch's replay.
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        read_pending[bank] <= '0;
-      end else if (head_pop && (head_bank == bank)) begin
-        read_pending[bank] <= head_cascades;
-      end else if (serving_bank == bank) begin
-        read_pending[bank] <= read_pending[bank] & ~rp_lastrd;
-      end
-    end
-
-    assign bank_read[bank]          = (bank_state[bank] == REPLAYING) && (read_pending[bank] == '0);
+    // The sequencer's read flags arrive on the same edge as the state change of its pop.
+    assign bank_read[bank]          = (bank_state[bank] == REPLAYING) && reads_done[bank];
     assign bank_states[2*bank +: 2] = bank_state[bank];
   end
 
+  // Full report
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      serving_bank <= 1'b0;
-    end else if (head_pop) begin
-      serving_bank <= head_bank;
+      full_event <= 1'b0;
+    end else begin
+      full_event <= full_now != '0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    full_bank      <= full_now[1];
+    full_last_word <= batch_last_word[full_now[1]];
   end
 
   // Checks
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(batch_closed && (queue_count == 2'd2) && !head_pop))
+      assert (!(batch_closed && (queue_count == 2'd2) && !pop_arrived))
         else $error("close queue overflow");
-      assert (!(head_pop && !head_ready))
+      assert (!(pop_arrived && ((queue_count == '0) || (bank_state[head_bank] != FULL))))
         else $error("close queue popped while its head is not full");
+      assert (!(eob_arrived && (bank_state[eob_arrived_bank] != REPLAYING)))
+        else $error("end-of-batch report for a bank that is not replaying");
       assert (!(batch_closed && (queue_count == '0) && (fill_bank != head_bank)))
         else $error("batch closed out of bank order");
     end

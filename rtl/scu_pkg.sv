@@ -62,4 +62,14 @@ package scu_pkg;
   localparam int VIS_LATENCY     = 11;
   localparam int BANK_FULL_DELAY = 12;
 
+  // Spine depths in geo_clk edges
+  // Columns 1 and 2 (slices 0 to NEAR_SLICES - 1) lie west of the corridor's midpoint register,
+  // so their replay control and replay return take it and are one edge longer each way than those
+  // of columns 3 and 4. The constants give the longer depth, and GO_LOOP is built from them.
+  localparam int NEAR_SLICES          = 4;
+  localparam int CF_ROUND_TRIP        = 5;  // bridge request register to its capture of cf_rdata
+  localparam int REPLAY_CONTROL_DEPTH = 1;  // sequencer register to the slice pins
+  localparam int REPLAY_RETURN        = 2;  // slice output register to the sequencer's arrival register
+  localparam int GO_LOOP              = REPLAY_CONTROL_DEPTH + 2 + REPLAY_RETURN + 1;  // rp_go register to the FIFO push
+
 endpackage

@@ -1,25 +1,25 @@
-// Replay sequencer, east FIFO and credit counter.
-// The sequencer copies the head of the close queue when it starts a batch, then starts every
-// cascade that is enabled and has survivors in ascending order, each as soon as the previous one
-// has reported its last read, and lets one slice at a time send. Transfers land in a 16-entry
-// FIFO that the credit counter drains onto e_rep_*, and every batch ends with an end-of-batch
-// transfer whose departure frees its bank.
+// Replay sequencer, east FIFO and credit counter, in the east zone.
+// Batch control reports each bank that becomes full, and the sequencer serves those batches in
+// order, taking the cascades to replay from the assembler's survivor flags. It starts every such
+// cascade in ascending order, each as soon as the previous one has reported its last read, and lets
+// one slice at a time send. Transfers land in a 16-entry FIFO that the credit counter drains onto
+// e_rep_*, and every batch ends with an end-of-batch transfer whose departure frees its bank.
 module scu_replay_seq
   import scu_pkg::*;
 #(
-  parameter int SLICES  = 8,
-  // Edges from the rp_go register to the FIFO push of a transfer that it allowed
-  parameter int GO_LOOP = 8
+  parameter int SLICES = 8
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
 
-  // Close queue head
-  input  logic                   head_ready,
-  input  logic                   head_bank,
-  input  logic [WORD_ADDR_W-1:0] head_last_word,
-  input  logic [SLICES-1:0]      head_cascades,
-  output logic                   head_pop,
+  // Full banks from batch control
+  input  logic                   full_event,
+  input  logic                   full_bank,
+  input  logic [WORD_ADDR_W-1:0] full_last_word,
+
+  // Survivor flags from the assembler
+  input  logic [7:0]             seen0,
+  input  logic [7:0]             seen1,
 
   // Replay control to the spine
   output logic [SLICES-1:0]      rp_start,
@@ -40,9 +40,11 @@ module scu_replay_seq
   output logic                   e_rep_eob,
   input  logic [LANES-1:0]       e_rep_credit,
 
-  // Release and status
+  // Events and status towards batch control
+  output logic                   popped,
   output logic                   eob_sent,
   output logic                   eob_bank,
+  output logic [1:0]             reads_done,
   output logic [1:0]             survivors_sent,
   output logic                   busy,
   output logic [5:0]             credits
@@ -62,6 +64,78 @@ module scu_replay_seq
       end
     end
   endfunction
+
+  // Full batches
+  // A bank's report arrives in a plain register after its trip across the die. The sequencer
+  // counts the batches that wait and keeps each one's last word, and the batch that arrives
+  // this cycle can be taken at once.
+  logic                   full_arrived;
+  logic                   full_arrived_bank;
+  logic [WORD_ADDR_W-1:0] full_arrived_last_word;
+  logic [WORD_ADDR_W-1:0] waiting_last_word [2];
+  logic [1:0]             waiting;
+  logic                   head_bank;
+  logic                   head_ready;
+  logic                   head_pop;
+  logic [WORD_ADDR_W-1:0] head_last_word;
+  logic [SLICES-1:0]      head_cascades;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_arrived <= 1'b0;
+    end else begin
+      full_arrived <= full_event;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    full_arrived_bank      <= full_bank;
+    full_arrived_last_word <= full_last_word;
+    if (full_arrived) begin
+      waiting_last_word[full_arrived_bank] <= full_arrived_last_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting   <= '0;
+      head_bank <= 1'b0;
+    end else begin
+      waiting <= waiting + full_arrived - head_pop;
+      if (head_pop) begin
+        head_bank <= !head_bank;
+      end
+    end
+  end
+
+  // The assembler's flags of a bank hold only enabled cascades and stay final from 10 cycles
+  // after the closing beat until the bank is filled again.
+  assign head_ready     = (waiting != '0) || full_arrived;
+  assign head_last_word = (full_arrived && (full_arrived_bank == head_bank)) ? full_arrived_last_word
+                                                                             : waiting_last_word[head_bank];
+  assign head_cascades  = head_bank ? seen1[SLICES-1:0] : seen0[SLICES-1:0];
+
+  // Replay arrival register
+  logic [LANES-1:0]     arrive_valid;
+  logic [2*INDEX_W-1:0] arrive_idx;
+  logic [SLICES-1:0]    arrive_done;
+  logic [SLICES-1:0]    arrive_lastrd;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrive_valid  <= '0;
+      arrive_done   <= '0;
+      arrive_lastrd <= '0;
+    end else begin
+      arrive_valid  <= rp_valid;
+      arrive_done   <= rp_done;
+      arrive_lastrd <= rp_lastrd;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrive_idx <= rp_idx;
+  end
 
   // Sequencer state
   logic                 running;
@@ -85,7 +159,6 @@ module scu_replay_seq
   assign head_pop = !running && head_ready;
   assign finish   = running && (to_start == '0) && (started == '0) && !sending && !awaiting_lastrd
                     && (fifo_count != (FIFO_PTR_W+1)'(FIFO_DEPTH));
-  assign busy     = running || (fifo_count != '0);
 
   // Cascade starts
   // The next cascade starts in the cycle its predecessor's last read comes back, so the next
@@ -95,7 +168,7 @@ module scu_replay_seq
   logic [CASC_W-1:0] start_casc;
 
   assign start_candidates = head_pop ? head_cascades : (running ? to_start : '0);
-  assign start_now        = (start_candidates != '0) && (!awaiting_lastrd || (rp_lastrd != '0));
+  assign start_now        = (start_candidates != '0) && (!awaiting_lastrd || (arrive_lastrd != '0));
   assign start_casc       = lowest(start_candidates);
 
   always_ff @(posedge clk) begin
@@ -123,7 +196,7 @@ module scu_replay_seq
         awaiting_lastrd      <= 1'b1;
         to_start             <= start_candidates & ~(SLICES'(1) << start_casc);
       end else begin
-        if (rp_lastrd != '0) begin
+        if (arrive_lastrd != '0) begin
           awaiting_lastrd <= 1'b0;
         end
         if (head_pop) begin
@@ -142,7 +215,7 @@ module scu_replay_seq
   logic [CASC_W-1:0] send_casc_next;
   logic              space_ok;
 
-  assign done_now       = sending && rp_done[send_casc];
+  assign done_now       = sending && arrive_done[send_casc];
   assign started_left   = started & ~((done_now ? SLICES'(1) : '0) << send_casc);
   assign sending_next   = (sending && !done_now) || (started_left != '0);
   assign send_casc_next = (sending && !done_now) ? send_casc : lowest(started_left);
@@ -186,17 +259,17 @@ module scu_replay_seq
   logic [5:0]         arriving_casc;
   logic [2*INDEX_W-1:0] arriving_idx;
 
-  assign push_transfer = (rp_valid != '0);
+  assign push_transfer = (arrive_valid != '0);
   assign push          = push_transfer || finish;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    assign arriving_casc[lane * 3 +: 3]             = rp_valid[lane] ? 3'(send_casc) : 3'd0;
-    assign arriving_idx[lane * INDEX_W +: INDEX_W]  = rp_valid[lane] ? rp_idx[lane * INDEX_W +: INDEX_W] : '0;
+    assign arriving_casc[lane * 3 +: 3]             = arrive_valid[lane] ? 3'(send_casc) : 3'd0;
+    assign arriving_idx[lane * INDEX_W +: INDEX_W]  = arrive_valid[lane] ? arrive_idx[lane * INDEX_W +: INDEX_W] : '0;
   end
 
   // Entry fields, low to high: valid, idx, casc, end of batch, bank
   assign push_entry = finish ? {batch_bank, 1'b1, 6'd0, {(2*INDEX_W){1'b0}}, 2'b00}
-                             : {1'b0, 1'b0, arriving_casc, arriving_idx, rp_valid};
+                             : {1'b0, 1'b0, arriving_casc, arriving_idx, arrive_valid};
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -205,6 +278,8 @@ module scu_replay_seq
   end
 
   // Credits and send
+  // e_rep_credit enters the counter without an input register. The counter sits in the east zone
+  // beside the pins, so the path is the pin's buffer and a short adder.
   logic               send;
   logic [ENTRY_W-1:0] head_entry;
   logic [6:0]         credits_next;
@@ -251,9 +326,42 @@ module scu_replay_seq
     end
   end
 
-  assign eob_sent       = send && head_entry[ENTRY_W-2];
-  assign eob_bank       = head_entry[ENTRY_W-1];
-  assign survivors_sent = send ? 2'(head_entry[0]) + 2'(head_entry[1]) : 2'd0;
+  // Read status
+  // Cascades that are not replayed count as read from the start of the batch's replay.
+  logic [SLICES-1:0] read_pending [2];
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_pending[bank] <= '0;
+      end else if (head_pop && (head_bank == bank)) begin
+        read_pending[bank] <= head_cascades;
+      end else if (batch_bank == bank) begin
+        read_pending[bank] <= read_pending[bank] & ~arrive_lastrd;
+      end
+    end
+  end
+
+  // Events and status towards batch control
+  // Every signal to the west zone leaves from a register here, because the path is most of a
+  // cycle of wire.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      popped         <= 1'b0;
+      eob_sent       <= 1'b0;
+      eob_bank       <= 1'b0;
+      reads_done     <= '0;
+      survivors_sent <= '0;
+      busy           <= 1'b0;
+    end else begin
+      popped         <= head_pop;
+      eob_sent       <= send && head_entry[ENTRY_W-2];
+      eob_bank       <= head_entry[ENTRY_W-1];
+      reads_done     <= {read_pending[1] == '0, read_pending[0] == '0};
+      survivors_sent <= send ? 2'(head_entry[0]) + 2'(head_entry[1]) : 2'd0;
+      busy           <= running || (fifo_count != '0);
+    end
+  end
 
   // Checks
   always @(posedge clk) begin
@@ -266,6 +374,10 @@ module scu_replay_seq
         else $error("replay transfer met the end-of-batch push");
       assert (!(push_transfer && !sending))
         else $error("replay transfer from a slice without rp_go");
+      assert (!(full_arrived && (waiting == 2'd2)))
+        else $error("full bank reported while two batches wait");
+      assert (!(full_arrived && (waiting == '0) && (full_arrived_bank != head_bank)))
+        else $error("full bank reported out of bank order");
     end
   end
 

@@ -1,8 +1,9 @@
 // Spine corridor between the west zone, the slice columns and the east zone.
-// Columns 1 and 2 (slices 0 to 3) take the box and register buses straight from the west zone,
-// and columns 3 and 4 take them from a register at the corridor's midpoint. Every return path
-// is OR-merged per column, since an idle slice drives zeros, and padded with registers so that
-// each kind of traffic has one fixed depth whichever slice it comes from or goes to.
+// Columns 1 and 2 (slices 0 to 3) take the box and register buses straight from the west zone, and
+// columns 3 and 4 take them from a register at the corridor's midpoint. Read-back runs west and
+// replay runs east as one OR chain each, picking up every column on the way and taking the midpoint
+// register once, so a single bus of each crosses any point of the corridor. Replay control comes
+// from the sequencer in the east zone and reaches columns 1 and 2 through the midpoint register.
 module scu_spine
   import scu_pkg::*;
 #(
@@ -87,27 +88,16 @@ module scu_spine
   input  logic [SLICES-1:0]           slice_rp_done,
   input  logic [SLICES-1:0]           slice_rp_lastrd,
 
-  // Replay, merged and aligned
+  // Replay towards the sequencer
   output logic [LANES-1:0]            rp_valid,
   output logic [2*INDEX_W-1:0]        rp_idx,
   output logic [SLICES-1:0]           rp_done,
   output logic [SLICES-1:0]           rp_lastrd
 );
 
-  localparam int NEAR_SLICES = 4;
-  localparam int COLUMNS     = SLICES / 2;
-  localparam int RP_IDX_W    = 2 * INDEX_W;
-
-  // Fixed depths, in geo_clk cycles, that the top's control is built around:
-  //   CF_ROUND_TRIP         a read issued by the bridge's request register at edge t is captured
-  //                         by the bridge's read data register at edge t + CF_ROUND_TRIP
-  //   REPLAY_CONTROL_DEPTH  a value launched by the sequencer at edge t is on the slice pins
-  //                         from edge t + REPLAY_CONTROL_DEPTH
-  //   REPLAY_RETURN         a value launched by a slice's output register at edge s is on the
-  //                         rp_* outputs from edge s + REPLAY_RETURN
-  localparam int CF_ROUND_TRIP        = 5;
-  localparam int REPLAY_CONTROL_DEPTH = 1;
-  localparam int REPLAY_RETURN        = 1;
+  localparam int COLUMNS      = SLICES / 2;
+  localparam int NEAR_COLUMNS = NEAR_SLICES / 2;
+  localparam int RP_IDX_W     = 2 * INDEX_W;
 
   // Box bus, columns 1 and 2
   assign near_valid = launch_valid;
@@ -194,95 +184,103 @@ module scu_spine
     assign column_rp_idx[column]   = slice_rp_idx[NORTH * RP_IDX_W +: RP_IDX_W] | slice_rp_idx[SOUTH * RP_IDX_W +: RP_IDX_W];
   end
 
-  logic [CF_DATA_W-1:0] near_rdata;
-  logic [CF_DATA_W-1:0] far_rdata;
-  logic [LANES-1:0]     near_rp_valid;
-  logic [LANES-1:0]     far_rp_valid;
-  logic [RP_IDX_W-1:0]  near_rp_idx;
-  logic [RP_IDX_W-1:0]  far_rp_idx;
+  // Read-back chain, east to west
+  // Only one slice answers a request, for one cycle, so the chain carries a near and a far answer
+  // at different times and never both. A far answer reaches the west zone two edges after a near
+  // one, so the chain is ORed there with its own copy from two edges before, and both land on
+  // the bridge's capture edge.
+  logic [CF_DATA_W-1:0] rdata_chain [COLUMNS];
+  logic [CF_DATA_W-1:0] mid_rdata;
+  logic [CF_DATA_W-1:0] west_rdata_d1;
+  logic [CF_DATA_W-1:0] west_rdata_d2;
 
-  always_comb begin
-    near_rdata    = '0;
-    far_rdata     = '0;
-    near_rp_valid = '0;
-    far_rp_valid  = '0;
-    near_rp_idx   = '0;
-    far_rp_idx    = '0;
-    for (int column = 0; column < COLUMNS; column++) begin
-      if (2 * column < NEAR_SLICES) begin
-        near_rdata    = near_rdata | column_rdata[column];
-        near_rp_valid = near_rp_valid | column_rp_valid[column];
-        near_rp_idx   = near_rp_idx | column_rp_idx[column];
-      end else begin
-        far_rdata     = far_rdata | column_rdata[column];
-        far_rp_valid  = far_rp_valid | column_rp_valid[column];
-        far_rp_idx    = far_rp_idx | column_rp_idx[column];
-      end
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_rdata_chain
+    if (column == COLUMNS - 1) begin : g_east_end
+      assign rdata_chain[column] = column_rdata[column];
+    end else if (column == NEAR_COLUMNS - 1) begin : g_midpoint
+      assign rdata_chain[column] = column_rdata[column] | mid_rdata;
+    end else begin : g_link
+      assign rdata_chain[column] = column_rdata[column] | rdata_chain[column + 1];
     end
   end
 
-  // Read-back
-  // A far slice answers one cycle later and then takes the midpoint register back, so the
-  // near answer waits two cycles in the west zone to meet it.
-  logic [CF_DATA_W-1:0] near_rdata_d1;
-  logic [CF_DATA_W-1:0] near_rdata_d2;
-  logic [CF_DATA_W-1:0] far_rdata_q;
-
   always_ff @(posedge clk) begin
-    near_rdata_d1 <= near_rdata;
-    near_rdata_d2 <= near_rdata_d1;
-    far_rdata_q   <= far_rdata;
+    mid_rdata     <= rdata_chain[NEAR_COLUMNS];
+    west_rdata_d1 <= rdata_chain[0];
+    west_rdata_d2 <= west_rdata_d1;
   end
 
-  assign rdata = near_rdata_d2 | far_rdata_q;
+  assign rdata = rdata_chain[0] | west_rdata_d2;
 
   // Replay control out
-  // Columns 1 and 2 take these from the midpoint register and columns 3 and 4 from a register
-  // in the east zone, so every slice sees the sequencer's value on the same edge.
+  // Columns 3 and 4 take the sequencer's registers directly and columns 1 and 2 take them from
+  // the midpoint register.
+  logic [NEAR_SLICES-1:0] mid_rp_start;
+  logic [NEAR_SLICES-1:0] mid_rp_go;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slice_rp_start <= '0;
-      slice_rp_go    <= '0;
+      mid_rp_start <= '0;
+      mid_rp_go    <= '0;
     end else begin
-      slice_rp_start <= rp_start;
-      slice_rp_go    <= rp_go;
+      mid_rp_start <= rp_start[NEAR_SLICES-1:0];
+      mid_rp_go    <= rp_go[NEAR_SLICES-1:0];
     end
   end
 
   always_ff @(posedge clk) begin
     near_rp_bank      <= rp_bank;
     near_rp_last_word <= rp_last_word;
-    far_rp_bank       <= rp_bank;
-    far_rp_last_word  <= rp_last_word;
   end
 
-  // Replay return
-  // The near merge is registered at the midpoint and the far merge in the east zone.
-  logic [LANES-1:0]    near_rp_valid_q;
-  logic [LANES-1:0]    far_rp_valid_q;
-  logic [RP_IDX_W-1:0] near_rp_idx_q;
-  logic [RP_IDX_W-1:0] far_rp_idx_q;
+  assign slice_rp_start   = {rp_start[SLICES-1:NEAR_SLICES], mid_rp_start};
+  assign slice_rp_go      = {rp_go[SLICES-1:NEAR_SLICES], mid_rp_go};
+  assign far_rp_bank      = rp_bank;
+  assign far_rp_last_word = rp_last_word;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      near_rp_valid_q <= '0;
-      far_rp_valid_q  <= '0;
-      rp_done         <= '0;
-      rp_lastrd       <= '0;
-    end else begin
-      near_rp_valid_q <= near_rp_valid;
-      far_rp_valid_q  <= far_rp_valid;
-      rp_done         <= slice_rp_done;
-      rp_lastrd       <= slice_rp_lastrd;
+  // Replay chain, west to east
+  // Only the slice with rp_go sends, and the sequencer hands rp_go on only after the sender's
+  // rp_done has arrived, so two slices never drive the chain in one cycle even though columns 1
+  // and 2 arrive one edge later. Each slice's done and last-read bits travel with its transfers.
+  logic [LANES-1:0]       rp_valid_chain [COLUMNS];
+  logic [RP_IDX_W-1:0]    rp_idx_chain   [COLUMNS];
+  logic [LANES-1:0]       mid_rp_valid;
+  logic [RP_IDX_W-1:0]    mid_rp_idx;
+  logic [NEAR_SLICES-1:0] mid_rp_done;
+  logic [NEAR_SLICES-1:0] mid_rp_lastrd;
+
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_rp_chain
+    if (column == 0) begin : g_west_end
+      assign rp_valid_chain[column] = column_rp_valid[column];
+      assign rp_idx_chain[column]   = column_rp_idx[column];
+    end else if (column == NEAR_COLUMNS) begin : g_midpoint
+      assign rp_valid_chain[column] = column_rp_valid[column] | mid_rp_valid;
+      assign rp_idx_chain[column]   = column_rp_idx[column] | mid_rp_idx;
+    end else begin : g_link
+      assign rp_valid_chain[column] = column_rp_valid[column] | rp_valid_chain[column - 1];
+      assign rp_idx_chain[column]   = column_rp_idx[column] | rp_idx_chain[column - 1];
     end
   end
 
   always_ff @(posedge clk) begin
-    near_rp_idx_q <= near_rp_idx;
-    far_rp_idx_q  <= far_rp_idx;
+    if (!rst_n) begin
+      mid_rp_valid  <= '0;
+      mid_rp_done   <= '0;
+      mid_rp_lastrd <= '0;
+    end else begin
+      mid_rp_valid  <= rp_valid_chain[NEAR_COLUMNS - 1];
+      mid_rp_done   <= slice_rp_done[NEAR_SLICES-1:0];
+      mid_rp_lastrd <= slice_rp_lastrd[NEAR_SLICES-1:0];
+    end
   end
 
-  assign rp_valid = near_rp_valid_q | far_rp_valid_q;
-  assign rp_idx   = near_rp_idx_q | far_rp_idx_q;
+  always_ff @(posedge clk) begin
+    mid_rp_idx <= rp_idx_chain[NEAR_COLUMNS - 1];
+  end
+
+  assign rp_valid  = rp_valid_chain[COLUMNS - 1];
+  assign rp_idx    = rp_idx_chain[COLUMNS - 1];
+  assign rp_done   = {slice_rp_done[SLICES-1:NEAR_SLICES], mid_rp_done};
+  assign rp_lastrd = {slice_rp_lastrd[SLICES-1:NEAR_SLICES], mid_rp_lastrd};
 
 endmodule

@@ -1,9 +1,10 @@
 // Shadow cascade cull unit: west zone, spine, slices and east zone.
 // Beats taken on the west port are converted and boxed by the front and broadcast along the spine
 // to every slice, whose pass bits return to the visibility assembler a fixed 11 cycles after the
-// beat was taken. Batch control tracks the two survivor banks, and the replay sequencer sends each
-// closed batch's survivors east over the credit link. Registers are reached from AHB-Lite on
-// fab_clk through a four-phase bridge.
+// beat was taken. Batch control in the west zone tracks the two survivor banks, and the replay
+// sequencer in the east zone sends each closed batch's survivors east over the credit link. Every
+// signal between the two zones runs from a register to a register. Registers are reached from
+// AHB-Lite on fab_clk through a four-phase bridge.
 module scu_top
   import scu_pkg::*;
 #(
@@ -52,16 +53,6 @@ module scu_top
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  // Spine depths, as scu_spine builds them
-  localparam int CF_ROUND_TRIP = 5;
-
-  // rp_go reaches a slice's input register two edges after the sequencer launches it, the slice
-  // answers from its output register one edge later, and the answer takes the spine's return
-  // register before the FIFO push.
-  localparam int GO_LOOP = 5;
-
-  localparam int NEAR_SLICES = 4;
-
   // Batch control
   logic                   take;
   logic                   tag_first;
@@ -74,54 +65,64 @@ module scu_top
   logic                   apply_taken;
   logic [7:0]             active_enable;
   logic                   batch_closed;
-  logic [7:0]             bank_mask0;
-  logic [7:0]             bank_mask1;
-  logic [7:0]             seen0;
-  logic [7:0]             seen1;
-  logic                   head_ready;
-  logic                   head_bank;
-  logic [WORD_ADDR_W-1:0] head_last_word;
-  logic [SLICES-1:0]      head_cascades;
-  logic                   head_pop;
-  logic                   eob_sent;
-  logic                   eob_bank;
-  logic [SLICES-1:0]      rp_lastrd;
+  logic                   mask_event;
+  logic                   mask_bank;
+  logic [7:0]             mask_value;
+  logic                   full_event;
+  logic                   full_bank;
+  logic [WORD_ADDR_W-1:0] full_last_word;
+  logic                   seq_popped;
+  logic                   seq_eob_sent;
+  logic                   seq_eob_bank;
+  logic [1:0]             seq_reads_done;
+  logic [1:0]             seq_survivors_sent;
+  logic                   seq_busy;
+  logic [5:0]             seq_credits;
   logic [3:0]             bank_states;
   logic [1:0]             queue_count;
   logic [1:0]             bank_read;
+  logic                   eob_sent;
+  logic [1:0]             survivors_sent;
+  logic                   replay_busy;
+  logic [5:0]             credits;
 
-  scu_batch_ctrl #(.SLICES(SLICES)) u_batch_ctrl (
-    .clk            (geo_clk),
-    .rst_n          (geo_rst_n),
-    .w_valid        (w_valid),
-    .w_last         (w_last),
-    .w_ready        (w_ready),
-    .take           (take),
-    .tag_first      (tag_first),
-    .tag_last       (tag_last),
-    .tag_load       (tag_load),
-    .tag_bank       (tag_bank),
-    .tag_beat       (tag_beat),
-    .enable         (enable),
-    .apply_pending  (apply_pending),
-    .apply_taken    (apply_taken),
-    .active_enable  (active_enable),
-    .batch_closed   (batch_closed),
-    .bank_mask0     (bank_mask0),
-    .bank_mask1     (bank_mask1),
-    .seen0          (seen0),
-    .seen1          (seen1),
-    .head_ready     (head_ready),
-    .head_bank      (head_bank),
-    .head_last_word (head_last_word),
-    .head_cascades  (head_cascades),
-    .head_pop       (head_pop),
-    .eob_sent       (eob_sent),
-    .eob_bank       (eob_bank),
-    .rp_lastrd      (rp_lastrd),
-    .bank_states    (bank_states),
-    .queue_count    (queue_count),
-    .bank_read      (bank_read)
+  scu_batch_ctrl u_batch_ctrl (
+    .clk                (geo_clk),
+    .rst_n              (geo_rst_n),
+    .w_valid            (w_valid),
+    .w_last             (w_last),
+    .w_ready            (w_ready),
+    .take               (take),
+    .tag_first          (tag_first),
+    .tag_last           (tag_last),
+    .tag_load           (tag_load),
+    .tag_bank           (tag_bank),
+    .tag_beat           (tag_beat),
+    .enable             (enable),
+    .apply_pending      (apply_pending),
+    .apply_taken        (apply_taken),
+    .active_enable      (active_enable),
+    .batch_closed       (batch_closed),
+    .mask_event         (mask_event),
+    .mask_bank          (mask_bank),
+    .mask_value         (mask_value),
+    .full_event         (full_event),
+    .full_bank          (full_bank),
+    .full_last_word     (full_last_word),
+    .seq_popped         (seq_popped),
+    .seq_eob_sent       (seq_eob_sent),
+    .seq_eob_bank       (seq_eob_bank),
+    .seq_reads_done     (seq_reads_done),
+    .seq_survivors_sent (seq_survivors_sent),
+    .seq_busy           (seq_busy),
+    .seq_credits        (seq_credits),
+    .bank_states        (bank_states),
+    .queue_count        (queue_count),
+    .bank_read          (bank_read),
+    .eob_sent           (eob_sent),
+    .survivors_sent     (survivors_sent),
+    .replay_busy        (replay_busy),
+    .credits            (credits)
   );
 
   // Front
@@ -207,6 +208,7 @@ module scu_top
   logic [LANES-1:0]              rp_valid;
   logic [2*INDEX_W-1:0]          rp_idx;
   logic [SLICES-1:0]             rp_done;
+  logic [SLICES-1:0]             rp_lastrd;
 
   scu_spine #(.SLICES(SLICES)) u_spine (
     .clk               (geo_clk),
@@ -332,6 +334,9 @@ module scu_top
   assign scan_out[2 * SLICES +: 4] = '0;
 
   // East zone
+  logic [7:0] seen0;
+  logic [7:0] seen1;
+
   scu_vis_assembler #(.SLICES(SLICES)) u_vis_assembler (
     .clk          (geo_clk),
     .rst_n        (geo_rst_n),
@@ -340,8 +345,9 @@ module scu_top
     .far_bank     (far_bank),
     .far_beat     (far_beat),
     .pass_aligned (pass_aligned),
-    .bank_mask0   (bank_mask0),
-    .bank_mask1   (bank_mask1),
+    .mask_event   (mask_event),
+    .mask_bank    (mask_bank),
+    .mask_value   (mask_value),
     .e_vis_valid  (e_vis_valid),
     .e_vis        (e_vis),
     .e_vis_idx    (e_vis_idx),
@@ -349,21 +355,14 @@ module scu_top
     .seen1        (seen1)
   );
 
-  logic [1:0] survivors_sent;
-  logic       replay_busy;
-  logic [5:0] credits;
-
-  scu_replay_seq #(
-    .SLICES  (SLICES),
-    .GO_LOOP (GO_LOOP)
-  ) u_replay_seq (
+  scu_replay_seq #(.SLICES(SLICES)) u_replay_seq (
     .clk            (geo_clk),
     .rst_n          (geo_rst_n),
-    .head_ready     (head_ready),
-    .head_bank      (head_bank),
-    .head_last_word (head_last_word),
-    .head_cascades  (head_cascades),
-    .head_pop       (head_pop),
+    .full_event     (full_event),
+    .full_bank      (full_bank),
+    .full_last_word (full_last_word),
+    .seen0          (seen0),
+    .seen1          (seen1),
     .rp_start       (rp_start),
     .rp_go          (rp_go),
     .rp_bank        (rp_bank),
@@ -377,11 +376,13 @@ module scu_top
     .e_rep_casc     (e_rep_casc),
     .e_rep_eob      (e_rep_eob),
     .e_rep_credit   (e_rep_credit),
-    .eob_sent       (eob_sent),
-    .eob_bank       (eob_bank),
-    .survivors_sent (survivors_sent),
-    .busy           (replay_busy),
-    .credits        (credits)
+    .popped         (seq_popped),
+    .eob_sent       (seq_eob_sent),
+    .eob_bank       (seq_eob_bank),
+    .reads_done     (seq_reads_done),
+    .survivors_sent (seq_survivors_sent),
+    .busy           (seq_busy),
+    .credits        (seq_credits)
   );
 
   // Register bridge

@@ -2,7 +2,8 @@
 // The beat's tags follow it from the spine's midpoint register through a short delay line, so
 // they meet the aligned pass bits. Each pass bit is masked with the enable mask of the beat's
 // bank, and the masked bits go east and into the survivor flags of that bank, which the batch's
-// first beat restarts.
+// first beat restarts. Batch control sends each batch's mask with its first beat, and a copy per
+// bank is kept here.
 module scu_vis_assembler
   import scu_pkg::*;
 #(
@@ -17,10 +18,13 @@ module scu_vis_assembler
   input  logic                    far_bank,
   input  logic [BEAT_W-1:0]       far_beat,
 
-  // Pass bits and masks
+  // Pass bits
   input  logic [LANES*SLICES-1:0] pass_aligned,
-  input  logic [7:0]              bank_mask0,
-  input  logic [7:0]              bank_mask1,
+
+  // Batch masks from batch control
+  input  logic                    mask_event,
+  input  logic                    mask_bank,
+  input  logic [7:0]              mask_value,
 
   // East visibility output
   output logic [LANES-1:0]        e_vis_valid,
@@ -66,6 +70,36 @@ module scu_vis_assembler
     end
   end
 
+  // Batch masks
+  // The mask crosses the die into a plain register and lands in its bank's copy two edges after
+  // the first beat was taken, long before that beat's pass bits are here.
+  logic       mask_arrived;
+  logic       mask_arrived_bank;
+  logic [7:0] mask_arrived_value;
+  logic [7:0] bank_mask [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mask_arrived <= 1'b0;
+    end else begin
+      mask_arrived <= mask_event;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mask_arrived_bank  <= mask_bank;
+    mask_arrived_value <= mask_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_mask[0] <= '0;
+      bank_mask[1] <= '0;
+    end else if (mask_arrived) begin
+      bank_mask[mask_arrived_bank] <= mask_arrived_value;
+    end
+  end
+
   // Masked pass bits
   logic [LANES-1:0]  beat_valid;
   logic              beat_first;
@@ -78,7 +112,7 @@ module scu_vis_assembler
   assign beat_first  = first_delay[TAG_DELAY-1];
   assign beat_bank   = bank_delay[TAG_DELAY-1];
   assign beat_number = beat_delay[TAG_DELAY-1];
-  assign mask        = beat_bank ? bank_mask1 : bank_mask0;
+  assign mask        = bank_mask[beat_bank];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     for (genvar cascade = 0; cascade < 8; cascade++) begin : g_cascade
