@@ -20,8 +20,8 @@ step() {
 }
 
 # Function: testbench, mutants
-step slice-function signoff run signoff/scu_slice.toml --only lock,design,bench
-step top-function signoff run signoff/scu_top.toml --only lock,design,bench
+step slice-function signoff run signoff/scu_slice.toml --only lock,design,bench,mutants
+step top-function signoff run signoff/scu_top.toml --only lock,design,bench,mutants
 
 # Slice through global placement, and its netlist against the RTL
 step slice-place make slice-place
