@@ -16,3 +16,41 @@ source flow/common/scan.tcl
 # Layers
 set signal_layers M2-M6
 set clock_layers M4-M6
+
+# Libraries of several corners in one session, for the repairs after the clock tree
+# The SIMPLE group has a second FF release beside the 211120 one that the other groups match, so the oldest is taken.
+proc read_corners {vts corners} {
+    set platform $::env(PLATFORM_DIR)
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt $vts {
+        read_lef $platform/lef/asap7sc7p5t_28_[string range $vt 0 end-2]_1x_220121a.lef
+    }
+    read_lef $platform/lef/fakeram_256x64.lef
+
+    define_corners {*}$corners
+    set lib_dir $platform/lib/NLDM
+    foreach corner $corners {
+        foreach vt $vts {
+            foreach group {AO INVBUF OA SIMPLE} {
+                read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+            }
+            read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+        }
+        read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+    }
+    set_dont_use $::dont_use
+}
+
+# Clock wires are estimated on M5, where the tree runs, instead of the platform's mean of all layers.
+proc clock_wire_rc {} {
+    set_wire_rc -clock -layer M5
+}
+
+# Constraints of a stage behind the clock tree
+# The SDC takes its port budgets from the mean register clock arrival once the tree is built.
+proc load_built_stage {name} {
+    set ::clock_tree_built 1
+    load_stage $name
+    set_propagated_clock [all_clocks]
+    clock_wire_rc
+}

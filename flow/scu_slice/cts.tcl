@@ -1,0 +1,91 @@
+# scu_slice clock tree: the SRAMs on the register tree, then setup and hold repair at SS and FF
+source flow/scu_slice/setup.tcl
+read_corners $vts {SS FF}
+load_stage placed
+clock_wire_rc
+
+# SRAM clock pins off the tree
+# The tree builder would give the macros a tree of their own, clocked well apart from the flops, so
+# their clock pins leave the net here and join a leaf of the register tree once it stands.
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    set pin [$inst findITerm clk]
+    lappend sram_clocks $pin
+    $pin disconnect
+}
+
+# Tree
+clock_tree_synthesis -max_skew 20 -apply_ndr half
+set_propagated_clock [all_clocks]
+
+# SRAM clock pins on the nearest leaf
+# Each pin joins the net in front of the nearest leaf buffer of the ungated tree, one buffer ahead
+# of the flops around it. The earlier edge takes about a buffer delay off the 50 ps of hold that the
+# SRAM inputs need, and costs nothing that matters on the SRAM paths, which have over 300 ps of setup slack.
+set ungated [list [[$block findBTerm geo_clk] getNet]]
+set leaves {}
+for {set i 0} {$i < [llength $ungated]} {incr i} {
+    set flops 0
+    foreach iterm [[lindex $ungated $i] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            incr flops
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+            lappend ungated [[$inst findITerm Y] getNet]
+        }
+    }
+    if {$flops} { lappend leaves [lindex $ungated $i] }
+}
+
+foreach pin $sram_clocks {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 1e12
+    foreach net $leaves {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set buffer [$driver getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} continue
+        lassign [$buffer getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [[$buffer findITerm A] getNet]
+        }
+    }
+    if {$best eq ""} { stop_flow "no leaf buffer found for [[$pin getInst] getName]" }
+    $pin connect $best
+    puts [format "clock of %s on %s, %.1f um from its leaf buffer" [[$pin getInst] getName] [$best getName] \
+        [expr {$best_distance / 1000.0}]]
+}
+
+# Constraints behind the tree
+set ::clock_tree_built 1
+read_block_sdc
+set_propagated_clock [all_clocks]
+clock_wire_rc
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+
+# Setup and hold repair
+# Hold gets 5 ps on top of its uncertainty for the change from estimated to extracted wires.
+puts "before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+check_macros {R0 MY}
+
+# Clock tree timing, SS and FF
+estimate_parasitics -placement
+check_constraints
+source flow/common/report.tcl
+report_stage cts
+save_stage cts
