@@ -26,12 +26,18 @@ content-always:
 SLICE = $(BUILD)/scu_slice
 SLICE_VTS = RVT LVT SLVT
 SLICE_SDC = constraints/scu_slice.func.sdc
-SLICE_SCRIPTS = $(FLOW_COMMON) $(wildcard flow/scu_slice/*.tcl)
+SLICE_SETUP = $(FLOW_COMMON) flow/scu_slice/setup.tcl
+SLICE_SCRIPTS = $(SLICE_SETUP) flow/scu_slice/floorplan.tcl flow/scu_slice/pdn.tcl flow/scu_slice/pins.tcl \
+    flow/scu_slice/place.tcl
 
-.PHONY: slice-synth slice-floorplan slice-place
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-gds slice-final
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
 slice-place: $(SLICE)/placed.odb
+slice-cts: $(SLICE)/cts.odb
+slice-route: $(SLICE)/routed.odb
+slice-gds: $(SLICE)/final.gds
+slice-final: $(SLICE)/final.odb $(SLICE)/final.gds slice-views
 
 $(SLICE)/synth.hash: content-always
 	$(call content_stamp,$@,$(RTL_FILES) $(SLICE_SDC) tools/synth.tcl,$(SYNTH_RUN) $(SLICE_VTS))
@@ -61,6 +67,50 @@ $(SLICE)/placed.odb: $(SLICE)/placed.hash
 	    || { tail -20 $(SLICE)/logs/place.log; exit 1; }
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(SLICE)/logs/place.log
 
+$(SLICE)/cts.hash: $(SLICE)/placed.odb content-always
+	$(call content_stamp,$@,$(SLICE)/placed.odb $(SLICE_SDC) $(SLICE_SETUP) flow/scu_slice/cts.tcl,$(PNR_RUN) $(SLICE_VTS))
+
+$(SLICE)/cts.odb: $(SLICE)/cts.hash
+	BUILD_DIR=$(SLICE) VTS="$(SLICE_VTS)" \
+	    $(PNR_RUN) flow/scu_slice/cts.tcl > $(SLICE)/logs/cts.log 2>&1 \
+	    || { tail -20 $(SLICE)/logs/cts.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(SLICE)/logs/cts.log
+
+$(SLICE)/routed.hash: $(SLICE)/cts.odb content-always
+	$(call content_stamp,$@,$(SLICE)/cts.odb $(SLICE_SDC) $(SLICE_SETUP) flow/scu_slice/route.tcl,$(PNR_RUN) $(SLICE_VTS))
+
+$(SLICE)/routed.odb: $(SLICE)/routed.hash
+	BUILD_DIR=$(SLICE) VTS="$(SLICE_VTS)" \
+	    $(PNR_RUN) flow/scu_slice/route.tcl > $(SLICE)/logs/route.log 2>&1 \
+	    || { tail -20 $(SLICE)/logs/route.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(SLICE)/logs/route.log
+
+# Final database, netlist and parasitics, with the routed timing report in the log
+$(SLICE)/final.hash: $(SLICE)/routed.odb content-always
+	$(call content_stamp,$@,$(SLICE)/routed.odb $(SLICE_SDC) $(SLICE_SETUP) flow/scu_slice/finish.tcl,$(PNR_RUN) $(SLICE_VTS))
+
+$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef &: $(SLICE)/final.hash
+	BUILD_DIR=$(SLICE) VTS="$(SLICE_VTS)" \
+	    $(PNR_RUN) flow/scu_slice/finish.tcl > $(SLICE)/logs/finish.log 2>&1 \
+	    || { tail -20 $(SLICE)/logs/finish.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(SLICE)/logs/finish.log
+
+# GDS: the platform's layer map, the cells' layouts as instances, and the SRAM as an empty cell,
+# since the platform ships no layout of it.
+ASAP7_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+ASAP7_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+$(SLICE)/final.gds: $(SLICE)/final.def scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd design=$(SLICE)/final.def -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs=$(subst $(space),$(comma),$(strip $(ASAP7_LEFS))) \
+	    -rd cells=$(subst $(space),$(comma),$(strip $(ASAP7_CELL_GDS))) \
+	    -rd out=$@ -rd empty=fakeram_256x64 > $(SLICE)/logs/gds.log 2>&1 \
+	    || { cat $(SLICE)/logs/gds.log; rm -f $@; exit 1; }
+
 # Floorplan and scan targets of the slice
 .PHONY: slice-check-floorplan check-floorplan-bad
 slice-check-floorplan: $(SLICE)/floorplan.odb $(SLICE)/placed.odb
@@ -84,12 +134,12 @@ check-floorplan-bad: $(SLICE)/placed.odb
 	        || { echo "check_floorplan missed: $$fault"; exit 1; }; done
 	@echo "check_floorplan rejects the spoiled slice as expected"
 
-# Views of the placed slice for the top
+# Views of the final slice for the top
 $(SLICE)/views.sdc: $(SLICE_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
-$(SLICE)/abstract.hash: $(SLICE)/placed.odb $(SLICE)/views.sdc content-always
-	$(call content_stamp,$@,$(SLICE)/placed.odb $(SLICE)/views.sdc $(SLICE_SCRIPTS),$(PNR_RUN) $(SLICE_VTS))
+$(SLICE)/abstract.hash: $(SLICE)/final.odb $(SLICE)/views.sdc content-always
+	$(call content_stamp,$@,$(SLICE)/final.odb $(SLICE)/views.sdc $(SLICE_SETUP) flow/scu_slice/abstract.tcl,$(PNR_RUN) $(SLICE_VTS))
 
 $(SLICE)/scu_slice.lef $(SLICE)/scu_slice_ss.lib $(SLICE)/scu_slice_tt.lib $(SLICE)/scu_slice_ff.lib &: $(SLICE)/abstract.hash
 	for corner in SS TT FF; do \
