@@ -68,6 +68,7 @@ set ::clock_tree_built 1
 read_block_sdc
 set_propagated_clock [all_clocks]
 clock_wire_rc
+keep_eco_margin
 estimate_parasitics -placement
 report_clock_skew -digits 1
 

@@ -16,3 +16,5 @@ check_constraints
 source flow/common/report.tcl
 report_stage final
 report_clock_skew -digits 1
+puts "== final: ECO A paths"
+report_checks -path_delay max -to [get_pins -hierarchical u_cull.g_lane*.pass_s3*/D] -format end -group_path_count 2

@@ -2,6 +2,7 @@
 source flow/scu_slice/setup.tcl
 read_corners $vts {SS FF}
 load_built_stage cts
+keep_eco_margin
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Global route

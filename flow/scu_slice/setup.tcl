@@ -54,3 +54,11 @@ proc load_built_stage {name} {
     set_propagated_clock [all_clocks]
     clock_wire_rc
 }
+
+# Setup margin for ECO A
+# The ECO puts a half-texel step between the multipliers and the sample-centre test, so the repairs
+# keep 60 ps of setup slack in hand on the paths into the pass registers. The margin stays in the
+# flow and is not part of the SDC.
+proc keep_eco_margin {} {
+    set_clock_uncertainty -setup [expr {27 + 60}] [get_pins -hierarchical u_cull.g_lane*.pass_s3*/CLK]
+}
