@@ -42,7 +42,7 @@ module scu_tb_scoreboard (
     bit          flagged;
   } beat_record;
 
-  typedef enum int {READY_HIGH, READY_LOW, READY_FREE} ready_rule_t;
+  typedef enum int {READY_HIGH, READY_LOW, READY_RISING} ready_rule_t;
 
   // Register state as software sees it
   slice_set_t  programmed [CASCADES];
@@ -60,10 +60,11 @@ module scu_tb_scoreboard (
   batch_record batches[$];
   beat_record  beats[$];
   ready_rule_t ready_rule = READY_HIGH;
-  longint      ready_free_until = 0;
+  longint      ready_rise_edge = 0;
   batch_record stall_batch;
   longint      eob_cycle = -10;
   longint      stall_release = -1;
+  longint      stall_since = 0;
 
   // Counts since the last geo_clk reset, as the block's registers hold them
   longint      batches_closed = 0;
@@ -85,11 +86,13 @@ module scu_tb_scoreboard (
   int          ready_rise_max = 0;
   int          applies_taken = 0;
   int          kept_lanes = 0;
+  longint      cascade_survivors [CASCADES];
 
   initial begin
     for (int c = 0; c < CASCADES; c++) begin
       programmed[c] = '0;
       active[c]     = '0;
+      cascade_survivors[c] = 0;
     end
   end
 
@@ -111,9 +114,10 @@ module scu_tb_scoreboard (
         2: value = {31'b0, apply_armed};
         3: value = {24'b0, active_enable};
         4: begin
-          // At rest: both banks free, queue empty, w_ready high; credits are checked by the caller
+          // At rest: both banks free, queue empty, nothing replayed, w_ready high. The caller
+          // checks the credits.
           value = 32'h0000_0080;
-          care  = ~32'h003f_0300;
+          care  = ~32'h003f_0000;
         end
         5: value = 32'(batches_closed);
         6: value = 32'(eobs_sent);
@@ -187,6 +191,7 @@ module scu_tb_scoreboard (
     beat_count = 0;
     ready_rule = READY_HIGH;
     stall_batch = null;
+    stall_release = -1;
   endfunction
 
   function automatic void clear_registers();
@@ -202,9 +207,17 @@ module scu_tb_scoreboard (
     survivors_sent    = 0;
   endfunction
 
+  // The end-of-batch transfer seen at edge s left the block's register at s - 1, so w_ready
+  // rises at edge s + 1 and is first sampled high at s + 2.
+  function automatic void release_ready(longint eob_edge);
+    ready_rule      = READY_RISING;
+    ready_rise_edge = eob_edge + 2;
+    stall_release   = eob_edge;
+  endfunction
+
   // w_ready against the bank use
   function automatic void check_ready();
-    if (ready_rule == READY_FREE && cycle > ready_free_until)
+    if (ready_rule == READY_RISING && cycle >= ready_rise_edge)
       ready_rule = READY_HIGH;
     if ($isunknown(w_ready))
       error("w_ready is unknown");
@@ -212,6 +225,9 @@ module scu_tb_scoreboard (
       error("w_ready low while a bank is free for the next batch");
     else if (ready_rule == READY_LOW && w_ready !== 1'b0)
       error($sformatf("w_ready high while batch %0d still holds the other bank", stall_batch.number));
+    else if (ready_rule == READY_RISING && w_ready !== 1'b0)
+      error($sformatf("w_ready high %0d cycles after the end-of-batch transfer that frees a bank, before the second edge",
+                      cycle - stall_release));
     if (stall_release >= 0 && w_ready === 1'b1) begin
       if (cycle - stall_release < ready_rise_min)
         ready_rise_min = int'(cycle - stall_release);
@@ -298,11 +314,8 @@ module scu_tb_scoreboard (
       void'(batches.pop_front());
       eobs_sent++;
       eob_cycle = cycle;
-      if (ready_rule == READY_LOW && stall_batch == batch) begin
-        ready_rule       = READY_FREE;
-        ready_free_until = cycle + 2;
-        stall_release    = cycle;
-      end
+      if (ready_rule == READY_LOW && stall_batch == batch)
+        release_ready(cycle);
       if (batch.sent >= 64) begin
         rate = real'(batch.sent) / real'(batch.last_sent - batch.first_sent + 1);
         if (rep_windows == 0 || rate < min_rep_rate)
@@ -392,6 +405,7 @@ module scu_tb_scoreboard (
           batch.has_survivors[c] = 1'b1;
           batch.expected++;
           survivors_expected++;
+          cascade_survivors[c]++;
         end
     end
     beats.push_back(expected);
@@ -411,13 +425,15 @@ module scu_tb_scoreboard (
       batches_closed++;
 
       // The other bank is still held while an older batch waits for its end-of-batch transfer.
+      // A transfer seen at this very edge frees that bank one edge too late, so w_ready still
+      // falls here and rises at the next edge.
       if (batches.size() >= 2) begin
         ready_rule  = READY_LOW;
         stall_batch = batches[batches.size() - 2];
+        stall_since = cycle;
         stalls_seen++;
-      end else if (eob_cycle >= cycle - 1) begin
-        ready_rule       = READY_FREE;
-        ready_free_until = eob_cycle + 2;
+      end else if (eob_cycle == cycle) begin
+        release_ready(cycle);
       end
     end
   endfunction
