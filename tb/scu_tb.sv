@@ -145,6 +145,7 @@ module scu_tb;
   int     gap_percent = 0;
   bit     lane_one_only = 1'b0;
   int     outside_from = -1;
+  int     outside_until = 0;
   bit     close_by_count = 1'b0;
   bit     stop_stream = 1'b0;
 
@@ -358,7 +359,8 @@ module scu_tb;
 
       position = sb.batch_open ? sb.beat_count : 0;
       if (!presented) begin
-        pos = beat((outside_from >= 0 && position >= outside_from) ? SCENE_OUTSIDE : scene);
+        pos = beat((position < outside_until || (outside_from >= 0 && position >= outside_from))
+                   ? SCENE_OUTSIDE : scene);
         w_tri_en = 2'b11;
         if ($urandom_range(99) < single_percent) begin
           w_tri_en = (lane_one_only && $urandom_range(1) == 1) ? 2'b10 : 2'b01;
@@ -430,8 +432,10 @@ module scu_tb;
   endtask
 
   task automatic test_short_batches();
-    int lengths[$];
-    int choices[$];
+    slice_set_t sets [CASCADES];
+    int         lengths[$];
+    int         choices[$];
+    int         starts[$];
 
     program_nested(8'hff);
     request_apply();
@@ -442,19 +446,100 @@ module scu_tb;
     single_percent = 15;
     gap_percent    = 10;
     run_batches(lengths, SCENE_CASCADES, 20000);
+
+    // Survivors start at words 3, 2, 1, 0 and 0, so every batch's first non-empty word lies
+    // below that of the batch before it in the same bank.
+    below_one_sets(sets);
+    program_sets(sets, 8'hff);
+    request_apply();
+    starts = '{100, 80, 40, 20, 0, 0};
+    foreach (starts[i]) begin
+      outside_until = starts[i];
+      lengths = '{starts[i] + 24};
+      stream(lengths, SCENE_DENSE);
+    end
+    outside_until = 0;
+    wait_idle(20000);
   endtask
 
   // Both banks held, the older batch waiting for credit that does not come. The sequencer may
-  // already have moved on to the newer batch, so the close queue holds one entry or none.
+  // already have moved on to the newer batch, so the close queue holds one entry or none. Each
+  // batch has at most two words per cascade, so after the long wait every replaying bank has been
+  // read to its end.
   int status_checks = 0;
 
   task automatic check_stalled_status();
     logic [31:0] data;
+    int          full_banks;
     status_checks++;
     reg_read(A_STATUS, data);
+    full_banks = int'(data[1:0] == 2'd2) + int'(data[3:2] == 2'd2);
     if (data[7] !== 1'b0 || data[1:0] < 2 || data[3:2] < 2 || data[5:4] > 2'd1 || data[6] !== 1'b1 ||
+        int'(data[5:4]) != full_banks || data[8] !== (data[1:0] == 2'd3) || data[9] !== (data[3:2] == 2'd3) ||
         int'(data[21:16]) != rx.held)
       error($sformatf("STATUS %h with both banks held and %0d credits granted", data, rx.held));
+  endtask
+
+  // Whole STATUS word against the expected fields; credits come from the receiver
+  task automatic check_status(logic [1:0] states [2], logic [1:0] queued, logic busy, logic ready,
+                              logic [1:0] read, string situation);
+    logic [31:0] data;
+    logic [31:0] expected;
+    expected = {10'b0, 6'(rx.held), 6'b0, read, ready, busy, queued, states[1], states[0]};
+    reg_read(A_STATUS, data);
+    if (data !== expected)
+      error($sformatf("STATUS %h %s, expected %h", data, situation, expected));
+  endtask
+
+  // Replays held up by withheld credit, with all cascades open
+  task automatic test_withheld_status();
+    slice_set_t sets [CASCADES];
+    int         lengths[$];
+    int         bank;
+    logic [1:0] states [2];
+
+    for (int c = 0; c < CASCADES; c++)
+      sets[c] = open_set();
+    program_sets(sets, 8'hff);
+    request_apply();
+    bank = int'(sb.batches_closed % 2);
+
+    // Every cascade has eight full words, more than a reader can hold
+    rx.withhold = 1'b1;
+    lengths = '{256};
+    stream(lengths, SCENE_DENSE);
+    repeat (300) @(negedge geo_clk);
+    if (rx.held != 0)
+      error($sformatf("%0d credits left after 300 cycles of a dense replay", rx.held));
+    states[bank]     = 2'd3;
+    states[1 - bank] = 2'd0;
+    check_status(states, 2'd0, 1'b1, 1'b1, 2'b00, "while the first cascade still has words to read");
+
+    // A second batch waits behind it
+    lengths = '{40};
+    stream(lengths, SCENE_DENSE);
+    repeat (100) @(negedge geo_clk);
+    states[1 - bank] = 2'd2;
+    check_status(states, 2'd1, 1'b1, 1'b0, 2'b00, "with the second batch waiting for the replaying bank");
+    rx.withhold = 1'b0;
+    wait_idle(20000);
+    reg_check(A_STATUS);
+
+    // Two words per cascade: every reader finishes while the transfers wait for credit
+    repeat (20) @(negedge geo_clk);
+    rx.withhold = 1'b1;
+    bank = int'(sb.batches_closed % 2);
+    lengths = '{40};
+    stream(lengths, SCENE_DENSE);
+    repeat (300) @(negedge geo_clk);
+    if (rx.held != 0)
+      error($sformatf("%0d credits left after 300 cycles of a dense replay", rx.held));
+    states[bank]     = 2'd3;
+    states[1 - bank] = 2'd0;
+    check_status(states, 2'd0, 1'b1, 1'b1, 2'(1 << bank), "with every cascade read and the transfers held");
+    rx.withhold = 1'b0;
+    wait_idle(20000);
+    reg_check(A_STATUS);
   endtask
 
   task automatic test_credit_starvation();
@@ -477,7 +562,7 @@ module scu_tb;
         // Credit withheld in long stretches
         while (!done) begin
           repeat (600 + $urandom_range(900)) @(negedge geo_clk);
-          if (sb.banks_held() && rx.held == 0)
+          if (sb.banks_held() && rx.held == 0 && sb.cycle - sb.stall_since > 200)
             check_stalled_status();
           rx.withhold = 1'b0;
           repeat (10 + $urandom_range(60)) @(negedge geo_clk);
@@ -493,6 +578,8 @@ module scu_tb;
                    sb.stalls_seen, status_checks));
     if (status_checks == 0)
       error("STATUS never read while both banks were held");
+
+    test_withheld_status();
   endtask
 
   // Next set for an apply
@@ -614,9 +701,18 @@ module scu_tb;
     end
   endtask
 
+  // Open cascades that end at x = 1, so SCENE_OUTSIDE misses them and SCENE_DENSE hits them all
+  task automatic below_one_sets(output slice_set_t sets [CASCADES]);
+    for (int c = 0; c < CASCADES; c++) begin
+      sets[c] = open_set();
+      sets[c][W_XHI] = code(1.0) - 24'd1;
+    end
+  endtask
+
   task automatic test_special_values();
     slice_set_t sets [CASCADES];
     int         lengths[$];
+    longint     counted [CASCADES];
 
     // Special coordinates and single lanes
     special_sets(sets);
@@ -671,6 +767,29 @@ module scu_tb;
     lengths = '{200, 130};
     run_batches(lengths, SCENE_CASCADES, 10000);
     outside_from = -1;
+
+    // Finer cascade disabled: boxes wholly inside its region still pass
+    for (int round = 0; round < 2; round++) begin
+      program_nested(round == 0 ? 8'haa : 8'h55);
+      request_apply();
+      counted = sb.cascade_survivors;
+      lengths = '{40};
+      run_batches(lengths, SCENE_FINEST, 10000);
+      for (int c = 1; c < CASCADES; c++)
+        if (c % 2 == 1 - round && c < 4 && sb.cascade_survivors[c] == counted[c])
+          error($sformatf("no survivor in cascade %0d with its finer cascade disabled", c));
+    end
+
+    // First survivor of every cascade in word 128, after beat 4,096
+    below_one_sets(sets);
+    program_sets(sets, 8'hff);
+    request_apply();
+    outside_until = 4096;
+    outside_from  = 4160;
+    lengths = '{4200};
+    run_batches(lengths, SCENE_DENSE, 10000);
+    outside_until = 0;
+    outside_from  = -1;
     note($sformatf("%0d lanes with a NaN coordinate", sb.kept_lanes));
   endtask
 
@@ -780,6 +899,29 @@ module scu_tb;
       data = ahb.responses[ahb.responses.size() - 1].rdata;
       if (data !== slice_word_read(sb.programmed[slice], word))
         error($sformatf("slice %0d word %0d reads %h after writing %h", slice, word, data, pattern));
+    end
+
+    // Slice writes and reads right behind top writes of other data
+    for (int c = 0; c < CASCADES; c++) begin
+      pattern = 32'h0012_3400 | 32'(c);
+      ahb.add(2'b10, 1'b1, A_ENABLE, 3'b010, 32'h0000_00a5 ^ 32'(c));
+      ahb.add(2'b10, 1'b1, slice_addr(c, W_ORIGIN_X), 3'b010, pattern);
+      ahb.add(2'b10, 1'b1, A_ENABLE, 3'b010, 32'h0000_005a ^ 32'(c));
+      ahb.add(2'b10, 1'b0, slice_addr(c, W_ORIGIN_X), 3'b010, 0);
+      ahb.run();
+      for (int i = 0; i < 4; i++)
+        if (ahb.responses[i].status != AHB_OKAY)
+          error($sformatf("transfer %0d of a top and slice write pair answered %s", i,
+                          ahb.responses[i].status.name()));
+      if (ahb.responses[3].rdata !== pattern)
+        error($sformatf("slice %0d ORIGIN_X reads %h after a top write, written %h", c,
+                        ahb.responses[3].rdata, pattern));
+      sb.write_model(A_ENABLE, 32'h0000_005a ^ 32'(c));
+      sb.write_model(slice_addr(c, W_ORIGIN_X), pattern);
+      reg_write(A_ENABLE, 32'h0000_00c3);
+      reg_write(slice_addr(c, W_SCALE_Y), 32'h0000_0100 + 32'(c));
+      reg_check(slice_addr(c, W_SCALE_Y));
+      reg_check(A_ENABLE);
     end
 
     // Apply with no traffic: pending until a first beat, then the active sets follow
