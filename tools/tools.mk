@@ -11,6 +11,9 @@ SYNTH_LOG_FAULTS = -pattern {\[SDC-\d+\]} -pattern {^ERROR}
 
 # Place and route
 PNR_RUN = laypnr -threads $(THREADS) -no_splash -exit
+# Settings of the router's own, which the flow's steps call through named procedures
+PNR_HOOKS = tools/pnr_hooks.tcl
+export PNR_HOOKS
 PNR_LOG_FAULTS = -pattern {^ERROR}
 
 # Simulation and equivalence
