@@ -64,6 +64,26 @@ proc order_chain {flops} {
     return $order
 }
 
+# Flops of one band that lie in separate places, such as the top's midpoint registers and its
+# east zone, are ordered place by place, so that the chain crosses each gap between them once.
+proc split_at_gaps {by_x {gap 40.0}} {
+    set limit [expr {$gap * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set clusters {}
+    set cluster {}
+    set last_x ""
+    foreach entry $by_x {
+        lassign $entry x inst
+        if {$last_x ne "" && $x - $last_x > $limit} {
+            lappend clusters $cluster
+            set cluster {}
+        }
+        lappend cluster $inst
+        set last_x $x
+    }
+    lappend clusters $cluster
+    return $clusters
+}
+
 # A chain must not end on a synchronizer's first stage, whose output would then reach a port
 # unsynchronized: the last flop that is no such stage moves to the end.
 proc end_off_synchronizer {chain} {
@@ -107,7 +127,10 @@ proc stitch_scan_chains {groups {report ""}} {
         for {set k 0} {$k < $count} {incr k} {
             set from [expr {$k * $total / $count}]
             set to [expr {($k + 1) * $total / $count - 1}]
-            set chain [order_chain [lmap entry [lrange $by_x $from $to] { lindex $entry 1 }]]
+            set chain {}
+            foreach cluster [split_at_gaps [lrange $by_x $from $to]] {
+                set chain [concat $chain [order_chain $cluster]]
+            }
             set chain [end_off_synchronizer $chain]
             set index [expr {$first + $k}]
 
