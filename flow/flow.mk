@@ -156,7 +156,7 @@ slice-views: $(SLICE)/scu_slice.lef $(SLICE)/scu_slice_ss.lib $(SLICE)/scu_slice
 TOP = $(BUILD)/scu_top
 TOP_VTS = RVT LVT SLVT
 TOP_SDC = constraints/scu_top.func.sdc
-TOP_SCRIPTS = $(FLOW_COMMON) $(wildcard flow/scu_top/*.tcl)
+TOP_SCRIPTS = $(FLOW_COMMON) $(wildcard flow/scu_top/*.tcl) $(PNR_HOOKS)
 SLICE_VIEWS = $(SLICE)/scu_slice.lef $(SLICE)/scu_slice_ss.lib $(SLICE)/scu_slice_tt.lib $(SLICE)/scu_slice_ff.lib
 TOP_ENV = BUILD_DIR=$(TOP) VTS="$(TOP_VTS)" SLICE_LEF=$(SLICE)/scu_slice.lef SLICE_LIB=$(SLICE)/scu_slice_ss.lib
 

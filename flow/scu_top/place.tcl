@@ -22,6 +22,8 @@ adopt_zone_cells
 # The placer may not buffer or size here, because its new cells would join no region.
 global_placement -timing_driven -skip_initial_place -density 0.60 -keep_resize_below_overflow 0
 
+source flow/scu_top/reset_tree.tcl
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design
@@ -34,6 +36,10 @@ estimate_parasitics -placement
 puts "before setup repair"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
+# The reset paths into the east zone cannot meet from the west pin, so the repair is told to
+# carry on with the paths that can.
+source $::env(PNR_HOOKS)
+before_setup_repair
 repair_timing -setup
 adopt_zone_cells
 detailed_placement

@@ -26,26 +26,34 @@ set north [lsort -integer -index 0 $north]
 set midpoint [expr {([lindex $north 1 1] + [lindex $north 2 0]) / 2}]
 
 # Midpoint registers, by name
-# The replay sequencer talks to batch control without a register between them, so both sit in
-# the west zone, and every replay register of the spine sits at the midpoint to keep the spine's
-# reach at half the corridor either way.
-set midpoint_patterns {
-    {^u_spine\.(far_(valid|first|last|load|keep|bank|beat|box|cf_we|cf_re|cf_addr|cf_wdata|rdata_q)|pass_aligned|slice_cf_sel)}
-    {^u_spine\.((near|far)_rp_(valid_q|idx_q|bank|last_word)|rp_done|rp_lastrd|slice_rp_(start|go))}
+# Every register named here must exist, so that a renamed one fails the run instead of escaping
+# its region.
+set midpoint_registers {
+    far_valid far_first far_last far_load far_keep far_bank far_beat far_box
+    far_cf_we far_cf_re far_cf_addr far_cf_wdata slice_cf_sel pass_aligned
+    mid_rdata mid_rp_start mid_rp_go mid_rp_valid mid_rp_idx mid_rp_done mid_rp_lastrd
+    near_rp_bank near_rp_last_word
 }
+set matches [dict create]
+foreach register $midpoint_registers { dict set matches $register 0 }
 set group_members {}
 set midpoint_area 0
 foreach inst [$block getInsts] {
-    foreach pattern $midpoint_patterns {
-        if {[regexp $pattern [$inst getName]]} {
-            lappend group_members $inst
-            set master [$inst getMaster]
-            set midpoint_area [expr {$midpoint_area + double([$master getWidth]) * [$master getHeight]}]
-            break
-        }
-    }
+    if {![regexp {^u_spine\.([a-z_]+)(\\?\[|\$|$)} [$inst getName] -> register]} continue
+    if {![dict exists $matches $register]} continue
+    dict incr matches $register
+    lappend group_members $inst
+    set master [$inst getMaster]
+    set midpoint_area [expr {$midpoint_area + double([$master getWidth]) * [$master getHeight]}]
 }
-if {![llength $group_members]} { stop_flow "no midpoint registers found" }
+set missing [dict keys [dict filter $matches value 0]]
+if {[llength $missing]} { stop_flow "midpoint registers not found: $missing" }
+
+# The second stage of the slice reset sits at the midpoint too, so that it reaches the end
+# columns in one cycle.
+set reset_stage [$block findInst {u_reset_pipe.reset_stage2$_DFF_P_}]
+if {$reset_stage eq "NULL"} { stop_flow "slice reset stage u_reset_pipe.reset_stage2 not found" }
+lappend group_members $reset_stage
 
 # Midpoint region
 # The registers fill the corridor's rows there to about half.
@@ -61,17 +69,59 @@ puts [format "midpoint region: %d registers from x %.2f to %.2f um" [llength $gr
     [expr {$midpoint_low / double($dbu)}] [expr {$midpoint_high / double($dbu)}]]
 
 # Zone registers, by name
+# The west zone takes the front, batch control, the bridge and the registers, the east zone the
+# replay sequencer and the assembler. Every pattern must match, as for the midpoint.
 set zone_patterns {
-    west {^u_(front|batch_ctrl|replay_seq|reg_bridge|ahb_slave|top_regs|reset_pipe)\.}
-    west {^u_spine\.near_rdata_d}
+    west {^u_front\.}
+    west {^u_batch_ctrl\.}
+    west {^u_reg_bridge\.}
+    west {^u_ahb_slave\.}
+    west {^u_top_regs\.}
+    west {^u_reset_pipe\.reset_stage1}
+    west {^u_spine\.west_rdata_d}
+    east {^u_replay_seq\.}
     east {^u_vis_assembler\.}
 }
 set zone_of [dict create]
+set matches [dict create]
+foreach {zone pattern} $zone_patterns { dict set matches $pattern 0 }
 foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL"} continue
     foreach {zone pattern} $zone_patterns {
-        if {[regexp $pattern [$inst getName]]} { dict set zone_of [$inst getName] $zone; break }
+        if {[regexp $pattern [$inst getName]]} {
+            dict set zone_of [$inst getName] $zone
+            dict incr matches $pattern
+            break
+        }
     }
+}
+set missing [dict keys [dict filter $matches value 0]]
+if {[llength $missing]} { stop_flow "zone patterns that match no cell: $missing" }
+
+# Reset inverters
+# The inverters and buffers behind geo_rst_n stay at the west edge beside the pin. Left free, they
+# drift to the middle of their loads and the west loads then wait for a wire there and back.
+proc reset_cone {} {
+    set todo [list [[[ord::get_db_block] findBTerm geo_rst_n] getNet]]
+    set cone {}
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        lappend cone $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend todo [$output getNet] }
+            }
+        }
+    }
+    return $cone
+}
+
+foreach net [reset_cone] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} { dict set zone_of [[$driver getInst] getName] west }
 }
 
 # Merge cells
@@ -137,9 +187,13 @@ dict for {name zone} $claimed {
 }
 
 # Zone regions
+# The east zone takes only the middle 100 um of its edge, beside its ports and the corridor, so
+# that its logic is not spread over the full height.
+set east_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set east_half [expr {50 * $dbu}]
 set zone_boxes [dict create \
     west [list [$core xMin] [$core yMin] $slice_west [$core yMax]] \
-    east [list $slice_east [$core yMin] [$core xMax] [$core yMax]]]
+    east [list $slice_east [expr {$east_middle - $east_half}] [$core xMax] [expr {$east_middle + $east_half}]]]
 set zone_groups [dict create]
 dict for {zone box} $zone_boxes {
     set region [odb::dbRegion_create $block "zone_$zone"]
