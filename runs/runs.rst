@@ -56,3 +56,13 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - -
      - 86,728
      - 6ac4169
+   * - 05
+     - top
+     - global route
+     - -165.0
+     - -27,421
+     - +18.4 (ideal clock)
+     - 83
+     - -
+     - 86,628
+     - b664210
