@@ -66,3 +66,13 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - -
      - 86,628
      - b664210
+   * - 06
+     - slice
+     - GDS, sign-off open on mutants only
+     - +18.7
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - 5,188
+     - c372541
