@@ -15,7 +15,7 @@ In scan shift mode every clock runs at 100 MHz and ``scan_en`` is 1.
 Resets
 ------
 
-``geo_rst_n`` and ``fab_rst_n`` are active low and synchronous to their own clocks, so the chip's reset controller must release each of them in step with its clock. ``geo_rst_n`` must stay low for at least 16 geo_clk cycles and ``fab_rst_n`` for at least 4 fab_clk cycles. Either may be asserted alone (see `Interface`, section Resets alone). The shadow setup unit's replay receiver must be reset together with ``geo_rst_n``, because the block's credit counter restarts at 0.
+``geo_rst_n`` and ``fab_rst_n`` are active low and synchronous to their own clocks, so the chip's reset controller must release each of them in step with its clock. ``geo_rst_n`` must stay low for at least 16 geo_clk cycles and ``fab_rst_n`` for at least 4 fab_clk cycles. Either may be asserted alone (see `Interface`, section Resets alone). The shadow setup unit's replay receiver must be reset together with ``geo_rst_n``, because the block's credit counter restarts at 0, and must return its initial credits no earlier than the second edge at which ``geo_rst_n`` is high again. ``geo_rst_n`` enters at the middle of the south edge.
 
 Replay link
 -----------

@@ -60,7 +60,7 @@ West triangle input
 
 A beat is taken at a rising edge where ``w_valid`` and ``w_ready`` are both 1. The two lanes of the k-th beat of a batch carry batch indices 2k and 2k+1. Each ``w_tri_en`` bit is honoured alone, so a lane that is absent never passes, is never replayed and has its visibility bits and valid bit at 0, while the beat still takes its two indices. A batch closes on a beat with ``w_last`` or on its 8,192nd beat, whichever comes first, and the next beat starts a new batch at index 0.
 
-``w_ready`` is 0 during ``geo_rst_n`` and rises at the first edge after reset ends. It falls only when a beat closes the filling bank while the other bank is not free, and rises again two edges after the one at which that bank's end-of-batch transfer is sent. It never depends combinationally on ``w_valid``. ``w_valid`` may fall without a transfer (the block needs no hold of an offered beat).
+The top's logic acts on a registered copy of ``geo_rst_n``, so it enters and leaves reset one edge after the pin. ``w_ready`` is 0 from the second edge at which ``geo_rst_n`` is low and rises at the second edge at which it is high again. It falls only when a beat closes the filling bank while the other bank is not free, and rises again two edges after the one at which that bank's end-of-batch transfer is sent. It never depends combinationally on ``w_valid``. ``w_valid`` may fall without a transfer (the block needs no hold of an offered beat).
 
 East visibility output
 ----------------------
@@ -118,7 +118,7 @@ East replay output
      - 2
      - each set bit returns one credit
 
-A transfer is a cycle in which ``e_rep_valid`` is not 00 or ``e_rep_eob`` is 1, and it takes exactly one credit. The block's credit counter is 0 after ``geo_rst_n`` and holds at most 32 credits. The receiver supplies the initial credits: after reset it returns one credit for each free entry of its buffer (at most 32 in all) and later one for each entry that it frees. The block never sends without a credit. A credit returned in the same cycle as a transfer is counted in that cycle. Because the counter restarts at 0, the receiver must be reset together with ``geo_rst_n``; the block never sends a transfer during reset.
+A transfer is a cycle in which ``e_rep_valid`` is not 00 or ``e_rep_eob`` is 1, and it takes exactly one credit. The block's credit counter is 0 after ``geo_rst_n`` and holds at most 32 credits. It counts credits from the second edge at which ``geo_rst_n`` is high, and a credit returned earlier is lost. The receiver supplies the initial credits: after reset it returns one credit for each free entry of its buffer (at most 32 in all), from the second edge at which ``geo_rst_n`` is high, and later one for each entry that it frees. The block never sends without a credit. A credit returned in the same cycle as a transfer is counted in that cycle. Because the counter restarts at 0, the receiver must be reset together with ``geo_rst_n``; the block never sends a transfer during reset.
 
 Order: batches are replayed in the order in which they closed. Within a batch, the enabled cascades that have survivors are replayed in ascending cascade order, and within a cascade the survivors come in ascending batch index. Lane 0 of a transfer precedes lane 1. The two lanes of one transfer may belong to one cascade only. Every batch ends with exactly one end-of-batch transfer, also a batch without survivors or without an enabled cascade. A transfer never holds survivors of two batches. ``e_rep_idx`` and ``e_rep_casc`` are 0 in lanes that are not valid.
 
@@ -284,7 +284,7 @@ A bank is written by one batch and read by that batch's replay, and the two neve
 Resets alone
 ------------
 
-- ``geo_rst_n`` alone: the whole geo_clk side returns to its reset state. Beats in flight are dropped without a visibility output, closed and filling batches are dropped without replay or end-of-batch transfer, and credits restart at 0. ``w_ready`` and every ``e_*`` valid are 0 during reset. An AHB-Lite transfer that is pending when the fab_clk side sees the reset ends with ERROR, and later transfers get ERROR until the fab_clk side sees the reset end (at most 4 fab_clk cycles after ``geo_rst_n`` rises). Register writes whose OKAY was given before the reset are lost with the registers.
+- ``geo_rst_n`` alone: the whole geo_clk side returns to its reset state. Beats in flight are dropped without a visibility output, closed and filling batches are dropped without replay or end-of-batch transfer, and credits restart at 0. ``w_ready`` and every ``e_*`` valid are 0 from the second edge of the reset until it ends. An AHB-Lite transfer that is pending when the fab_clk side sees the reset ends with ERROR, and later transfers get ERROR until the fab_clk side sees the reset end (at most 4 fab_clk cycles after ``geo_rst_n`` rises). Register writes whose OKAY was given before the reset are lost with the registers.
 - ``fab_rst_n`` alone: the fab_clk side returns to idle (``hreadyout`` 1, ``hresp`` 0) and abandons a pending transfer. The geo_clk side finishes the abandoned access (a write may still land) but discards its answer, and serves the next transfer afresh. The geo_clk side and the traffic on the west and east ports carry on.
 - Both together: the block as after power-up.
 

@@ -131,7 +131,7 @@ Resets
 
 Both resets are synchronous and active low, and each may be asserted alone.
 
-``geo_rst_n`` must stay low for at least 16 geo_clk cycles. The slices get it through a pipeline of two registers at the top, and every valid bit of the pipeline, the spine and the slices clears on the first reset edge that reaches it, so 3 cycles would clear the datapath. The binding term is the register bridge: the fab_clk side must see the reset through its two-flop synchronizer, which needs the reset to span two fab_clk edges plus a setup margin, 5.5 ns at most, and 16 cycles (14.5 ns) leave margin for the fab_clk edge that samples the release too.
+``geo_rst_n`` must stay low for at least 16 geo_clk cycles. The pin enters at the middle of the die's south edge, and the top's own logic takes a copy registered once beside it, because the pin's 410 ps budget leaves too little of the cycle to reach both zones (the east zone missed by 165 ps from a pin on the west edge). The top therefore enters and leaves reset one edge after the pin. The slices get the reset through a second register, and every valid bit of the pipeline, the spine and the slices clears on the first reset edge that reaches it, so 3 cycles would clear the datapath. The binding term is the register bridge: the fab_clk side must see the reset through its two-flop synchronizer, which needs the reset to span two fab_clk edges plus a setup margin, 5.5 ns at most, and 16 cycles (14.5 ns) leave margin for the fab_clk edge that samples the release too.
 
 ``fab_rst_n`` must stay low for at least 4 fab_clk cycles (10 ns). The request of the bridge is then low for at least 10 ns, and the geo_clk side, which samples it through two flops, sees the low level within 3 geo_clk cycles (2.7 ns), so it abandons the pending access. The fab_clk side's copy of the acknowledge resets to 1, and the fab_clk side raises a new request only after it has seen the acknowledge low through its synchronizer. If the geo_clk side has seen the request fall before it raises the acknowledge, it completes the access internally, does not raise the acknowledge, and serves the next request afresh. A new request can therefore never take the answer of an abandoned one.
 

@@ -53,6 +53,17 @@ module scu_top
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
+  // Resets
+  logic top_rst_n;
+  logic slice_rst_n;
+
+  scu_reset_pipe u_reset_pipe (
+    .clk         (geo_clk),
+    .rst_n       (geo_rst_n),
+    .top_rst_n   (top_rst_n),
+    .slice_rst_n (slice_rst_n)
+  );
+
   // Batch control
   logic                   take;
   logic                   tag_first;
@@ -88,7 +99,7 @@ module scu_top
 
   scu_batch_ctrl u_batch_ctrl (
     .clk                (geo_clk),
-    .rst_n              (geo_rst_n),
+    .rst_n              (top_rst_n),
     .w_valid            (w_valid),
     .w_last             (w_last),
     .w_ready            (w_ready),
@@ -137,7 +148,7 @@ module scu_top
 
   scu_front u_front (
     .clk       (geo_clk),
-    .rst_n     (geo_rst_n),
+    .rst_n     (top_rst_n),
     .take      (take),
     .w_tri_en  (w_tri_en),
     .w_pos     (w_pos),
@@ -212,7 +223,7 @@ module scu_top
 
   scu_spine #(.SLICES(SLICES)) u_spine (
     .clk               (geo_clk),
-    .rst_n             (geo_rst_n),
+    .rst_n             (top_rst_n),
     .launch_valid      (launch_valid),
     .launch_first      (launch_first),
     .launch_last       (launch_last),
@@ -276,13 +287,6 @@ module scu_top
   );
 
   // Slices
-  logic slice_rst_n;
-
-  scu_reset_pipe u_reset_pipe (
-    .clk         (geo_clk),
-    .rst_n       (geo_rst_n),
-    .slice_rst_n (slice_rst_n)
-  );
 
   logic [3:0] slice_scan_in  [SLICES];
   logic [3:0] slice_scan_out [SLICES];
@@ -339,7 +343,7 @@ module scu_top
 
   scu_vis_assembler #(.SLICES(SLICES)) u_vis_assembler (
     .clk          (geo_clk),
-    .rst_n        (geo_rst_n),
+    .rst_n        (top_rst_n),
     .far_valid    (far_valid),
     .far_first    (far_first),
     .far_bank     (far_bank),
@@ -357,7 +361,7 @@ module scu_top
 
   scu_replay_seq #(.SLICES(SLICES)) u_replay_seq (
     .clk            (geo_clk),
-    .rst_n          (geo_rst_n),
+    .rst_n          (top_rst_n),
     .full_event     (full_event),
     .full_bank      (full_bank),
     .full_last_word (full_last_word),
@@ -415,7 +419,7 @@ module scu_top
     .ack        (ack),
     .ack_rdata  (ack_rdata),
     .ack_error  (ack_error),
-    .geo_rst_n  (geo_rst_n)
+    .geo_rst_n  (top_rst_n)
   );
 
   logic                 reg_write;
@@ -429,7 +433,7 @@ module scu_top
     .CF_ROUND_TRIP (CF_ROUND_TRIP)
   ) u_reg_bridge (
     .clk          (geo_clk),
-    .rst_n        (geo_rst_n),
+    .rst_n        (top_rst_n),
     .scan_en      (scan_en),
     .req          (req),
     .hold_addr    (hold_addr),
@@ -453,7 +457,7 @@ module scu_top
 
   scu_top_regs #(.SLICES(SLICES)) u_top_regs (
     .clk            (geo_clk),
-    .rst_n          (geo_rst_n),
+    .rst_n          (top_rst_n),
     .write          (reg_write),
     .addr           (reg_addr),
     .wdata          (reg_wdata),
