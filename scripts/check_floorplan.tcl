@@ -20,7 +20,7 @@ set targets {
         orientations {R0 MX}
         halo_um 0.0
         pin_layer {M4 M5}
-        pin_edges {w_* west geo_* west e_* east * south}
+        pin_edges {w_* west geo_clk west e_* east * south}
         chain_count 20
     }
 }

@@ -5,10 +5,10 @@ source flow/common/pins.tcl
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set height [expr {[[[ord::get_db_block] getDieArea] yMax] / double($dbu)}]
 
-# West edge on M4: the triangle input, with geo_clk and its reset in the middle
+# West edge on M4: the triangle input, with geo_clk in the middle
 set west [ports_in_order {w_valid w_ready w_tri_en w_last w_pos}]
 set middle [expr {[llength $west] / 2}]
-set west [linsert $west $middle geo_clk geo_rst_n]
+set west [linsert $west $middle geo_clk]
 spread_pins $west west M4 2.0 [expr {$height - 2.0}]
 
 # East edge on M4: visibility, replay and credit return
@@ -45,6 +45,11 @@ for {set column 0} {$column < 4} {incr column} {
     }
     if {$column == 3} {
         lappend ports {scan_in[18]} {scan_out[18]}
+    }
+    # geo_rst_n enters at the die's middle, so that its trunks to the west and east zones are
+    # each about 270 um; from the west edge the east zone missed by 165 ps after the 410 ps budget.
+    if {$column == 1} {
+        set ports [linsert $ports 4 geo_rst_n]
     }
     spread_pins $ports south M5 $from $to
 }

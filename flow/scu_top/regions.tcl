@@ -49,11 +49,13 @@ foreach inst [$block getInsts] {
 set missing [dict keys [dict filter $matches value 0]]
 if {[llength $missing]} { stop_flow "midpoint registers not found: $missing" }
 
-# The second stage of the slice reset sits at the midpoint too, so that it reaches the end
-# columns in one cycle.
-set reset_stage [$block findInst {u_reset_pipe.reset_stage2$_DFF_P_}]
-if {$reset_stage eq "NULL"} { stop_flow "slice reset stage u_reset_pipe.reset_stage2 not found" }
-lappend group_members $reset_stage
+# Both reset stages sit at the midpoint too, beside the geo_rst_n pin in the gap south of it, so
+# that the top's copy reaches both zones and the slices' copy the end columns in one cycle.
+foreach stage {reset_stage1 reset_stage2} {
+    set reset_stage [$block findInst "u_reset_pipe.${stage}\$_DFF_P_"]
+    if {$reset_stage eq "NULL"} { stop_flow "reset stage u_reset_pipe.$stage not found" }
+    lappend group_members $reset_stage
+}
 
 # Midpoint region
 # The registers fill the corridor's rows there to about half.
@@ -77,7 +79,6 @@ set zone_patterns {
     west {^u_reg_bridge\.}
     west {^u_ahb_slave\.}
     west {^u_top_regs\.}
-    west {^u_reset_pipe\.reset_stage1}
     west {^u_spine\.west_rdata_d}
     east {^u_replay_seq\.}
     east {^u_vis_assembler\.}
@@ -99,10 +100,15 @@ set missing [dict keys [dict filter $matches value 0]]
 if {[llength $missing]} { stop_flow "zone patterns that match no cell: $missing" }
 
 # Reset inverters
-# The inverters and buffers behind geo_rst_n stay at the west edge beside the pin. Left free, they
-# drift to the middle of their loads and the west loads then wait for a wire there and back.
+# The inverters and buffers behind the top's registered reset stay at the corridor's midpoint
+# beside its register. Left free, they drift towards the largest group of loads and the others
+# then wait for a wire there and back.
 proc reset_cone {} {
-    set todo [list [[[ord::get_db_block] findBTerm geo_rst_n] getNet]]
+    set stage [[ord::get_db_block] findInst {u_reset_pipe.reset_stage1$_DFF_P_}]
+    set todo {}
+    foreach iterm [$stage getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend todo [$iterm getNet] }
+    }
     set cone {}
     while {[llength $todo]} {
         set todo [lassign $todo net]
@@ -121,7 +127,9 @@ proc reset_cone {} {
 
 foreach net [reset_cone] {
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} { dict set zone_of [[$driver getInst] getName] west }
+    if {$driver ne "NULL" && [[$driver getInst] getGroup] eq "NULL"} {
+        [$block findGroup spine_midpoint] addInst [$driver getInst]
+    }
 }
 
 # Merge cells

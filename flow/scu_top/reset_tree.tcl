@@ -1,9 +1,9 @@
-# scu_top geo_rst_n trunks to the midpoint and east regions
+# scu_top reset trunks to the west and east regions
 
-# The synchronous reset enters at the west edge with 410 ps of its cycle gone and reaches gates in
-# every zone. Left to slew repair it becomes one chain that passes the west loads on its way east,
-# so each net of the reset's inverter tree gets its own buffer for the loads of the midpoint and
-# east regions, placed among them, and repair then only has to drive the straight trunk.
+# The top's registered reset leaves the die's middle and reaches gates in every zone. Left to slew
+# repair it becomes one chain that passes one zone's loads on its way to the other, so each net of
+# its inverter tree gets its own buffer for the loads of the west and east regions, placed among
+# them, and repair then only has to drive the straight trunks.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -15,7 +15,7 @@ foreach net [reset_cone] {
         set group [[$iterm getInst] getGroup]
         if {$group eq "NULL"} continue
         set region [$group getName]
-        if {$region ni {zone_east spine_midpoint}} continue
+        if {$region ni {zone_west zone_east}} continue
         dict lappend loads $region $iterm
     }
     dict for {region iterms} $loads {
@@ -36,4 +36,4 @@ foreach net [reset_cone] {
         puts [format "reset trunk to %s: %d loads at (%.1f, %.1f) um" $region [llength $iterms] {*}$location]
     }
 }
-if {!$trunks} { stop_flow "geo_rst_n reaches no load in the midpoint or east region" }
+if {!$trunks} { stop_flow "the top reset reaches no load in the west or east region" }
