@@ -76,3 +76,13 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0
      - 5,188
      - c372541
+   * - 07
+     - top
+     - global route
+     - +48.6
+     - 0
+     - +19.2 (ideal clock)
+     - 264
+     - -
+     - 86,620
+     - 1d03f9b
