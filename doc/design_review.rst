@@ -26,7 +26,7 @@ The plan of the cull unit was reviewed before design work by working concrete ca
      - high
      - One midpoint register feeding every slice, plus separate read-back and replay buses per slice, put about 940 nets in the 12 um corridor.
      - Columns 1 and 2 fed from the launch register and columns 3 and 4 from the midpoint; pass bits of columns 1 and 2 registered at the midpoint on the way back; read-back and replay merged per column with OR gates. About 470 nets remain.
-     - first top-level global route, overflow and corridor congestion in runs/
+     - top global routes of runs 03, 04, 05 and 07 (overflow 40,771, then 264 tracks; 666, then 580 corridor nets)
    * - DR-4
      - high
      - A batch lies wholly inside cascade 6, so cascade 7 has no survivors; a release on the last cascade's last survivor never comes and ``w_ready`` stays low for good.
@@ -56,17 +56,17 @@ The plan of the cull unit was reviewed before design work by working concrete ca
      - medium
      - An M8/M9 mesh fed from one point per bump at 50 um reaches 2.5 to 5% drop, over the 2.0% first given to the top.
      - 0.6% inside a slice and 2.4% at the top, bumps at most 50 um apart on each rail as pad-sized feed points.
-     - sign-off IR check at each level and the sum of both (not run yet)
+     - slice sign-off IR check, 0.33% (run 06); the top's IR check and the sum are not run yet
    * - DR-10
      - low
      - The 750 ps of logic time left out OCV and the common-path derate across the slice boundary.
      - About 690 ps inside a slice and 660 ps across the boundary.
-     - placed timing at the slow corner with OCV, in runs/
+     - slow-corner timing with OCV at placement (runs 02 and 07) and the slice's sign-off (run 06)
    * - DR-11
      - low
      - SRAMs rotated by 90 degrees put their M4 supply straps parallel to the slice's M5 straps, so they never connect.
      - SRAMs upright (R0 or MY), pins towards the slice's centre.
-     - slice floorplan and the floorplan check
+     - slice floorplan and the floorplan check (run 02), slice sign-off grid and macro checks (run 06)
    * - DR-12
      - low
      - Two sections counted 12 and 11 register stages.
