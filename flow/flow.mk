@@ -26,6 +26,8 @@ content-always:
 SLICE = $(BUILD)/scu_slice
 SLICE_VTS = RVT LVT SLVT
 SLICE_SDC = constraints/scu_slice.func.sdc
+SLICE_RTL_FILES = $(addprefix rtl/,scu_pkg.sv scu_clock_gate.sv scu_sram_256x64.sv scu_range_test.sv scu_texel_mul.sv \
+    scu_sample_test.sv scu_slice_cull.sv scu_slice_regs.sv scu_bitmask_writer.sv scu_replay_reader.sv scu_slice.sv)
 SLICE_SETUP = $(FLOW_COMMON) flow/scu_slice/setup.tcl
 SLICE_SCRIPTS = $(SLICE_SETUP) flow/scu_slice/floorplan.tcl flow/scu_slice/pdn.tcl flow/scu_slice/pins.tcl \
     flow/scu_slice/place.tcl
@@ -40,11 +42,11 @@ slice-gds: $(SLICE)/final.gds
 slice-final: $(SLICE)/final.odb $(SLICE)/final.gds slice-views
 
 $(SLICE)/synth.hash: content-always
-	$(call content_stamp,$@,$(RTL_FILES) $(SLICE_SDC) tools/synth.tcl,$(SYNTH_RUN) $(SLICE_VTS))
+	$(call content_stamp,$@,$(SLICE_RTL_FILES) $(SLICE_SDC) tools/synth.tcl,$(SYNTH_RUN) $(SLICE_VTS))
 
 $(SLICE)/synth.v: $(SLICE)/synth.hash
 	@mkdir -p $(SLICE)/logs
-	$(SYNTH_RUN) -top scu_slice -out $(SLICE) -sdc $(SLICE_SDC) -vt "$(SLICE_VTS)" $(RTL_FILES) \
+	$(SYNTH_RUN) -top scu_slice -out $(SLICE) -sdc $(SLICE_SDC) -vt "$(SLICE_VTS)" $(SLICE_RTL_FILES) \
 	    > $(SLICE)/logs/synth.log 2>&1 || { tail -20 $(SLICE)/logs/synth.log; exit 1; }
 	$(CHECK_LOG) $(SYNTH_LOG_FAULTS) $(SLICE)/logs/synth.log
 
