@@ -263,7 +263,7 @@ Each slice c holds a programmed set, written by software, and an active set, whi
      - RO
      - [0] replay reader busy, [1] bank 0 has a non-empty word, [2] bank 1 has a non-empty word
 
-Coordinate-format fields read back sign-extended to 32 bits and scales zero-extended. A write to a read-only register answers OKAY and changes nothing. With ``cf_we`` and ``cf_re`` both set, the write lands and the read returns the value from before it, and a read of ``ACTIVE_*`` in the cycle of a load returns the set from before the load. Every register resets to 0. A bound holding 0x800000 (a low bound) or 0x7FFFFF (a high bound) leaves that side open. Software programs ``FINER_ENABLE`` of slice c equal to bit c - 1 of ``ENABLE``, and 0 in slice 0.
+Writes take bits [23:0] (bit 0 for ``CONTROL``) and ignore the rest. Coordinate-format fields read back sign-extended to 32 bits and scales zero-extended. A write to a read-only register answers OKAY and changes nothing. With ``cf_we`` and ``cf_re`` both set, the write lands and the read returns the value from before it, and a read of ``ACTIVE_*`` in the cycle of a load returns the set from before the load. Every register resets to 0. A bound holding 0x800000 (a low bound) or 0x7FFFFF (a high bound) leaves that side open. Software programs ``FINER_ENABLE`` of slice c equal to bit c - 1 of ``ENABLE``, and 0 in slice 0.
 
 Applying a register set
 -----------------------
