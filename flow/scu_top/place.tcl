@@ -7,7 +7,7 @@ load_stage floorplan
 source flow/scu_top/regions.tcl
 
 # First spread for the scan order
-global_placement -density 0.60
+global_placement -density 0.65
 
 # Scan chains
 # Chains 0 to 15 run through the slices as the RTL joins them. The top's own geo_clk flops fill
@@ -20,7 +20,7 @@ adopt_zone_cells
 
 # Timing-driven placement
 # The placer may not buffer or size here, because its new cells would join no region.
-global_placement -timing_driven -skip_initial_place -density 0.60 -keep_resize_below_overflow 0
+global_placement -timing_driven -skip_initial_place -density 0.65 -keep_resize_below_overflow 0
 
 source flow/scu_top/reset_tree.tcl
 

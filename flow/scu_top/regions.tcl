@@ -58,9 +58,11 @@ foreach stage {reset_stage1 reset_stage2} {
 }
 
 # Midpoint region
-# The registers fill the corridor's rows there to about half.
+# The registers fill the corridor's rows there to 60%. A region filled to half reached 4 um into
+# the front of the third column, where the box bus meets its first pins, and global route
+# overflowed by 220 to 350 tracks there, against 50 to 105 with the narrower region.
 set row_height [expr {$corridor_high - $corridor_low - 2 * round(1.08 * $dbu)}]
-set midpoint_half [expr {round($midpoint_area / $row_height / 0.5 / 2)}]
+set midpoint_half [expr {round($midpoint_area / $row_height / 0.6 / 2)}]
 set midpoint_low [expr {$midpoint - $midpoint_half}]
 set midpoint_high [expr {$midpoint + $midpoint_half}]
 set region [odb::dbRegion_create $block spine_midpoint]
@@ -216,26 +218,4 @@ dict for {name zone} $zone_of {
 puts "zone cells: west [dict get $counts west], east [dict get $counts east],\
     merge [dict size $merge], shared [llength [lsearch -all [dict values $claimed] shared]]"
 
-# Cells that repair adds join the zone they stand in, since the legalizer keeps every other cell
-# out of a region.
-proc adopt_zone_cells {} {
-    set block [ord::get_db_block]
-    set adopted 0
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
-        lassign [$inst getLocation] x y
-        foreach group [$block getGroups] {
-            set region [$group getRegion]
-            if {$region eq "NULL"} continue
-            foreach box [$region getBoundaries] {
-                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-                    $group addInst $inst
-                    incr adopted
-                    break
-                }
-            }
-            if {[$inst getGroup] ne "NULL"} break
-        }
-    }
-    puts "cells joined to their regions: $adopted"
-}
+source flow/scu_top/zones.tcl
