@@ -158,15 +158,22 @@ slice-views: $(SLICE)/scu_slice.lef $(SLICE)/scu_slice_ss.lib $(SLICE)/scu_slice
 TOP = $(BUILD)/scu_top
 TOP_VTS = RVT LVT SLVT
 TOP_SDC = constraints/scu_top.func.sdc
-TOP_SCRIPTS = $(FLOW_COMMON) $(wildcard flow/scu_top/*.tcl) $(PNR_HOOKS)
+TOP_SCRIPTS = $(FLOW_COMMON) $(addprefix flow/scu_top/,corridor.tcl floorplan.tcl groute.tcl pdn.tcl pins.tcl \
+    place.tcl regions.tcl reset_tree.tcl setup.tcl zones.tcl) $(PNR_HOOKS)
+TOP_BUILT_SETUP = $(FLOW_COMMON) $(addprefix flow/scu_top/,setup.tcl corners.tcl zones.tcl) $(PNR_HOOKS)
 SLICE_VIEWS = $(SLICE)/scu_slice.lef $(SLICE)/scu_slice_ss.lib $(SLICE)/scu_slice_tt.lib $(SLICE)/scu_slice_ff.lib
-TOP_ENV = BUILD_DIR=$(TOP) VTS="$(TOP_VTS)" SLICE_LEF=$(SLICE)/scu_slice.lef SLICE_LIB=$(SLICE)/scu_slice_ss.lib
+TOP_ENV = BUILD_DIR=$(TOP) VTS="$(TOP_VTS)" SLICE_LEF=$(SLICE)/scu_slice.lef SLICE_LIB=$(SLICE)/scu_slice_ss.lib \
+    SLICE_VIEWS=$(SLICE)
 
-.PHONY: top-synth top-floorplan top-place top-groute
+.PHONY: top-synth top-floorplan top-place top-groute top-cts top-route top-gds top-final
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/placed.odb
 top-groute: $(TOP)/groute.odb
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/routed.odb
+top-gds: $(TOP)/final.gds
+top-final: $(TOP)/final.odb $(TOP)/final.gds
 
 $(TOP)/synth.hash: $(SLICE_VIEWS) content-always
 	$(call content_stamp,$@,$(RTL_FILES) $(TOP_SDC) tools/synth.tcl $(SLICE)/scu_slice_ss.lib,$(SYNTH_RUN) $(TOP_VTS))
@@ -201,6 +208,38 @@ $(TOP)/groute.odb: $(TOP)/groute.hash
 	$(TOP_ENV) $(PNR_RUN) flow/scu_top/groute.tcl > $(TOP)/logs/groute.log 2>&1 \
 	    || { tail -20 $(TOP)/logs/groute.log; exit 1; }
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(TOP)/logs/groute.log
+
+$(TOP)/cts.hash: $(TOP)/placed.odb content-always
+	$(call content_stamp,$@,$(TOP)/placed.odb $(SLICE_VIEWS) $(TOP_SDC) $(TOP_BUILT_SETUP) flow/scu_top/cts.tcl,$(PNR_RUN) $(TOP_VTS))
+
+$(TOP)/cts.odb: $(TOP)/cts.hash
+	$(TOP_ENV) $(PNR_RUN) flow/scu_top/cts.tcl > $(TOP)/logs/cts.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/cts.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(TOP)/logs/cts.log
+
+$(TOP)/routed.hash: $(TOP)/cts.odb content-always
+	$(call content_stamp,$@,$(TOP)/cts.odb $(SLICE_VIEWS) $(TOP_SDC) $(TOP_BUILT_SETUP) flow/scu_top/route.tcl,$(PNR_RUN) $(TOP_VTS))
+
+$(TOP)/routed.odb: $(TOP)/routed.hash
+	$(TOP_ENV) $(PNR_RUN) flow/scu_top/route.tcl > $(TOP)/logs/route.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/route.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(TOP)/logs/route.log
+
+$(TOP)/final.hash: $(TOP)/routed.odb content-always
+	$(call content_stamp,$@,$(TOP)/routed.odb $(SLICE_VIEWS) $(TOP_SDC) $(TOP_BUILT_SETUP) flow/scu_top/finish.tcl,$(PNR_RUN) $(TOP_VTS))
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.hash
+	$(TOP_ENV) $(PNR_RUN) flow/scu_top/finish.tcl > $(TOP)/logs/finish.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/finish.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(TOP)/logs/finish.log
+
+# The slices come in as their own routed GDS, so the top's GDS holds every layer of the die.
+$(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds $(SLICE)/scu_slice.lef scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd design=$(TOP)/final.def -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs=$(subst $(space),$(comma),$(strip $(ASAP7_LEFS) $(SLICE)/scu_slice.lef)) \
+	    -rd cells=$(subst $(space),$(comma),$(strip $(ASAP7_CELL_GDS) $(SLICE)/final.gds)) \
+	    -rd out=$@ -rd empty=fakeram_256x64 > $(TOP)/logs/gds.log 2>&1 \
+	    || { cat $(TOP)/logs/gds.log; rm -f $@; exit 1; }
 
 .PHONY: top-check-floorplan
 top-check-floorplan: $(TOP)/floorplan.odb $(TOP)/placed.odb
