@@ -1,0 +1,25 @@
+# scu_top final database, netlist and parasitics, with the routed timing at SS and FF
+source flow/scu_top/setup.tcl
+source flow/scu_top/corners.tcl
+read_corners $vts {SS FF}
+load_built_stage routed
+
+# Power straps
+# The platform gives the M8 and M9 straps no resistance, so they take the values of the
+# extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Final database and netlist
+# Both are written ahead of extraction, which would drop the router's patches from the database.
+save_stage final
+write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/final.v
+
+# Routed timing
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+check_constraints
+source flow/common/report.tcl
+report_stage final
+report_slice_clocks
