@@ -5,3 +5,9 @@
 proc before_setup_repair {} {
     set_opt_config -close_reachable 1
 }
+
+# Slew repair on global routes leaves out the router's own cures of nets that neighbours may
+# disturb. No limit asks for them, and at the top they buffered 8,409 nets into and over the slices.
+proc before_route_repair {} {
+    set_signoff_parts -noise_cures 0
+}
