@@ -1003,6 +1003,7 @@ module scu_tb;
         repeat (5) @(negedge fab_clk);
         reg_check(target);
         reg_check(A_ID);
+        reg_check(A_STATUS);
       end
 
       // fab_clk reset at each fab_clk cycle; the next transfer gets its own data
@@ -1046,11 +1047,38 @@ module scu_tb;
                    fab_outcomes[AHB_OKAY], fab_outcomes[AHB_ABANDONED]));
   endtask
 
+  // geo_clk reset at each of 24 points from the closing beat of a batch on, through its
+  // replay, with survivors in cascade 0 alone
+  task automatic sweep_replay();
+    slice_set_t set;
+    int         lengths[$];
+
+    set = open_set();
+    for (int point = 0; point < 24; point++) begin
+      for (int word = 0; word < SET_WORDS; word++)
+        if (sb.programmed[0][word] !== set[word])
+          reg_write(slice_addr(0, word), slice_word_read(set, word));
+      reg_write(A_ENABLE, 32'h1);
+      request_apply();
+      lengths = '{24};
+      stream(lengths, SCENE_DENSE);
+      repeat (2 * point) @(negedge geo_clk);
+      geo_reset(GEO_RESET_CYCLES);
+      repeat (3) @(negedge geo_clk);
+      repeat (5) @(negedge fab_clk);
+    end
+    wait_idle(2000);
+    reg_check(A_STATUS);
+  endtask
+
   task automatic test_resets();
     int          lengths[$];
     bit          done;
     logic [31:0] data;
     ahb_status_t status;
+
+    // Credits offered during the reset and at the first high edge must be lost
+    rx.early_credits = 1'b1;
 
     // geo_clk reset alone in mid-traffic
     program_nested(8'hff);
@@ -1112,8 +1140,12 @@ module scu_tb;
     wait_idle(20000);
 
     sweep_bridge();
+    sweep_replay();
     lengths = '{5, 1};
     run_batches(lengths, SCENE_CASCADES, 5000);
+    note($sformatf("%0d credits offered before the second high edge of a geo_clk reset", rx.lost_credits));
+    if (rx.lost_credits == 0)
+      error("no credit offered during a geo_clk reset");
   endtask
 
   // End of a run

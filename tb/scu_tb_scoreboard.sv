@@ -53,8 +53,10 @@ module scu_tb_scoreboard (
 
   // Traffic state
   longint      cycle = 0;
-  int          reset_edges = 0;
+  int          low_edges = 0;
+  int          high_edges = 0;
   bit          reset_seen = 0;
+  bit          running = 0;
   bit          batch_open = 0;
   int          beat_count = 0;
   batch_record batches[$];
@@ -438,35 +440,55 @@ module scu_tb_scoreboard (
     end
   endfunction
 
+  // Outputs that must be quiet while the top's logic is held in reset
+  function automatic void check_quiet(string situation);
+    if (w_ready !== 1'b0)
+      error($sformatf("w_ready %b %s", w_ready, situation));
+    if (e_vis_valid !== 2'b00 || e_vis !== '0 || e_vis_idx !== '0)
+      error($sformatf("e_vis_valid %b e_vis %h %s", e_vis_valid, e_vis, situation));
+    if (e_rep_valid !== 2'b00 || e_rep_eob !== 1'b0 || e_rep_idx !== '0 || e_rep_casc !== '0)
+      error($sformatf("e_rep_valid %b e_rep_eob %b %s", e_rep_valid, e_rep_eob, situation));
+  endfunction
+
+  function automatic void check_running();
+    check_ready();
+    check_vis();
+    check_replay();
+    if (w_valid === 1'b1 && w_ready === 1'b1)
+      take_beat();
+  endfunction
+
+  // The top's logic follows geo_rst_n one edge late. At the first two low edges the ports still
+  // show normal operation, from the third they are quiet. After the release the ports stay quiet
+  // at the first two high edges, and w_ready, having risen at the second, is sampled high at the third.
   always @(posedge geo_clk) begin
     cycle <= cycle + 1;
 
+    if (running && (geo_rst_n === 1'b1 || low_edges < 2))
+      check_running();
+    else if (geo_rst_n !== 1'b1 && low_edges >= 2)
+      check_quiet($sformatf("at low edge %0d of geo_rst_n", low_edges + 1));
+    else if (geo_rst_n === 1'b1 && reset_seen)
+      check_quiet($sformatf("at high edge %0d after geo_rst_n", high_edges + 1));
+
     if (geo_rst_n !== 1'b1) begin
-      if (reset_edges >= 1) begin
-        if (w_ready !== 1'b0)
-          error($sformatf("w_ready %b during geo_rst_n", w_ready));
-        if (e_vis_valid !== 2'b00 || e_vis !== '0 || e_vis_idx !== '0)
-          error($sformatf("e_vis_valid %b e_vis %h during geo_rst_n", e_vis_valid, e_vis));
-        if (e_rep_valid !== 2'b00 || e_rep_eob !== 1'b0 || e_rep_idx !== '0 || e_rep_casc !== '0)
-          error($sformatf("e_rep_valid %b e_rep_eob %b during geo_rst_n", e_rep_valid, e_rep_eob));
+      if (low_edges >= 1) begin
+        clear_traffic();
+        clear_registers();
+        running = 1'b0;
       end
-      reset_edges <= reset_edges + 1;
-      reset_seen  <= 1'b1;
-      clear_traffic();
-      clear_registers();
+      low_edges  <= low_edges + 1;
+      high_edges <= 0;
+      reset_seen <= 1'b1;
     end else if (reset_seen) begin
-      if (reset_edges > 0) begin
-        // First edge after the reset: w_ready rises here, so it was still low before it.
-        if (w_ready !== 1'b0)
-          error("w_ready high at the first edge after geo_rst_n");
-        ready_rule  = READY_HIGH;
-        reset_edges <= 0;
-      end else
-        check_ready();
-      check_vis();
-      check_replay();
-      if (w_valid === 1'b1 && w_ready === 1'b1)
-        take_beat();
+      low_edges <= 0;
+      if (!running) begin
+        if (high_edges == 1) begin
+          ready_rule = READY_HIGH;
+          running    = 1'b1;
+        end
+        high_edges <= high_edges + 1;
+      end
     end
   end
 
