@@ -502,44 +502,52 @@ module scu_tb;
       sets[c] = open_set();
     program_sets(sets, 8'hff);
     request_apply();
-    bank = int'(sb.batches_closed % 2);
 
-    // Every cascade has eight full words, more than a reader can hold
-    rx.withhold = 1'b1;
-    lengths = '{256};
-    stream(lengths, SCENE_DENSE);
-    repeat (300) @(negedge geo_clk);
-    if (rx.held != 0)
-      error($sformatf("%0d credits left after 300 cycles of a dense replay", rx.held));
-    states[bank]     = 2'd3;
-    states[1 - bank] = 2'd0;
-    check_status(states, 2'd0, 1'b1, 1'b1, 2'b00, "while the first cascade still has words to read");
+    // Every cascade has eight full words, more than a reader can hold. One batch goes to each bank.
+    for (int round = 0; round < 2; round++) begin
+      bank = int'(sb.batches_closed % 2);
+      rx.withhold = 1'b1;
+      lengths = '{256};
+      stream(lengths, SCENE_DENSE);
+      repeat (300) @(negedge geo_clk);
+      if (rx.held != 0)
+        error($sformatf("%0d credits left after 300 cycles of a dense replay", rx.held));
+      states[bank]     = 2'd3;
+      states[1 - bank] = 2'd0;
+      check_status(states, 2'd0, 1'b1, 1'b1, 2'b00,
+                   $sformatf("while the first cascade of bank %0d still has words to read", bank));
 
-    // A second batch waits behind it
-    lengths = '{40};
-    stream(lengths, SCENE_DENSE);
-    repeat (100) @(negedge geo_clk);
-    states[1 - bank] = 2'd2;
-    check_status(states, 2'd1, 1'b1, 1'b0, 2'b00, "with the second batch waiting for the replaying bank");
-    rx.withhold = 1'b0;
-    wait_idle(20000);
-    reg_check(A_STATUS);
+      // A second batch waits behind it
+      if (round == 1) begin
+        lengths = '{40};
+        stream(lengths, SCENE_DENSE);
+        repeat (100) @(negedge geo_clk);
+        states[1 - bank] = 2'd2;
+        check_status(states, 2'd1, 1'b1, 1'b0, 2'b00, "with the second batch waiting for the replaying bank");
+      end
+      rx.withhold = 1'b0;
+      wait_idle(20000);
+      reg_check(A_STATUS);
+    end
 
     // Two words per cascade: every reader finishes while the transfers wait for credit
-    repeat (20) @(negedge geo_clk);
-    rx.withhold = 1'b1;
-    bank = int'(sb.batches_closed % 2);
-    lengths = '{40};
-    stream(lengths, SCENE_DENSE);
-    repeat (300) @(negedge geo_clk);
-    if (rx.held != 0)
-      error($sformatf("%0d credits left after 300 cycles of a dense replay", rx.held));
-    states[bank]     = 2'd3;
-    states[1 - bank] = 2'd0;
-    check_status(states, 2'd0, 1'b1, 1'b1, 2'(1 << bank), "with every cascade read and the transfers held");
-    rx.withhold = 1'b0;
-    wait_idle(20000);
-    reg_check(A_STATUS);
+    for (int round = 0; round < 2; round++) begin
+      repeat (20) @(negedge geo_clk);
+      rx.withhold = 1'b1;
+      bank = int'(sb.batches_closed % 2);
+      lengths = '{40};
+      stream(lengths, SCENE_DENSE);
+      repeat (300) @(negedge geo_clk);
+      if (rx.held != 0)
+        error($sformatf("%0d credits left after 300 cycles of a dense replay", rx.held));
+      states[bank]     = 2'd3;
+      states[1 - bank] = 2'd0;
+      check_status(states, 2'd0, 1'b1, 1'b1, 2'(1 << bank),
+                   $sformatf("with every cascade of bank %0d read and the transfers held", bank));
+      rx.withhold = 1'b0;
+      wait_idle(20000);
+      reg_check(A_STATUS);
+    end
   endtask
 
   task automatic test_credit_starvation();
