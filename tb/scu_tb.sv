@@ -359,6 +359,7 @@ module scu_tb;
 
       position = sb.batch_open ? sb.beat_count : 0;
       if (!presented) begin
+        pattern_index = 2 * position;
         pos = beat((position < outside_until || (outside_from >= 0 && position >= outside_from))
                    ? SCENE_OUTSIDE : scene);
         w_tri_en = 2'b11;
@@ -429,6 +430,16 @@ module scu_tb;
     if (sb.rep_windows == 0)
       error("no replay window measured");
     $display("FIGURE rep_per_cycle %.3f", sb.min_rep_rate);
+
+    // Sparse words in every cascade
+    below_one_sets(sets);
+    program_sets(sets, 8'hff);
+    request_apply();
+    sparse_words(64);
+    lengths = '{32 * survivor_words.size()};
+    run_batches(lengths, SCENE_PATTERN, 20000);
+    note($sformatf("%0d sparse survivor words replayed in every cascade", survivor_words.size()));
+    survivor_words = {};
   endtask
 
   task automatic test_short_batches();

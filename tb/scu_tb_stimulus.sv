@@ -9,7 +9,8 @@ package scu_tb_stimulus;
     SCENE_OUTSIDE,
     SCENE_FINEST,
     SCENE_BEYOND,
-    SCENE_EDGES
+    SCENE_EDGES,
+    SCENE_PATTERN
   } scene_t;
 
   // Cluster state of the cascade scene
@@ -19,6 +20,10 @@ package scu_tb_stimulus;
   real cluster_x = 0.0;
   real cluster_y = 0.0;
   int  special_step = 0;
+
+  // Pattern scene: a lane hits every cascade or none, after its bit in survivor_words
+  logic [63:0] survivor_words[$];
+  int          pattern_index = 0;
 
   function automatic real uniform(real low, real high);
     return low + (high - low) * (real'($urandom) / 4294967296.0);
@@ -248,6 +253,44 @@ package scu_tb_stimulus;
     return pos;
   endfunction
 
+  // Bit positions in [low, low + span), distinct
+  function automatic logic [63:0] random_bits(int low, int span, int count);
+    logic [63:0] bits;
+    int          position;
+    bits = '0;
+    while ($countones(bits) < count) begin
+      position = low + int'($urandom_range(span - 1));
+      bits[position] = 1'b1;
+    end
+    return bits;
+  endfunction
+
+  // Survivor words for the replay reader's search for the two lowest bits. For every subtree of
+  // four bits or more, a word holds one survivor in one half and two in the other, both ways round,
+  // so each node sees its three-bit case alone. Random sparse words follow, each bit set with
+  // probability 1/8.
+  function automatic void sparse_words(int random_words);
+    int          half;
+    logic [63:0] word;
+    for (int level = 2; level <= 6; level++) begin
+      half = 1 << (level - 1);
+      for (int node = 0; node < (64 >> level); node++) begin
+        survivor_words.push_back(random_bits(2 * half * node, half, 1) | random_bits(2 * half * node + half, half, 2));
+        survivor_words.push_back(random_bits(2 * half * node, half, 2) | random_bits(2 * half * node + half, half, 1));
+      end
+    end
+    for (int count = 0; count < random_words; count++) begin
+      word = '0;
+      for (int position = 0; position < 64; position++)
+        word[position] = $urandom_range(7) == 0;
+      survivor_words.push_back(word);
+    end
+  endfunction
+
+  function automatic bit pattern_hits(int index);
+    return index / 64 < survivor_words.size() && survivor_words[index / 64][index % 64];
+  endfunction
+
   function automatic logic [575:0] beat(scene_t scene);
     logic [575:0] pos;
 
@@ -264,6 +307,11 @@ package scu_tb_stimulus;
       case (scene)
         SCENE_DENSE:   pos = large_triangle(pos, lane, uniform(-0.95, 0.95), uniform(-0.95, 0.95), 0.01);
         SCENE_OUTSIDE: pos = triangle(pos, lane, uniform(1.1, 1.8), uniform(-1.8, 1.8), 0.01);
+        SCENE_PATTERN:
+          if (pattern_hits(pattern_index + lane))
+            pos = large_triangle(pos, lane, uniform(-0.95, 0.95), uniform(-0.95, 0.95), 0.01);
+          else
+            pos = triangle(pos, lane, uniform(1.1, 1.8), uniform(-1.8, 1.8), 0.01);
         default:       pos = triangle(pos, lane, uniform(-0.006, 0.006), uniform(-0.006, 0.006), 0.0005);
       endcase
     return pos;
