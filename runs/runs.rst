@@ -86,3 +86,13 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - -
      - 86,620
      - 1d03f9b
+   * - 08
+     - top
+     - detailed route, unfinished (sign-off on it)
+     - -103.5
+     - -3,421
+     - -7.9 (FF)
+     - 65
+     - 8,346 router markers
+     - 86,895
+     - 16a1f91
