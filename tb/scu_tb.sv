@@ -37,6 +37,7 @@ module scu_tb;
   logic [5:0]  e_rep_casc;
   logic        e_rep_eob;
   logic [1:0]  e_rep_credit;
+  logic        credit_short;
 
   // Register port
   logic        hsel;
@@ -110,7 +111,8 @@ module scu_tb;
     .geo_rst_n    (geo_rst_n),
     .e_rep_valid  (e_rep_valid),
     .e_rep_eob    (e_rep_eob),
-    .e_rep_credit (e_rep_credit)
+    .e_rep_credit (e_rep_credit),
+    .credit_short (credit_short)
   );
 
   scu_tb_scoreboard sb (
@@ -127,7 +129,8 @@ module scu_tb;
     .e_rep_valid (e_rep_valid),
     .e_rep_idx   (e_rep_idx),
     .e_rep_casc  (e_rep_casc),
-    .e_rep_eob   (e_rep_eob)
+    .e_rep_eob   (e_rep_eob),
+    .credit_short (credit_short)
   );
 
   // Run settings
@@ -414,6 +417,44 @@ module scu_tb;
     $display("FIGURE tris_per_cycle %.3f", rate);
   endtask
 
+  // One batch of the pattern scene with survivors only in the given words, counts[i] of them in
+  // words[i], and every other word empty. The replay time is noted and must be checked.
+  task automatic sparse_batch(int beats, logic [7:0] enable, int words[$], int counts[$]);
+    slice_set_t sets [CASCADES];
+    int         lengths[$];
+    int         timed;
+
+    below_one_sets(sets);
+    program_sets(sets, enable);
+    request_apply();
+    survivor_words = {};
+    for (int word = 0; word < (beats + 31) / 32; word++)
+      survivor_words.push_back('0);
+    foreach (words[i])
+      survivor_words[words[i]] = random_bits(0, 64, counts[i]);
+
+    timed = sb.timed_batches;
+    sb.slack_notes = 1'b1;
+    lengths = '{beats};
+    run_batches(lengths, SCENE_PATTERN, 20000);
+    sb.slack_notes = 1'b0;
+    survivor_words = {};
+    if (sb.timed_batches != timed + 1)
+      error($sformatf("sparse batch of %0d beats (enable %h) not timed against the replay bound", beats, enable));
+  endtask
+
+  // Few survivor words in large banks, so that a reader that reads an empty word shows in the
+  // replay time. Banks alternate, so the third batch reuses the first one's bank with a last word
+  // below the first one's survivors at word 166.
+  task automatic sparse_banks();
+    sparse_batch(8192, 8'hff, '{3, 81, 131, 166, 200, 255}, '{1, 3, 2, 5, 1, 64});
+    sparse_batch(4832, 8'h01, '{130, 140}, '{2, 1});
+    sparse_batch(4832, 8'h80, '{81}, '{1});
+    sparse_batch(8192, 8'h10, '{255}, '{3});
+    sparse_batch(2688, 8'h01, '{81}, '{2});
+    sparse_batch(2688, 8'h08, '{40, 63, 83}, '{4, 1, 2});
+  endtask
+
   task automatic test_dense_replay();
     slice_set_t sets [CASCADES];
     int         lengths[$];
@@ -440,6 +481,8 @@ module scu_tb;
     run_batches(lengths, SCENE_PATTERN, 20000);
     note($sformatf("%0d sparse survivor words replayed in every cascade", survivor_words.size()));
     survivor_words = {};
+
+    sparse_banks();
   endtask
 
   task automatic test_short_batches();
@@ -1179,6 +1222,11 @@ module scu_tb;
     if (sb.ready_rise_max > 0)
       note($sformatf("w_ready rose %0d to %0d cycles after the end-of-batch transfer that freed a bank",
                      sb.ready_rise_min, sb.ready_rise_max));
+    if (sb.timed_batches > 0)
+      note($sformatf("replay time of %0d batches within the bound, least slack %0d cycles (batch %0d), %0d batches short of credit not timed",
+                     sb.timed_batches, sb.least_slack, sb.least_slack_batch, sb.untimed_batches));
+    else
+      note($sformatf("replay time of no batch timed, %0d batches short of credit", sb.untimed_batches));
     if (errors == 0)
       $display("BENCH PASS");
     else begin

@@ -4,7 +4,8 @@ module scu_tb_credit_rx (
   input  logic       geo_rst_n,
   input  logic [1:0] e_rep_valid,
   input  logic       e_rep_eob,
-  output logic [1:0] e_rep_credit
+  output logic [1:0] e_rep_credit,
+  output logic       credit_short
 );
   import scu_tb_common::*;
 
@@ -26,6 +27,9 @@ module scu_tb_credit_rx (
   longint      lost_credits = 0;
 
   initial e_rep_credit = '0;
+
+  // The block may be held up for credit
+  assign credit_short = withhold || held <= 0;
 
   // Transfers, credits and the buffer
   function automatic void account(bit counted);

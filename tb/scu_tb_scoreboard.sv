@@ -13,7 +13,8 @@ module scu_tb_scoreboard (
   input logic [1:0]   e_rep_valid,
   input logic [27:0]  e_rep_idx,
   input logic [5:0]   e_rep_casc,
-  input logic         e_rep_eob
+  input logic         e_rep_eob,
+  input logic         credit_short
 );
   import scu_ref_model::*;
   import scu_tb_common::*;
@@ -89,6 +90,14 @@ module scu_tb_scoreboard (
   int          applies_taken = 0;
   int          kept_lanes = 0;
   longint      cascade_survivors [CASCADES];
+
+  // Replay time against its bound
+  longint      short_cycle = -1;
+  int          timed_batches = 0;
+  int          untimed_batches = 0;
+  int          least_slack = 1 << 30;
+  int          least_slack_batch = -1;
+  bit          slack_notes = 0;
 
   initial begin
     for (int c = 0; c < CASCADES; c++) begin
@@ -275,6 +284,55 @@ module scu_tb_scoreboard (
     end
   endfunction
 
+  // Replay time against its bound. The bound holds only while credit lasts, so a batch that was
+  // short of credit at any edge of its replay is counted but not timed. We time from
+  // BANK_FULL_DELAY edges after the closing beat, or from the previous end-of-batch transfer if
+  // that is later, to the edge at which this batch's end-of-batch transfer is taken.
+  function automatic void check_replay_time(batch_record batch);
+    longint ready;
+    int     words;
+    int     cycles;
+    int     replayed;
+    int     bound;
+    int     taken;
+    int     survivors;
+
+    ready = batch.close_cycle + BANK_FULL_DELAY;
+    if (eob_cycle > ready)
+      ready = eob_cycle;
+    if (short_cycle >= ready - 1) begin
+      untimed_batches++;
+      return;
+    end
+
+    words    = (2 * batch.beats + 63) / 64;
+    cycles   = 0;
+    replayed = 0;
+    for (int c = 0; c < CASCADES; c++) begin
+      if (!batch.enable[c] || !batch.has_survivors[c])
+        continue;
+      replayed++;
+      for (int word = 0; word < words; word++) begin
+        survivors = $countones(batch.survivors[c][64 * word +: 64]);
+        cycles += (survivors + 1) / 2;
+      end
+    end
+    bound = cycles + 8 * replayed + 16;
+    taken = int'(cycle - ready);
+
+    timed_batches++;
+    if (bound - taken < least_slack) begin
+      least_slack       = bound - taken;
+      least_slack_batch = batch.number;
+    end
+    if (slack_notes)
+      note($sformatf("batch %0d: %0d cascades replayed in %0d cycles, %0d of them sending, bound %0d",
+                     batch.number, replayed, taken, cycles, bound));
+    if (taken > bound)
+      error($sformatf("batch %0d replayed in %0d cycles from edge %0d, bound %0d (%0d cascades, %0d sending cycles)",
+                      batch.number, taken, ready, bound, replayed, cycles));
+  endfunction
+
   function automatic void check_replay();
     batch_record batch;
     bit          transfer;
@@ -313,6 +371,7 @@ module scu_tb_scoreboard (
       if (next_survivor(batch, cascade, index))
         error($sformatf("end-of-batch of batch %0d before cascade %0d index %0d (%0d of %0d survivors sent)",
                         batch.number, cascade, index, batch.sent, batch.expected));
+      check_replay_time(batch);
       void'(batches.pop_front());
       eobs_sent++;
       eob_cycle = cycle;
@@ -457,6 +516,11 @@ module scu_tb_scoreboard (
     if (w_valid === 1'b1 && w_ready === 1'b1)
       take_beat();
   endfunction
+
+  // Sampled between edges, after the receiver has counted this edge's transfer and credits
+  always @(negedge geo_clk)
+    if (credit_short)
+      short_cycle = cycle - 1;
 
   // The top's logic follows geo_rst_n one edge late. At the first two low edges the ports still
   // show normal operation, from the third they are quiet. After the release the ports stay quiet
