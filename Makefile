@@ -12,7 +12,7 @@ include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
 
-.PHONY: help ci ci-checks signoff-early signoff-function
+.PHONY: help ci ci-checks signoff signoff-early signoff-function
 
 help:
 	@echo "make bench            testbench runs on the RTL"
@@ -20,6 +20,7 @@ help:
 	@echo "make slice-place      slice through global placement"
 	@echo "make top-groute       top through global route"
 	@echo "make signoff-early    sign-off's constraint checks at both levels"
+	@echo "make signoff          both levels to GDS, then a whole sign-off run of each"
 	@echo "make ci               what CI runs"
 
 # Sign-off's function and constraint checks
@@ -36,3 +37,10 @@ ci:
 
 ci-checks:
 	bash scripts/ci_checks.sh
+
+# Both levels from RTL to GDS, then a whole sign-off run of each, slice first.
+# The top's detailed route does not finish yet, so this stops at top-final.
+signoff: slice-final top-final
+	signoff run signoff/scu_slice.toml
+	signoff run signoff/scu_top.toml
+
