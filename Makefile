@@ -12,6 +12,9 @@ include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
 
+# The project's own checks, one make include each
+include $(sort $(wildcard scripts/*.mk))
+
 .PHONY: help ci ci-checks signoff signoff-early signoff-function
 
 help:
