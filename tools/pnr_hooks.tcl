@@ -11,3 +11,9 @@ proc before_setup_repair {} {
 proc before_route_repair {} {
     set_signoff_parts -noise_cures 0
 }
+
+# Setup repair on global routes trades more area for the last picoseconds. With the router's
+# default weight it stopped the slice 6.4 ps short with 135% of the cell area still free.
+proc before_route_setup_repair {} {
+    set_opt_config -area_per_period 10
+}
