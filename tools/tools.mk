@@ -22,3 +22,10 @@ SIM_POPPY = poppy sim --top scu_tb --threads $(THREADS) --timescale 1ns/1ps
 EQUIV_RUN = eqcheck --config
 
 include tools/equiv.mk
+
+# Scan shift and four-state checks: $(call sim_check,BENCH,DEFINES) FILES PLUSARGS
+sim_check = poppy sim --top $(1) --threads $(THREADS) --timescale 1ns/1ps --seed 1 $(addprefix +define+,$(2))
+# Netlists run on the kit's cell models as zero-delay logic
+SIM_GATE_LEVEL = -nospecify
+# Lines of the simulator's log that mark a failed run
+SIM_LOG_FAULTS = ^(ERROR|FATAL)|: error:
