@@ -1,4 +1,4 @@
-# Scan shift simulation of both levels
+# Scan shift and four-state simulations of both levels
 
 SIM_CHECKS       ?= $(BUILD)/simchecks
 SIM_CELLS        ?= $(SIM_CHECKS)/cells
@@ -80,3 +80,44 @@ check-scan-shift-bad: $(SIM_CELLS)/models.stamp
 	  || { cat $(SIM_CHECKS)/scan_bad/make.log; echo "scan shift failed, but not on chain 1"; exit 1; }
 	@grep -E '^chain 1 [a-z_]+ length' $(SIM_CHECKS)/scan_bad/scan_slice/sim.log
 	@echo "scan shift rejects the cut chain as expected"
+
+# Four-state reset check
+# $(call xcheck,RUN,BENCH,FILES,OPTIONS)
+define xcheck
+	$(call require_files,$(3))
+	@mkdir -p $(SIM_CHECKS)/$(1)
+	@start=$$(date +%s.%N); \
+	$(call sim_check,$(2)) $(4) tb/xcheck/$(2).sv $(SIM_MODELS) $(3) > $(SIM_CHECKS)/$(1)/sim.log 2>&1; \
+	status=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	grep -E ' samples, | is |^XCHECK' $(SIM_CHECKS)/$(1)/sim.log; \
+	printf '%s: %.1f s\n' $(1) $$seconds; \
+	if $(call sim_verdict,$(SIM_CHECKS)/$(1)/sim.log,XCHECK PASS); then exit 0; fi; \
+	tail -n 20 $(SIM_CHECKS)/$(1)/sim.log; exit 1
+endef
+
+.PHONY: check-xprop check-xprop-rtl check-xprop-slice check-xprop-top check-xprop-bad
+check-xprop: check-xprop-rtl check-xprop-slice check-xprop-top
+
+check-xprop-rtl: $(SIM_CELLS)/models.stamp
+	$(call xcheck,xprop_rtl_slice,xcheck_slice_tb,$(SIM_CHECK_RTL))
+	$(call xcheck,xprop_rtl_top,xcheck_top_tb,$(SIM_CHECK_RTL))
+
+check-xprop-slice: $(SIM_CELLS)/models.stamp
+	$(call xcheck,xprop_slice,xcheck_slice_tb,$(SLICE_NETLIST),$(SIM_GATE_LEVEL))
+
+check-xprop-top: $(SIM_CELLS)/models.stamp
+	$(call xcheck,xprop_top,xcheck_top_tb,$(SLICE_NETLIST) $(TOP_NETLIST),$(SIM_GATE_LEVEL))
+
+# The check must fail on a slice whose rp_valid[0] register never sees reset
+check-xprop-bad: $(SIM_CELLS)/models.stamp
+	$(call require_files,$(SLICE_NETLIST))
+	@mkdir -p $(SIM_CHECKS)/xprop_bad
+	tclsh tests/cases/xprop_bad.tcl $(SLICE_NETLIST) 'rp_valid[0]' $(SIM_CHECKS)/xprop_bad/final.v
+	@if $(MAKE) --no-print-directory check-xprop-slice SLICE_NETLIST=$(SIM_CHECKS)/xprop_bad/final.v \
+	    SIM_CHECKS=$(SIM_CHECKS)/xprop_bad SIM_CELLS=$(SIM_CELLS) > $(SIM_CHECKS)/xprop_bad/make.log 2>&1; then \
+	  cat $(SIM_CHECKS)/xprop_bad/make.log; echo "four-state check passed an unreset rp_valid"; exit 1; fi
+	@grep -Eq '^rp_valid: [0-9]+ samples, [1-9][0-9]* unknown' $(SIM_CHECKS)/xprop_bad/xprop_slice/sim.log \
+	  || { cat $(SIM_CHECKS)/xprop_bad/make.log; echo "four-state check failed, but not on rp_valid"; exit 1; }
+	@grep -E '^rp_valid: ' $(SIM_CHECKS)/xprop_bad/xprop_slice/sim.log
+	@echo "four-state check rejects the unreset rp_valid as expected"
