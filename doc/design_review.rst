@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of the cull unit was reviewed before design work by working concrete cases through it. A second reading of the plan added the cases SR-1 to SR-4. Each row gives the failing case, the fix that is now in the specification, and the test or run that covers it. Test names are the testbench's runs (``+test=NAME``) and the protocol models run by ``make model``.
+The plan of the cull unit was reviewed before design work by working concrete cases through it. A second reading of the plan added the cases SR-1 to SR-4, and the narrower register bus of the layout's first full pass was worked through in the same way (RB-1 to RB-3). Each row gives the failing case, the fix that is now in the specification, and the test or run that covers it. Test names are the testbench's runs (``+test=NAME``) and the protocol models run by ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,18 @@ The plan of the cull unit was reviewed before design work by working concrete ca
      - The replay link's starting credit was undefined, so the sender and receiver could both count the receiver's buffer and lose survivors, or neither could, and nothing would ever leave.
      - The block's counter resets to 0 and the receiver returns one credit per free entry after reset (at most 32); both ends are reset together.
      - every run that replays (the bench's receiver returns the initial credits); ``replay_protocol`` model
+   * - RB-1
+     - high
+     - With the register bus carrying one byte a cycle, the bridge reads the four bytes of a word on consecutive cycles. The read-back chain was ORed at the west end with its own copy from two edges earlier, so a word from a slice of columns 1 and 2 came back with byte k ORed into byte k + 2.
+     - The spine gives out the chain and its copy from two edges earlier separately, and the bridge takes the copy for a slice of columns 1 and 2 and the chain itself for columns 3 and 4.
+     - ``registers`` (every register of every slice written and read back)
+   * - RB-2
+     - medium
+     - A fab_clk reset in the middle of a slice write would leave a register with some bytes new and some old if the bridge dropped the rest of the access.
+     - The geo_clk side always issues all four beats of an access it has started, also when the request falls, and acknowledges only a request that is still high.
+     - ``resets`` (fab_clk reset swept over every cycle of a read and a write)
+   * - RB-3
+     - low
+     - A register is written a byte at a time, so between the beats of a write the programmed set holds a mix of old and new bytes.
+     - The programmed set reaches the datapath only at an apply point, and the apply is a later access to the top registers, which the bridge starts only after the last beat, so no beat is ever judged with a partly written set.
+     - ``apply_midstream``

@@ -347,12 +347,12 @@ Every slice input goes straight into a register and every output comes straight 
      - register access to this slice (``cf_sel``) with write or read
    * - ``cf_addr``, ``cf_wdata``
      - in
-     - 6, 32
-     - word address and write data
+     - 8, 8
+     - word address in [7:2] and byte in [1:0], and that byte of the write data
    * - ``cf_rdata``
      - out
-     - 32
-     - read data, 2 cycles after the read's request is at the pins, for one cycle
+     - 8
+     - the addressed byte of the read data, 2 cycles after the read's request is at the pins, for one cycle
    * - ``rp_start``
      - in
      - 1

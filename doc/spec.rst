@@ -138,7 +138,7 @@ Both resets are synchronous and active low, and each may be asserted alone.
 Register bridge
 ---------------
 
-The AHB-Lite slave runs on fab_clk. It holds the address, write data and direction of a transfer in fab_clk registers and raises a request level, which crosses into geo_clk through a two-flop synchronizer. The geo_clk side performs the access (top register, or slice over ``cf_*`` with a fixed round trip), holds the read data and an error bit in geo_clk registers, and raises the acknowledge level, which crosses back the same way. The fab_clk side then ends the transfer and drops the request, and the geo_clk side drops the acknowledge once it sees the request low. The data held on either side is stable whenever the other side samples it, so those paths are bounded by a maximum delay and need no synchronizer. A synchronized copy of ``geo_rst_n`` in fab_clk ends a pending transfer with ERROR. The geo_clk side answers a top register 1 cycle after it has seen the request and a slice register 6 cycles after, the slice's round trip over the spine being 5 cycles. With the synchronizers, an AHB-Lite read of a top register takes about 5 fab_clk wait states and one of a slice register about 7.
+The AHB-Lite slave runs on fab_clk. It holds the address, write data and direction of a transfer in fab_clk registers and raises a request level, which crosses into geo_clk through a two-flop synchronizer. The geo_clk side performs the access (top register, or slice over ``cf_*`` with a fixed round trip), holds the read data and an error bit in geo_clk registers, and raises the acknowledge level, which crosses back the same way. The fab_clk side then ends the transfer and drops the request, and the geo_clk side drops the acknowledge once it sees the request low. The data held on either side is stable whenever the other side samples it, so those paths are bounded by a maximum delay and need no synchronizer. A synchronized copy of ``geo_rst_n`` in fab_clk ends a pending transfer with ERROR. The geo_clk side answers a top register 1 cycle after it has seen the request and a slice register 9 cycles after. The register bus to the slices carries one byte a cycle, so a slice access is four beats on consecutive cycles, bytes 0 to 3 of the word, and each read beat comes back after a round trip of 5 cycles over the spine. A slice register takes its byte of a write at once, so a word is complete after the fourth beat, and the bridge never starts another access before then. With the synchronizers, an AHB-Lite read of a top register takes about 5 fab_clk wait states and one of a slice register about 8.
 
 Scan and clock gating
 ---------------------

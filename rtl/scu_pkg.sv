@@ -37,8 +37,14 @@ package scu_pkg;
   localparam int BEATS_PER_WORD = WORD_BITS / LANES;
 
   // Register bus
-  localparam int CF_ADDR_W = 6;
-  localparam int CF_DATA_W = 32;
+  // A 32-bit register travels to and from a slice as four byte beats, least significant first, to
+  // keep the spine corridor's net count down.
+  localparam int CF_ADDR_W     = 6;
+  localparam int CF_DATA_W     = 32;
+  localparam int CF_BUS_W      = 8;
+  localparam int CF_BYTE_W     = 2;
+  localparam int CF_BEATS      = CF_DATA_W / CF_BUS_W;
+  localparam int CF_BUS_ADDR_W = CF_ADDR_W + CF_BYTE_W;
 
   // Slice register word addresses
   localparam logic [CF_ADDR_W-1:0] SR_XLO        = 6'h00;
@@ -67,7 +73,7 @@ package scu_pkg;
   // so their replay control and replay return take it and are one edge longer each way than those
   // of columns 3 and 4. The constants give the longer depth, and GO_LOOP is built from them.
   localparam int NEAR_SLICES          = 4;
-  localparam int CF_ROUND_TRIP        = 5;  // bridge request register to its capture of cf_rdata
+  localparam int CF_ROUND_TRIP        = 5;  // bridge request register to its capture of a read beat
   localparam int REPLAY_CONTROL_DEPTH = 1;  // sequencer register to the slice pins
   localparam int REPLAY_RETURN        = 2;  // slice output register to the sequencer's arrival register
   localparam int GO_LOOP              = REPLAY_CONTROL_DEPTH + 2 + REPLAY_RETURN + 1;  // rp_go register to the FIFO push

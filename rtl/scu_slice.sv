@@ -19,9 +19,9 @@ module scu_slice
   input  logic                     cf_sel,
   input  logic                     cf_we,
   input  logic                     cf_re,
-  input  logic [CF_ADDR_W-1:0]     cf_addr,
-  input  logic [CF_DATA_W-1:0]     cf_wdata,
-  output logic [CF_DATA_W-1:0]     cf_rdata,
+  input  logic [CF_BUS_ADDR_W-1:0] cf_addr,
+  input  logic [CF_BUS_W-1:0]      cf_wdata,
+  output logic [CF_BUS_W-1:0]      cf_rdata,
   input  logic                     rp_start,
   input  logic                     rp_bank,
   input  logic [WORD_ADDR_W-1:0]   rp_last_word,
@@ -54,8 +54,8 @@ module scu_slice
   logic                   cf_sel_s0;
   logic                   cf_we_s0;
   logic                   cf_re_s0;
-  logic [CF_ADDR_W-1:0]   cf_addr_s0;
-  logic [CF_DATA_W-1:0]   cf_wdata_s0;
+  logic [CF_BUS_ADDR_W-1:0] cf_addr_s0;
+  logic [CF_BUS_W-1:0]    cf_wdata_s0;
   logic                   rp_start_s0;
   logic                   rp_bank_s0;
   logic [WORD_ADDR_W-1:0] rp_last_word_s0;
@@ -115,7 +115,8 @@ module scu_slice
     .scan_en         (scan_en),
     .write           (cf_sel_s0 && cf_we_s0),
     .read            (cf_sel_s0 && cf_re_s0),
-    .address         (cf_addr_s0),
+    .address         (cf_addr_s0[CF_BUS_ADDR_W-1:CF_BYTE_W]),
+    .byte_index      (cf_addr_s0[CF_BYTE_W-1:0]),
     .write_data      (cf_wdata_s0),
     .load            (beat_s0 && load_s0),
     .status          ({bank_nonempty, replay_busy}),

@@ -2,7 +2,9 @@
 // carries a load copies it into the active set, which the cull datapath uses. The copy lands at the
 // edge that moves the load beat out of the input register, so in that one cycle the datapath is
 // given the programmed set directly and the load beat is judged with the new set like every beat
-// after it. Reads return one word a cycle after the request, and zero in every other cycle.
+// after it. The bus carries one byte of a word a cycle, so a write stores its byte into the addressed
+// register and a read returns the addressed byte a cycle after the request, and zero in every other
+// cycle. Registers hold 24 bits, so a write of byte 3 changes nothing.
 module scu_slice_regs
   import scu_pkg::*;
 (
@@ -12,10 +14,11 @@ module scu_slice_regs
   input  logic                 write,
   input  logic                 read,
   input  logic [CF_ADDR_W-1:0] address,
-  input  logic [CF_DATA_W-1:0] write_data,
+  input  logic [CF_BYTE_W-1:0] byte_index,
+  input  logic [CF_BUS_W-1:0]  write_data,
   input  logic                 load,
   input  logic [2:0]           status,
-  output logic [CF_DATA_W-1:0] read_data,
+  output logic [CF_BUS_W-1:0]  read_data,
   output logic [BOX_W-1:0]     act_bound,
   output logic [BOX_W-1:0]     act_finer_bound,
   output logic                 act_finer_en,
@@ -25,8 +28,9 @@ module scu_slice_regs
   output logic [SCALE_W-1:0]   act_scale_y
 );
 
-  localparam int FIELDS  = SLICE_SET_REGS - 1;
-  localparam int FIELD_W = 4;
+  localparam int FIELDS       = SLICE_SET_REGS - 1;
+  localparam int FIELD_W      = 4;
+  localparam int FIELD_BYTES  = COORD_W / CF_BUS_W;
 
   logic [COORD_W-1:0] programmed [FIELDS];
   logic               programmed_finer_en;
@@ -53,10 +57,10 @@ module scu_slice_regs
       end
       programmed_finer_en <= 1'b0;
     end else if (write) begin
-      if (address < SR_CONTROL) begin
-        programmed[address[FIELD_W-1:0]] <= write_data[COORD_W-1:0];
+      if (address < SR_CONTROL && byte_index < CF_BYTE_W'(FIELD_BYTES)) begin
+        programmed[address[FIELD_W-1:0]][byte_index * CF_BUS_W +: CF_BUS_W] <= write_data;
       end
-      if (address == SR_CONTROL) begin
+      if (address == SR_CONTROL && byte_index == '0) begin
         programmed_finer_en <= write_data[0];
       end
     end
@@ -146,7 +150,7 @@ module scu_slice_regs
     if (!rst_n) begin
       read_data <= '0;
     end else begin
-      read_data <= read ? read_value : '0;
+      read_data <= read ? read_value[byte_index * CF_BUS_W +: CF_BUS_W] : '0;
     end
   end
 

@@ -50,23 +50,24 @@ module scu_spine
   input  logic [SLICES-1:0]           cf_sel,
   input  logic                        cf_we,
   input  logic                        cf_re,
-  input  logic [CF_ADDR_W-1:0]        cf_addr,
-  input  logic [CF_DATA_W-1:0]        cf_wdata,
+  input  logic [CF_BUS_ADDR_W-1:0]    cf_addr,
+  input  logic [CF_BUS_W-1:0]         cf_wdata,
 
   // Register bus to the slices
   output logic [SLICES-1:0]           slice_cf_sel,
   output logic                        near_cf_we,
   output logic                        near_cf_re,
-  output logic [CF_ADDR_W-1:0]        near_cf_addr,
-  output logic [CF_DATA_W-1:0]        near_cf_wdata,
+  output logic [CF_BUS_ADDR_W-1:0]    near_cf_addr,
+  output logic [CF_BUS_W-1:0]         near_cf_wdata,
   output logic                        far_cf_we,
   output logic                        far_cf_re,
-  output logic [CF_ADDR_W-1:0]        far_cf_addr,
-  output logic [CF_DATA_W-1:0]        far_cf_wdata,
+  output logic [CF_BUS_ADDR_W-1:0]    far_cf_addr,
+  output logic [CF_BUS_W-1:0]         far_cf_wdata,
 
-  // Read-back
-  input  logic [CF_DATA_W*SLICES-1:0] slice_rdata,
-  output logic [CF_DATA_W-1:0]        rdata,
+  // Read-back, with the answers of columns 1 and 2 two edges late
+  input  logic [CF_BUS_W*SLICES-1:0]  slice_rdata,
+  output logic [CF_BUS_W-1:0]         far_rdata,
+  output logic [CF_BUS_W-1:0]         near_rdata,
 
   // Replay control from the sequencer
   input  logic [SLICES-1:0]           rp_start,
@@ -171,7 +172,7 @@ module scu_spine
   end
 
   // Column merges
-  logic [CF_DATA_W-1:0] column_rdata    [COLUMNS];
+  logic [CF_BUS_W-1:0]  column_rdata    [COLUMNS];
   logic [LANES-1:0]     column_rp_valid [COLUMNS];
   logic [RP_IDX_W-1:0]  column_rp_idx   [COLUMNS];
 
@@ -179,20 +180,19 @@ module scu_spine
     localparam int NORTH = 2 * column;
     localparam int SOUTH = 2 * column + 1;
 
-    assign column_rdata[column]    = slice_rdata[NORTH * CF_DATA_W +: CF_DATA_W] | slice_rdata[SOUTH * CF_DATA_W +: CF_DATA_W];
+    assign column_rdata[column]    = slice_rdata[NORTH * CF_BUS_W +: CF_BUS_W] | slice_rdata[SOUTH * CF_BUS_W +: CF_BUS_W];
     assign column_rp_valid[column] = slice_rp_valid[NORTH * LANES +: LANES] | slice_rp_valid[SOUTH * LANES +: LANES];
     assign column_rp_idx[column]   = slice_rp_idx[NORTH * RP_IDX_W +: RP_IDX_W] | slice_rp_idx[SOUTH * RP_IDX_W +: RP_IDX_W];
   end
 
   // Read-back chain, east to west
-  // Only one slice answers a request, for one cycle, so the chain carries a near and a far answer
-  // at different times and never both. A far answer reaches the west zone two edges after a near
-  // one, so the chain is ORed there with its own copy from two edges before, and both land on
-  // the bridge's capture edge.
-  logic [CF_DATA_W-1:0] rdata_chain [COLUMNS];
-  logic [CF_DATA_W-1:0] mid_rdata;
-  logic [CF_DATA_W-1:0] west_rdata_d1;
-  logic [CF_DATA_W-1:0] west_rdata_d2;
+  // Only the addressed slice answers, so the chain never carries two answers in one cycle. A far
+  // answer reaches the west zone two edges after a near one, so the chain is also given out two
+  // edges late, and the bridge takes that copy for a slice of columns 1 and 2. Both then land on
+  // the bridge's capture edge, and the four beats of a word can follow each other back to back.
+  logic [CF_BUS_W-1:0]  rdata_chain [COLUMNS];
+  logic [CF_BUS_W-1:0]  mid_rdata;
+  logic [CF_BUS_W-1:0]  west_rdata_d1;
 
   for (genvar column = 0; column < COLUMNS; column++) begin : g_rdata_chain
     if (column == COLUMNS - 1) begin : g_east_end
@@ -207,10 +207,10 @@ module scu_spine
   always_ff @(posedge clk) begin
     mid_rdata     <= rdata_chain[NEAR_COLUMNS];
     west_rdata_d1 <= rdata_chain[0];
-    west_rdata_d2 <= west_rdata_d1;
+    near_rdata    <= west_rdata_d1;
   end
 
-  assign rdata = rdata_chain[0] | west_rdata_d2;
+  assign far_rdata = rdata_chain[0];
 
   // Replay control out
   // Columns 3 and 4 take the sequencer's registers directly and columns 1 and 2 take them from

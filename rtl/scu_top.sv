@@ -189,19 +189,20 @@ module scu_top
   logic [SLICES-1:0]             cf_sel;
   logic                          cf_we;
   logic                          cf_re;
-  logic [CF_ADDR_W-1:0]          cf_addr;
-  logic [CF_DATA_W-1:0]          cf_wdata;
+  logic [CF_BUS_ADDR_W-1:0]      cf_addr;
+  logic [CF_BUS_W-1:0]           cf_wdata;
   logic [SLICES-1:0]             slice_cf_sel;
   logic                          near_cf_we;
   logic                          near_cf_re;
-  logic [CF_ADDR_W-1:0]          near_cf_addr;
-  logic [CF_DATA_W-1:0]          near_cf_wdata;
+  logic [CF_BUS_ADDR_W-1:0]      near_cf_addr;
+  logic [CF_BUS_W-1:0]           near_cf_wdata;
   logic                          far_cf_we;
   logic                          far_cf_re;
-  logic [CF_ADDR_W-1:0]          far_cf_addr;
-  logic [CF_DATA_W-1:0]          far_cf_wdata;
-  logic [CF_DATA_W*SLICES-1:0]   slice_rdata;
-  logic [CF_DATA_W-1:0]          cf_rdata;
+  logic [CF_BUS_ADDR_W-1:0]      far_cf_addr;
+  logic [CF_BUS_W-1:0]           far_cf_wdata;
+  logic [CF_BUS_W*SLICES-1:0]    slice_rdata;
+  logic [CF_BUS_W-1:0]           far_rdata;
+  logic [CF_BUS_W-1:0]           near_rdata;
   logic [SLICES-1:0]             rp_start;
   logic [SLICES-1:0]             rp_go;
   logic                          rp_bank;
@@ -265,7 +266,8 @@ module scu_top
     .far_cf_addr       (far_cf_addr),
     .far_cf_wdata      (far_cf_wdata),
     .slice_rdata       (slice_rdata),
-    .rdata             (cf_rdata),
+    .far_rdata         (far_rdata),
+    .near_rdata        (near_rdata),
     .rp_start          (rp_start),
     .rp_go             (rp_go),
     .rp_bank           (rp_bank),
@@ -311,7 +313,7 @@ module scu_top
       .cf_re        (NEAR ? near_cf_re : far_cf_re),
       .cf_addr      (NEAR ? near_cf_addr : far_cf_addr),
       .cf_wdata     (NEAR ? near_cf_wdata : far_cf_wdata),
-      .cf_rdata     (slice_rdata[slice * CF_DATA_W +: CF_DATA_W]),
+      .cf_rdata     (slice_rdata[slice * CF_BUS_W +: CF_BUS_W]),
       .rp_start     (slice_rp_start[slice]),
       .rp_bank      (NEAR ? near_rp_bank : far_rp_bank),
       .rp_last_word (NEAR ? near_rp_last_word : far_rp_last_word),
@@ -452,7 +454,8 @@ module scu_top
     .cf_re        (cf_re),
     .cf_addr      (cf_addr),
     .cf_wdata     (cf_wdata),
-    .cf_rdata     (cf_rdata)
+    .far_rdata    (far_rdata),
+    .near_rdata   (near_rdata)
   );
 
   scu_top_regs #(.SLICES(SLICES)) u_top_regs (

@@ -36,16 +36,19 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8.0
 
-# Every slice register holds at most 24 bits (coordinate codes and 16.8 texel scales), so the
-# register bus's top byte goes no further than the input register, whose bits synthesis removes.
-[[allow]]
-what = "unread_input"
-names = ["cf_wdata[24]", "cf_wdata[25]", "cf_wdata[26]", "cf_wdata[27]",
-         "cf_wdata[28]", "cf_wdata[29]", "cf_wdata[30]", "cf_wdata[31]"]
-reason = "slice registers are at most 24 bits wide, so cf_wdata[31:24] is written to none of them"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# Hold arms of registers behind clock gates, reached only in scan shift
+[[coverage.exclude]]
+module = "scu_bitmask_writer"
+text = ["else if (beat_valid)"]
+reason = "the word register's gated clock ticks only with beat_valid or reset while scan_en is 0"
+
+[[coverage.exclude]]
+module = "scu_slice_regs"
+text = ["else if (write)", "else if (load)"]
+reason = "the programmed and active sets' gated clocks tick only with their write or load, or reset, while scan_en is 0"
