@@ -31,3 +31,34 @@ check-slvt-bad:
 	    || { echo "check_slvt failed for another reason:"; tail -n 15 $(CHECKS)/slvt_bad.log; exit 1; }
 	@grep '^FAIL' $(CHECKS)/slvt_bad.log
 	@echo "check_slvt rejects the netlist as expected"
+
+# Slice utilization, top aspect ratio, rows and gaps
+.PHONY: check-outline check-outline-bad
+OUTLINE_SLICE_DB ?= $(SLICE)/final.odb
+OUTLINE_SLICE_DEF ?= $(SLICE)/final.def
+OUTLINE_TOP_DB ?= $(TOP)/final.odb
+
+check-outline:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	LEVEL=scu_slice SLICE_DB=$(OUTLINE_SLICE_DB) $(PNR_RUN) scripts/check_outline.tcl \
+	    > $(CHECKS)/outline_slice.log 2>&1 || status=1; \
+	LEVEL=scu_top TOP_DB=$(OUTLINE_TOP_DB) SLICE_DEF=$(OUTLINE_SLICE_DEF) $(PNR_RUN) scripts/check_outline.tcl \
+	    > $(CHECKS)/outline_top.log 2>&1 || status=1; \
+	$(call show_verdicts,$(CHECKS)/outline_slice.log $(CHECKS)/outline_top.log); \
+	exit $$status
+
+# The final top with a taller die and one slice moved east
+check-outline-bad:
+	@mkdir -p $(CHECKS)
+	@GOOD_DB=$(OUTLINE_TOP_DB) BAD_DB=$(CHECKS)/outline_bad.odb \
+	    $(PNR_RUN) tests/cases/check_outline_bad.tcl > $(CHECKS)/outline_bad.log 2>&1 \
+	    || { tail -n 15 $(CHECKS)/outline_bad.log; exit 1; }
+	@if LEVEL=scu_top TOP_DB=$(CHECKS)/outline_bad.odb SLICE_DEF=$(OUTLINE_SLICE_DEF) \
+	    $(PNR_RUN) scripts/check_outline.tcl >> $(CHECKS)/outline_bad.log 2>&1; then \
+	    echo "check_outline passed a spoiled top"; exit 1; fi
+	@for fault in 'aspect ratio 2.34:1' 'channel 15.66 um'; do \
+	    grep -q "^FAIL outline scu_top: .*$$fault" $(CHECKS)/outline_bad.log \
+	        || { echo "check_outline missed: $$fault"; exit 1; }; done
+	@grep '^FAIL' $(CHECKS)/outline_bad.log
+	@echo "check_outline rejects the spoiled top as expected"
