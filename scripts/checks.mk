@@ -62,3 +62,28 @@ check-outline-bad:
 	        || { echo "check_outline missed: $$fault"; exit 1; }; done
 	@grep '^FAIL' $(CHECKS)/outline_bad.log
 	@echo "check_outline rejects the spoiled top as expected"
+
+# IR drop of both levels added per rail
+.PHONY: check-ir-sum check-ir-sum-bad
+IR_SLICE_REPORT ?= $(BUILD)/signoff/scu_slice/report.json
+IR_TOP_REPORT ?= $(BUILD)/signoff/scu_top/report.json
+
+check-ir-sum:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	python3 scripts/check_ir_sum.py --slice $(IR_SLICE_REPORT) --top $(IR_TOP_REPORT) \
+	    > $(CHECKS)/ir_sum.log 2>&1 || status=1; \
+	$(call show_verdicts,$(CHECKS)/ir_sum.log); \
+	exit $$status
+
+# A top report with 2.75% on VDD, and one without a VSS figure
+check-ir-sum-bad:
+	@mkdir -p $(CHECKS)
+	@for case in ir_sum_bad_top:'^FAIL ir_sum VDD: .* = 3.054%' ir_sum_no_vss:'^FAIL ir_sum: .* has no item drop/VSS'; do \
+	    name=$${case%%:*}; expected=$${case#*:}; \
+	    if python3 scripts/check_ir_sum.py --slice $(IR_SLICE_REPORT) --top tests/cases/$$name.json \
+	        > $(CHECKS)/$$name.log 2>&1; then echo "check_ir_sum passed tests/cases/$$name.json"; exit 1; fi; \
+	    grep -q "$$expected" $(CHECKS)/$$name.log \
+	        || { echo "check_ir_sum failed tests/cases/$$name.json for another reason:"; cat $(CHECKS)/$$name.log; exit 1; }; \
+	    grep '^FAIL' $(CHECKS)/$$name.log; done
+	@echo "check_ir_sum rejects both reports as expected"
