@@ -87,3 +87,50 @@ check-ir-sum-bad:
 	        || { echo "check_ir_sum failed tests/cases/$$name.json for another reason:"; cat $(CHECKS)/$$name.log; exit 1; }; \
 	    grep '^FAIL' $(CHECKS)/$$name.log; done
 	@echo "check_ir_sum rejects both reports as expected"
+
+# Flat timing across the hierarchy, one session for each mode and corner
+# It runs in OpenSTA, because the router's timer does not find the slice copies by their
+# generate-block names (gen_slice[0].u_slice) for read_spef -path. ASAP7 has one set of
+# extraction rules, so one SPEF of each level serves both corners.
+.PHONY: check-flat-timing check-flat-timing-bad
+FLAT_TOP_NETLIST ?= $(TOP)/final.v
+FLAT_SLICE_NETLIST ?= $(SLICE)/final.v
+FLAT_TOP_SPEF ?= $(TOP)/final.spef
+FLAT_SLICE_SPEF ?= $(SLICE)/final.spef
+FLAT_PATHS ?= 5
+FLAT_SESSIONS = func_SS func_FF shift_SS shift_FF
+FLAT_RUN = sta -no_splash -threads $(THREADS) -exit
+FLAT_ENV = TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+    SLICE_SPEF=$(FLAT_SLICE_SPEF) PATHS=$(FLAT_PATHS)
+
+# Each session keeps its exit status, so that every mode and corner is reported before the check fails.
+.PHONY: $(addprefix flat-timing-,$(FLAT_SESSIONS))
+$(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%:
+	@mkdir -p $(CHECKS)/flat_timing
+	@rm -f $(CHECKS)/flat_timing/$*.rpt $(CHECKS)/flat_timing/$*.status
+	@session=$*; MODE=$${session%_*} CORNER=$${session#*_} SDC=constraints/scu_top.$${session%_*}.sdc \
+	    REPORT=$(CHECKS)/flat_timing/$*.rpt $(FLAT_ENV) $(FLAT_RUN) scripts/flat_timing.tcl \
+	    > $(CHECKS)/flat_timing/$*.log 2>&1; echo $$? > $(CHECKS)/flat_timing/$*.status
+
+check-flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
+	@status=0; \
+	for session in $(FLAT_SESSIONS); do \
+	    [ "$$(cat $(CHECKS)/flat_timing/$$session.status)" = 0 ] || status=1; \
+	    $(call show_verdicts,$(CHECKS)/flat_timing/$$session.log); \
+	done; \
+	cat $(addprefix $(CHECKS)/flat_timing/,$(addsuffix .rpt,$(FLAT_SESSIONS))) > $(CHECKS)/flat_timing.rpt 2>/dev/null; \
+	echo "report: $(CHECKS)/flat_timing.rpt"; \
+	exit $$status
+
+# The functional constraints with 400 ps more setup uncertainty. Setup at SS must then read -300 ps
+# or worse, so that the failure shows the tightened clock and not only the layout's own misses.
+check-flat-timing-bad:
+	@mkdir -p $(CHECKS)/flat_timing
+	@if MODE=func CORNER=SS SDC=tests/cases/flat_timing_bad.sdc REPORT=$(CHECKS)/flat_timing/bad.rpt $(FLAT_ENV) \
+	    $(FLAT_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_timing/bad.log 2>&1; then \
+	    echo "flat_timing passed 400 ps of extra setup uncertainty"; exit 1; fi
+	@slack=$$(sed -n 's/^FAIL flat_timing func SS: setup \(-[0-9.]*\) ps.*/\1/p' $(CHECKS)/flat_timing/bad.log); \
+	    grep '^FAIL' $(CHECKS)/flat_timing/bad.log; \
+	    awk -v slack="$$slack" 'BEGIN { exit !(slack != "" && slack <= -300) }' \
+	    || { echo "flat_timing failed for another reason:"; tail -n 15 $(CHECKS)/flat_timing/bad.log; exit 1; }
+	@echo "flat_timing rejects the tightened constraints as expected"
