@@ -134,3 +134,17 @@ check-flat-timing-bad:
 	    awk -v slack="$$slack" 'BEGIN { exit !(slack != "" && slack <= -300) }' \
 	    || { echo "flat_timing failed for another reason:"; tail -n 15 $(CHECKS)/flat_timing/bad.log; exit 1; }
 	@echo "flat_timing rejects the tightened constraints as expected"
+
+# Every check on the current layouts, and their verdicts copied for the run records
+.PHONY: checks check-excerpts
+checks: check-slvt check-outline check-ir-sum check-flat-timing
+
+check-excerpts:
+	@mkdir -p runs/excerpts
+	@for check in slvt:'slvt_slice slvt_top' outline:'outline_slice outline_top' ir_sum:ir_sum; do \
+	    name=$${check%%:*}; \
+	    { echo "Verdict lines of make check-$${name//_/-}, copied by make check-excerpts"; echo; \
+	      for log in $${check#*:}; do grep -E '^(PASS|FAIL|INFO) ' $(CHECKS)/$$log.log; done; } \
+	    > runs/excerpts/$$name.txt; done
+	@{ echo "Reports of the last make check-flat-timing, with the inputs that each lists, copied by make check-excerpts"; echo; \
+	   cat $(CHECKS)/flat_timing.rpt; } > runs/excerpts/flat_timing.txt
