@@ -57,8 +57,12 @@ module scu_slice_regs
       end
       programmed_finer_en <= 1'b0;
     end else if (write) begin
-      if (address < SR_CONTROL && byte_index < CF_BYTE_W'(FIELD_BYTES)) begin
-        programmed[address[FIELD_W-1:0]][byte_index * CF_BUS_W +: CF_BUS_W] <= write_data;
+      for (int field = 0; field < FIELDS; field++) begin
+        for (int lane = 0; lane < FIELD_BYTES; lane++) begin
+          if (address == CF_ADDR_W'(field) && byte_index == CF_BYTE_W'(lane)) begin
+            programmed[field][lane * CF_BUS_W +: CF_BUS_W] <= write_data;
+          end
+        end
       end
       if (address == SR_CONTROL && byte_index == '0) begin
         programmed_finer_en <= write_data[0];
