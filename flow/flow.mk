@@ -79,7 +79,7 @@ $(SLICE)/cts.odb: $(SLICE)/cts.hash
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(SLICE)/logs/cts.log
 
 $(SLICE)/routed.hash: $(SLICE)/cts.odb content-always
-	$(call content_stamp,$@,$(SLICE)/cts.odb $(SLICE_SDC) $(SLICE_SETUP) flow/scu_slice/route.tcl,$(PNR_RUN) $(SLICE_VTS))
+	$(call content_stamp,$@,$(SLICE)/cts.odb $(SLICE_SDC) $(SLICE_SETUP) flow/scu_slice/route.tcl $(PNR_HOOKS),$(PNR_RUN) $(SLICE_VTS))
 
 $(SLICE)/routed.odb: $(SLICE)/routed.hash
 	BUILD_DIR=$(SLICE) VTS="$(SLICE_VTS)" \
@@ -141,7 +141,7 @@ $(SLICE)/views.sdc: $(SLICE_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
 $(SLICE)/abstract.hash: $(SLICE)/final.odb $(SLICE)/views.sdc content-always
-	$(call content_stamp,$@,$(SLICE)/final.odb $(SLICE)/views.sdc $(SLICE_SETUP) flow/scu_slice/abstract.tcl,$(PNR_RUN) $(SLICE_VTS))
+	$(call content_stamp,$@,$(SLICE)/final.odb $(SLICE)/views.sdc $(SLICE_SETUP) flow/scu_slice/abstract.tcl flow/scu_slice/pin_slots.tcl,$(PNR_RUN) $(SLICE_VTS))
 
 $(SLICE)/scu_slice.lef $(SLICE)/scu_slice_ss.lib $(SLICE)/scu_slice_tt.lib $(SLICE)/scu_slice_ff.lib &: $(SLICE)/abstract.hash
 	for corner in SS TT FF; do \
@@ -160,7 +160,7 @@ TOP_VTS = RVT LVT SLVT
 TOP_SDC = constraints/scu_top.func.sdc
 TOP_SCRIPTS = $(FLOW_COMMON) $(addprefix flow/scu_top/,corridor.tcl floorplan.tcl groute.tcl pdn.tcl pins.tcl \
     place.tcl regions.tcl reset_tree.tcl setup.tcl zones.tcl) $(PNR_HOOKS)
-TOP_BUILT_SETUP = $(FLOW_COMMON) $(addprefix flow/scu_top/,setup.tcl corners.tcl zones.tcl) $(PNR_HOOKS)
+TOP_BUILT_SETUP = $(FLOW_COMMON) $(addprefix flow/scu_top/,setup.tcl corners.tcl zones.tcl port_clocks.tcl) $(PNR_HOOKS)
 SLICE_VIEWS = $(SLICE)/scu_slice.lef $(SLICE)/scu_slice_ss.lib $(SLICE)/scu_slice_tt.lib $(SLICE)/scu_slice_ff.lib
 TOP_ENV = BUILD_DIR=$(TOP) VTS="$(TOP_VTS)" SLICE_LEF=$(SLICE)/scu_slice.lef SLICE_LIB=$(SLICE)/scu_slice_ss.lib \
     SLICE_VIEWS=$(SLICE)

@@ -15,5 +15,7 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/scu_slice.lef
+    source flow/scu_slice/pin_slots.tcl
+    open_pin_slots $build_dir/scu_slice.lef M5 0.072
 }
 write_timing_model -library_name scu_slice_[string tolower $corner] $build_dir/scu_slice_[string tolower $corner].lib

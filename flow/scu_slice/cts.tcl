@@ -17,7 +17,10 @@ foreach inst [$block getInsts] {
 }
 
 # Tree
-clock_tree_synthesis -max_skew 20 -apply_ndr half
+# Built without looking at the data paths: left to spend skew on timing, the builder clocked the
+# replay reader's output registers 55 ps after the mean of the port registers, which sign-off
+# holds within 45 ps.
+clock_tree_synthesis -max_skew 20 -apply_ndr half -no_timing
 set_propagated_clock [all_clocks]
 
 # SRAM clock pins on the nearest leaf

@@ -14,6 +14,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair on global routes
+source $::env(PNR_HOOKS)
+before_route_setup_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup

@@ -51,15 +51,23 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # Keep-outs
-# Rows stop 1.08 um above and below each slice, so the corridor keeps its rows. Across the column
-# gaps the rows are cut whole: only M7 crosses a slice, and logic placed in a gap could reach the
-# corridor and the zones only over the slices, which have no horizontal track.
+# Rows stop 1.08 um above and below each slice, so the corridor keeps its rows. Across the first
+# and last column gaps the rows are cut whole: only M7 crosses a slice, and logic placed there
+# could reach the corridor and the zones only over the slices, which have no horizontal track.
+# The gap between the second and third columns keeps its rows for the spine's midpoint
+# registers, which reach the corridor straight down and up the gap, so the slices on either side
+# of it keep only the corridor's halo towards it. The corridor then carries only the wires that
+# pass them.
 set halo 1.08
 set gap_halo [expr {ceil(($pitch_x - $slice_width) / 2 / 0.054) * 0.054 + 0.054}]
 set halo_x [expr {round($gap_halo * $dbu)}]
 set halo_y [expr {round($halo * $dbu)}]
 foreach name $slices {
-    odb::dbBox_create [[ord::get_db_block] findInst $name] $halo_x $halo_y $halo_x $halo_y
+    set west $halo_x
+    set east $halo_x
+    if {[lsearch -exact $slices $name] in {2 3}} { set east $halo_y }
+    if {[lsearch -exact $slices $name] in {4 5}} { set west $halo_y }
+    odb::dbBox_create [[ord::get_db_block] findInst $name] $west $halo_y $east $halo_y
 }
 
 # Taps

@@ -9,21 +9,21 @@ set north {}
 set south {}
 set slice_west {}
 set slice_east {}
+set west_edges {}
+set east_edges {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "scu_slice"} continue
     set box [$inst getBBox]
     lappend slice_west [$box xMin]
     lappend slice_east [$box xMax]
+    lappend west_edges [$box xMin]
+    lappend east_edges [$box xMax]
     if {[$inst getOrient] eq "R0"} { lappend north [list [$box xMin] [$box xMax] [$box yMin]] } else { lappend south [$box yMax] }
 }
 set corridor_low [tcl::mathfunc::max {*}$south]
 set corridor_high [tcl::mathfunc::min {*}[lmap slice $north { lindex $slice 2 }]]
 set slice_west [tcl::mathfunc::min {*}$slice_west]
 set slice_east [tcl::mathfunc::max {*}$slice_east]
-
-# Midpoint of the spine, the gap between the second and third columns
-set north [lsort -integer -index 0 $north]
-set midpoint [expr {([lindex $north 1 1] + [lindex $north 2 0]) / 2}]
 
 # Midpoint registers, by name
 # Every register named here must exist, so that a renamed one fails the run instead of escaping
@@ -58,18 +58,23 @@ foreach stage {reset_stage1 reset_stage2} {
 }
 
 # Midpoint region
-# The registers fill the corridor's rows there to 60%. A region filled to half reached 4 um into
-# the front of the third column, where the box bus meets its first pins, and global route
-# overflowed by 220 to 350 tracks there, against 50 to 105 with the narrower region.
-set row_height [expr {$corridor_high - $corridor_low - 2 * round(1.08 * $dbu)}]
-set midpoint_half [expr {round($midpoint_area / $row_height / 0.6 / 2)}]
-set midpoint_low [expr {$midpoint - $midpoint_half}]
-set midpoint_high [expr {$midpoint + $midpoint_half}]
+# The registers stand in the rows of the gap between the second and third columns, filled to 45%
+# and centred on the corridor. Placed in the corridor itself, they reached into the front of the
+# third column, where half of the box bus then crossed twice, and the corridor's busiest point
+# carried about 580 nets. At 60% the repair buffers that join the region left no room to legalize.
+set halo [expr {round(1.08 * $dbu)}]
+set gap_west [expr {[lindex [lsort -integer -unique $east_edges] 1] + $halo}]
+set gap_east [expr {[lindex [lsort -integer -unique $west_edges] 2] - $halo}]
+set corridor_middle [expr {($corridor_low + $corridor_high) / 2}]
+set midpoint_half [expr {round($midpoint_area / ($gap_east - $gap_west) / 0.45 / 2)}]
+set midpoint_low [expr {$corridor_middle - $midpoint_half}]
+set midpoint_high [expr {$corridor_middle + $midpoint_half}]
 set region [odb::dbRegion_create $block spine_midpoint]
-odb::dbBox_create $region $midpoint_low $corridor_low $midpoint_high $corridor_high
+odb::dbBox_create $region $gap_west $midpoint_low $gap_east $midpoint_high
 set group [odb::dbGroup_create $region spine_midpoint]
 foreach inst $group_members { $group addInst $inst }
-puts [format "midpoint region: %d registers from x %.2f to %.2f um" [llength $group_members] \
+puts [format "midpoint region: %d registers from x %.2f to %.2f um and y %.2f to %.2f um" [llength $group_members] \
+    [expr {$gap_west / double($dbu)}] [expr {$gap_east / double($dbu)}] \
     [expr {$midpoint_low / double($dbu)}] [expr {$midpoint_high / double($dbu)}]]
 
 # Zone registers, by name
@@ -81,7 +86,7 @@ set zone_patterns {
     west {^u_reg_bridge\.}
     west {^u_ahb_slave\.}
     west {^u_top_regs\.}
-    west {^u_spine\.west_rdata_d}
+    west {^u_spine\.(west_rdata_d1|near_rdata)}
     east {^u_replay_seq\.}
     east {^u_vis_assembler\.}
 }

@@ -21,6 +21,7 @@ report_worst_slack -min -digits 1
 source $::env(PNR_HOOKS)
 before_setup_repair
 before_route_repair
+before_route_setup_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup
