@@ -1,6 +1,6 @@
 # Commands of the installed tools, used by flow/flow.mk and the bench rules
 
-THREADS ?= 4
+THREADS ?= 8
 
 # Synthesis
 # SLVT cells count 40% larger than their RVT twins, which held the slice's first netlist to 10%
