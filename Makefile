@@ -2,7 +2,8 @@
 
 SHELL := /bin/bash
 BUILD ?= build
-THREADS ?= 4
+# The layouts in the runs record were made on eight threads, so the default keeps that count.
+THREADS ?= 8
 export BUILD THREADS
 
 .DEFAULT_GOAL := help
