@@ -42,10 +42,12 @@ proc stop_flow {message} {
 }
 
 # Every endpoint constrained, no loops and no unclocked register
+# The router's information lines that timing prints on the way are left out of the verdict.
 proc check_constraints {} {
     with_output_to_variable text { check_setup -verbose }
     puts $text
-    if {[string trim $text] ne ""} {
+    set findings [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*$|^\[INFO }]
+    if {[llength $findings]} {
         stop_flow "check_setup reports unconstrained or unclocked parts"
     }
 }
