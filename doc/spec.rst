@@ -126,6 +126,8 @@ Dense replay, in which every triangle survives and credits never run out, sends 
 
 Measured on the RTL, a slice sends its first transfer 5 cycles after ``rp_start`` reaches its pins, and answers a start with nothing to read with ``rp_done`` and ``rp_lastrd`` 2 cycles after. The hand-over between two replayed cascades costs 5 idle cycles when the next slice is in column 1 or 2 and 3 when it is in column 3 or 4, because only the slices of columns 1 and 2 reach the sequencer through the corridor's midpoint register, in both directions. A batch with eight replayed cascades therefore spends 37 cycles beyond its transfers, and one with a single cascade 10 (slices 0 to 3) or 8 (slices 4 to 7), inside the budget above.
 
+For a batch whose bank becomes full after the previous end-of-batch transfer and whose replay never runs short of credit, these costs count at the ports from 15 cycles after the closing beat was taken to the edge at which the end-of-batch transfer is taken, and a cascade sends without an idle cycle between its transfers. A hand-over costs one cycle more when the current cascade's last four non-empty words, or all of them if it has fewer, hold one or two survivors each, because a slice reads at most four words ahead of the one it sends and the next slice is then started too late to have its first word ready, but for a cascade with four such words or fewer that is not the batch's first, the extra cycle depends on how early it was started.
+
 Resets
 ------
 
