@@ -9,6 +9,17 @@ package scu_ref_model;
   localparam int BANK_FULL_DELAY = 12;
   localparam int SET_WORDS       = 17;
 
+  // Replay costs beyond the transfers, by the column of the slice: slices below NEAR_SLICES sit in
+  // columns 1 and 2 and reach the sequencer through the corridor's midpoint register. They count
+  // from REPLAY_DELAY edges after the closing beat.
+  localparam int REPLAY_DELAY    = 15;
+  localparam int TAIL_WORDS      = 4;
+  localparam int NEAR_SLICES     = 4;
+  localparam int SINGLE_NEAR     = 10;
+  localparam int SINGLE_FAR      = 8;
+  localparam int HANDOVER_NEAR   = 5;
+  localparam int HANDOVER_FAR    = 3;
+
   localparam logic signed [23:0] CODE_MIN = 24'sh800000;
   localparam logic signed [23:0] CODE_MAX = 24'sh7fffff;
   localparam longint TEXEL_MIN = -(longint'(1) <<< 21);

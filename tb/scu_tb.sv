@@ -1222,10 +1222,12 @@ module scu_tb;
     if (sb.ready_rise_max > 0)
       note($sformatf("w_ready rose %0d to %0d cycles after the end-of-batch transfer that freed a bank",
                      sb.ready_rise_min, sb.ready_rise_max));
-    if (sb.timed_batches > 0)
+    if (sb.timed_batches > 0) begin
       note($sformatf("replay time of %0d batches within the bound, least slack %0d cycles (batch %0d), %0d batches short of credit not timed",
                      sb.timed_batches, sb.least_slack, sb.least_slack_batch, sb.untimed_batches));
-    else
+      note($sformatf("%0d replays from a full bank held to their exact cost, %0d hand-overs timed (%0d of them allowed one cycle less)",
+                     sb.exact_batches, sb.handovers_timed, sb.uncertain_handovers));
+    end else
       note($sformatf("replay time of no batch timed, %0d batches short of credit", sb.untimed_batches));
     if (errors == 0)
       $display("BENCH PASS");

@@ -33,6 +33,13 @@ module scu_tb_scoreboard (
     longint       sent;
     longint       first_sent;
     longint       last_sent;
+    int           transfers;
+    longint       last_transfer;
+    int           last_cascade;
+    int           inner_idle;
+    int           handover_from[$];
+    int           handover_to[$];
+    int           handover_idle[$];
   endclass
 
   typedef struct {
@@ -97,6 +104,9 @@ module scu_tb_scoreboard (
   int          untimed_batches = 0;
   int          least_slack = 1 << 30;
   int          least_slack_batch = -1;
+  int          exact_batches = 0;
+  int          handovers_timed = 0;
+  int          uncertain_handovers = 0;
   bit          slack_notes = 0;
 
   initial begin
@@ -284,21 +294,72 @@ module scu_tb_scoreboard (
     end
   endfunction
 
-  // Replay time against its bound. The bound holds only while credit lasts, so a batch that was
-  // short of credit at any edge of its replay is counted but not timed. We time from
-  // BANK_FULL_DELAY edges after the closing beat, or from the previous end-of-batch transfer if
-  // that is later, to the edge at which this batch's end-of-batch transfer is taken.
+  // Idle cycles of the hand-over between two cascades. A slice reads at most TAIL_WORDS
+  // words ahead of the one it sends, so when each of the current cascade's last TAIL_WORDS non-empty
+  // words holds one or two survivors, its last read reaches the sequencer too late for the next
+  // slice to have its first word ready, and the hand-over costs one cycle more. A later cascade with
+  // no more words than that, each with one or two survivors, may cost the extra cycle or not,
+  // depending on how early it was started, so the result is flagged as uncertain.
+  function automatic int handover_cost(batch_record batch, int from, int to, output bit uncertain);
+    int words;
+    int tail;
+    int cost;
+    bit first;
+    words = (2 * batch.beats + 63) / 64;
+    tail  = 0;
+    cost  = (to < NEAR_SLICES) ? HANDOVER_NEAR : HANDOVER_FAR;
+    uncertain = 1'b0;
+    for (int word = words - 1; word >= 0 && tail < TAIL_WORDS; word--) begin
+      if (batch.survivors[from][64 * word +: 64] == '0)
+        continue;
+      if ($countones(batch.survivors[from][64 * word +: 64]) > 2)
+        return cost;
+      tail++;
+    end
+    first = 1'b1;
+    for (int c = 0; c < from; c++)
+      if (batch.enable[c] && batch.has_survivors[c])
+        first = 1'b0;
+    if (words_used(batch, from) <= TAIL_WORDS)
+      uncertain = !first;
+    return cost + 1;
+  endfunction
+
+  function automatic int words_used(batch_record batch, int cascade);
+    int used;
+    used = 0;
+    for (int word = 0; word < (2 * batch.beats + 63) / 64; word++)
+      if (batch.survivors[cascade][64 * word +: 64] != '0)
+        used++;
+    return used;
+  endfunction
+
+  // Replay time of a batch that never ran short of credit from the edge before its bank became full.
+  // Every such batch must meet the throughput bound, send the two lowest survivors of a word in each
+  // transfer and send each cascade without an idle cycle. When its bank becomes full after the
+  // previous end-of-batch transfer, the hand-overs must take exactly their cost, and so must the
+  // whole replay, counted from REPLAY_DELAY edges after the closing beat to the edge at which the
+  // end-of-batch transfer is taken. A batch that waits for the previous one is held to the bound from
+  // that end-of-batch transfer.
   function automatic void check_replay_time(batch_record batch);
     longint ready;
+    bit     from_idle;
     int     words;
-    int     cycles;
+    int     sending;
     int     replayed;
+    int     previous;
+    int     expected;
+    int     leeway;
+    bit     uncertain;
+    int     cost;
+    int     overhead;
     int     bound;
     int     taken;
     int     survivors;
 
-    ready = batch.close_cycle + BANK_FULL_DELAY;
-    if (eob_cycle > ready)
+    ready     = batch.close_cycle + BANK_FULL_DELAY;
+    from_idle = ready > eob_cycle;
+    if (!from_idle)
       ready = eob_cycle;
     if (short_cycle >= ready - 1) begin
       untimed_batches++;
@@ -306,19 +367,33 @@ module scu_tb_scoreboard (
     end
 
     words    = (2 * batch.beats + 63) / 64;
-    cycles   = 0;
+    sending  = 0;
     replayed = 0;
+    previous = -1;
+    expected = 0;
+    leeway   = 0;
     for (int c = 0; c < CASCADES; c++) begin
       if (!batch.enable[c] || !batch.has_survivors[c])
         continue;
+      if (previous < 0)
+        expected = (c < NEAR_SLICES) ? SINGLE_NEAR : SINGLE_FAR;
+      else begin
+        expected += handover_cost(batch, previous, c, uncertain);
+        if (uncertain) begin
+          expected--;
+          leeway++;
+        end
+      end
+      previous = c;
       replayed++;
       for (int word = 0; word < words; word++) begin
         survivors = $countones(batch.survivors[c][64 * word +: 64]);
-        cycles += (survivors + 1) / 2;
+        sending += (survivors + 1) / 2;
       end
     end
-    bound = cycles + 8 * replayed + 16;
-    taken = int'(cycle - ready);
+    bound    = sending + 8 * replayed + 16;
+    taken    = int'(cycle - ready);
+    overhead = int'(cycle - batch.close_cycle) - REPLAY_DELAY - batch.transfers;
 
     timed_batches++;
     if (bound - taken < least_slack) begin
@@ -326,11 +401,36 @@ module scu_tb_scoreboard (
       least_slack_batch = batch.number;
     end
     if (slack_notes)
-      note($sformatf("batch %0d: %0d cascades replayed in %0d cycles, %0d of them sending, bound %0d",
-                     batch.number, replayed, taken, cycles, bound));
+      note($sformatf("batch %0d: %0d cascades replayed in %0d cycles from %s, %0d transfers, bound %0d",
+                     batch.number, replayed, taken, from_idle ? "its full bank" : "the previous end of batch",
+                     batch.transfers, bound));
     if (taken > bound)
       error($sformatf("batch %0d replayed in %0d cycles from edge %0d, bound %0d (%0d cascades, %0d sending cycles)",
-                      batch.number, taken, ready, bound, replayed, cycles));
+                      batch.number, taken, ready, bound, replayed, sending));
+
+    if (batch.transfers != sending)
+      error($sformatf("batch %0d sent its survivors in %0d transfers, expected %0d (two a transfer from each word)",
+                      batch.number, batch.transfers, sending));
+    if (batch.inner_idle != 0)
+      error($sformatf("batch %0d: %0d idle cycles between transfers of one cascade", batch.number, batch.inner_idle));
+    if (!from_idle || replayed == 0)
+      return;
+
+    exact_batches++;
+    foreach (batch.handover_to[i]) begin
+      handovers_timed++;
+      cost = handover_cost(batch, batch.handover_from[i], batch.handover_to[i], uncertain);
+      if (uncertain)
+        uncertain_handovers++;
+      if (batch.handover_idle[i] != cost && !(uncertain && batch.handover_idle[i] == cost - 1))
+        error($sformatf("batch %0d: hand-over from cascade %0d to %0d after %0d idle cycles, expected %0d%s",
+                        batch.number, batch.handover_from[i], batch.handover_to[i], batch.handover_idle[i],
+                        cost, uncertain ? " or one less" : ""));
+    end
+    if (overhead < expected || overhead > expected + leeway)
+      error($sformatf("batch %0d: replay of cascades %b took %0d cycles beyond its %0d transfers, expected %0d%s",
+                      batch.number, batch.enable & batch.has_survivors, overhead, batch.transfers, expected,
+                      (leeway > 0) ? $sformatf(" to %0d", expected + leeway) : ""));
   endfunction
 
   function automatic void check_replay();
@@ -391,6 +491,21 @@ module scu_tb_scoreboard (
     if (e_rep_valid == 2'b11 && e_rep_casc[2:0] != e_rep_casc[5:3])
       error($sformatf("one transfer holds cascades %0d and %0d", e_rep_casc[2:0], e_rep_casc[5:3]));
 
+    // Idle cycles inside a cascade and at each hand-over
+    lane_cascade = int'(e_rep_casc[2:0]);
+    if (batch.transfers > 0) begin
+      if (lane_cascade == batch.last_cascade)
+        batch.inner_idle += int'(cycle - batch.last_transfer) - 1;
+      else begin
+        batch.handover_from.push_back(batch.last_cascade);
+        batch.handover_to.push_back(lane_cascade);
+        batch.handover_idle.push_back(int'(cycle - batch.last_transfer) - 1);
+      end
+    end
+    batch.transfers++;
+    batch.last_transfer = cycle;
+    batch.last_cascade  = lane_cascade;
+
     for (int lane = 0; lane < 2; lane++) begin
       lane_cascade = int'(e_rep_casc[lane * 3 +: 3]);
       lane_index   = int'(e_rep_idx[lane * 14 +: 14]);
@@ -440,6 +555,8 @@ module scu_tb_scoreboard (
       batch.index         = 0;
       batch.expected      = 0;
       batch.sent          = 0;
+      batch.transfers     = 0;
+      batch.inner_idle    = 0;
       for (int c = 0; c < CASCADES; c++)
         batch.survivors[c] = '0;
       batches.push_back(batch);
