@@ -281,8 +281,18 @@ module scu_batch_ctrl
   end
 
   // Checks
+  // They start once a reset has been seen. The registered reset powers up unknown in a gate-level
+  // run and can read as released before the first edge, with every register still at random.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(batch_closed && (queue_count == 2'd2) && !pop_arrived))
         else $error("close queue overflow");
       assert (!(pop_arrived && ((queue_count == '0) || (bank_state[head_bank] != FULL))))
@@ -293,5 +303,6 @@ module scu_batch_ctrl
         else $error("batch closed out of bank order");
     end
   end
+`endif
 
 endmodule

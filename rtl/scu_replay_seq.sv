@@ -364,8 +364,18 @@ module scu_replay_seq
   end
 
   // Checks
+  // They start once a reset has been seen. The registered reset powers up unknown in a gate-level
+  // run and can read as released before the first edge, with every register still at random.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (credits_next <= 7'(MAX_CREDITS))
         else $error("replay receiver returned more than %0d credits", MAX_CREDITS);
       assert (!(push && !send && (fifo_count == (FIFO_PTR_W+1)'(FIFO_DEPTH))))
@@ -380,5 +390,6 @@ module scu_replay_seq
         else $error("full bank reported out of bank order");
     end
   end
+`endif
 
 endmodule
