@@ -113,3 +113,14 @@ sources.VSS = [
     ["M9", 381.08, 169.0], ["M9", 381.08, 175.0], ["M9", 381.08, 181.0], ["M9", 431.08, 169.0], ["M9", 431.08, 175.0], ["M9", 431.08, 181.0],
     ["M9", 481.08, 169.0], ["M9", 481.08, 175.0], ["M9", 481.08, 181.0], ["M9", 531.08, 169.0], ["M9", 531.08, 175.0], ["M9", 531.08, 181.0],
 ]
+
+# Hold arms of registers behind clock gates, reached only in scan shift
+[[coverage.exclude]]
+module = "scu_bitmask_writer"
+text = ["else if (beat_valid)"]
+reason = "the word register's gated clock ticks only with beat_valid or reset while scan_en is 0"
+
+[[coverage.exclude]]
+module = "scu_slice_regs"
+text = ["else if (write)", "else if (load)"]
+reason = "the programmed and active sets' gated clocks tick only with their write or load, or reset, while scan_en is 0"
