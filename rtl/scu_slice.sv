@@ -228,6 +228,7 @@ module scu_slice
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     scu_sram_256x64 u_sram (
       .clk           (geo_clk),
+      .rst_n         (geo_rst_n),
       .write_en      (write_en[bank]),
       .write_address (write_address),
       .write_data    (write_data),

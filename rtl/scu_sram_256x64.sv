@@ -3,6 +3,7 @@ module scu_sram_256x64
   import scu_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   rst_n,
   input  logic                   write_en,
   input  logic [WORD_ADDR_W-1:0] write_address,
   input  logic [WORD_BITS-1:0]   write_data,
@@ -27,11 +28,23 @@ module scu_sram_256x64
     .rd_out  (read_data)
   );
 
-  // The writer and the replay reader of one bank never meet in a working system. Case equality
-  // keeps the check quiet while the request registers are still unknown before reset.
+  // The writer and the replay reader of one bank never meet in a working system. The check starts
+  // once a reset has been seen, because a gate-level run powers the request registers up at random.
+  // The reset serves the check alone.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    assert (!(write_en === 1'b1 && read_en === 1'b1))
-      else $error("scu_sram_256x64: write and read requested in one cycle, the read is dropped");
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
+      assert (!(write_en && read_en))
+        else $error("scu_sram_256x64: write and read requested in one cycle, the read is dropped");
+    end
   end
+`endif
 
 endmodule

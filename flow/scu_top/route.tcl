@@ -24,7 +24,9 @@ before_route_repair
 before_route_setup_repair
 global_route -start_incremental
 repair_design
-repair_timing -setup
+# Setup repair aims 10 ps past the goal: the last route that aimed at 0 ended 1.4 ps short at
+# sign-off, on the credit input.
+repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
 adopt_zone_cells
 detailed_placement
