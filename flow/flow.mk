@@ -165,13 +165,14 @@ SLICE_VIEWS = $(SLICE)/scu_slice.lef $(SLICE)/scu_slice_ss.lib $(SLICE)/scu_slic
 TOP_ENV = BUILD_DIR=$(TOP) VTS="$(TOP_VTS)" SLICE_LEF=$(SLICE)/scu_slice.lef SLICE_LIB=$(SLICE)/scu_slice_ss.lib \
     SLICE_VIEWS=$(SLICE)
 
-.PHONY: top-synth top-floorplan top-place top-groute top-cts top-route top-gds top-final
+.PHONY: top-synth top-floorplan top-place top-groute top-cts top-route top-eco top-gds top-final
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/placed.odb
 top-groute: $(TOP)/groute.odb
 top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/routed.odb
+top-eco: $(TOP)/eco.odb
 top-gds: $(TOP)/final.gds
 top-final: $(TOP)/final.odb $(TOP)/final.gds
 
@@ -225,8 +226,17 @@ $(TOP)/routed.odb: $(TOP)/routed.hash
 	    || { tail -20 $(TOP)/logs/route.log; exit 1; }
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(TOP)/logs/route.log
 
-$(TOP)/final.hash: $(TOP)/routed.odb content-always
-	$(call content_stamp,$@,$(TOP)/routed.odb $(SLICE_VIEWS) $(TOP_SDC) $(TOP_BUILT_SETUP) flow/scu_top/finish.tcl,$(PNR_RUN) $(TOP_VTS))
+# Timing ECO on the routed database, timed with extracted wires
+$(TOP)/eco.hash: $(TOP)/routed.odb content-always
+	$(call content_stamp,$@,$(TOP)/routed.odb $(SLICE_VIEWS) $(TOP_SDC) $(TOP_BUILT_SETUP) flow/scu_top/eco.tcl,$(PNR_RUN) $(TOP_VTS))
+
+$(TOP)/eco.odb: $(TOP)/eco.hash
+	$(TOP_ENV) $(PNR_RUN) flow/scu_top/eco.tcl > $(TOP)/logs/eco.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/eco.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(TOP)/logs/eco.log
+
+$(TOP)/final.hash: $(TOP)/eco.odb content-always
+	$(call content_stamp,$@,$(TOP)/eco.odb $(SLICE_VIEWS) $(TOP_SDC) $(TOP_BUILT_SETUP) flow/scu_top/finish.tcl,$(PNR_RUN) $(TOP_VTS))
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.hash
 	$(TOP_ENV) $(PNR_RUN) flow/scu_top/finish.tcl > $(TOP)/logs/finish.log 2>&1 \

@@ -2,7 +2,7 @@
 source flow/scu_top/setup.tcl
 source flow/scu_top/corners.tcl
 read_corners $vts {SS FF}
-load_built_stage routed
+load_built_stage eco
 
 # Power straps
 # The platform gives the M8 and M9 straps no resistance, so they take the values of the
