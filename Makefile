@@ -24,7 +24,7 @@ help:
 	@echo "make slice-place      slice through global placement"
 	@echo "make top-groute       top through global route"
 	@echo "make signoff-early    sign-off's constraint checks at both levels"
-	@echo "make signoff          both levels to GDS, then a whole sign-off run of each"
+	@echo "make signoff          both levels to GDS, a whole sign-off run of each, and the own checks"
 	@echo "make ci               what CI runs"
 
 # Sign-off's function and constraint checks
@@ -42,9 +42,11 @@ ci:
 ci-checks:
 	bash scripts/ci_checks.sh
 
-# Both levels from RTL to GDS, then a whole sign-off run of each, slice first.
-# The top's detailed route does not finish yet, so this stops at top-final.
+# Both levels from RTL to GDS, a whole sign-off run of each, slice first, and the project's own
+# checks on the final layouts and the two sign-off reports
+OWN_CHECKS = check-slvt check-outline check-ir-sum check-flat-timing check-clock-tree check-scan-shift check-xprop
+
 signoff: slice-final top-final
 	signoff run signoff/scu_slice.toml
 	signoff run signoff/scu_top.toml
-
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
