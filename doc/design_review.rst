@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of the cull unit was reviewed before design work by working concrete cases through it. A second reading of the plan added the cases SR-1 to SR-4, and the narrower register bus of the layout's first full pass was worked through in the same way (RB-1 to RB-3). Each row gives the failing case, the fix that is now in the specification, and the test or run that covers it. Test names are the testbench's runs (``+test=NAME``) and the protocol models run by ``make model``.
+The plan of the cull unit was reviewed before design work by working concrete cases through it. A second reading of the plan added the cases SR-1 to SR-4, and the narrower register bus and the midpoint registers' move into a column gap, both from the layout's first full pass, were worked through in the same way (RB-1 to RB-3, FP-1 and FP-2). Each row gives the failing case, the fix that is now in the specification, and the test or run that covers it. Test names are the testbench's runs (``+test=NAME``) and the protocol models run by ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,13 @@ The plan of the cull unit was reviewed before design work by working concrete ca
      - A register is written a byte at a time, so between the beats of a write the programmed set holds a mix of old and new bytes.
      - The programmed set reaches the datapath only at an apply point, and the apply is a later access to the top registers, which the bridge starts only after the last beat, so no beat is ever judged with a partly written set.
      - ``apply_midstream``
+   * - FP-1
+     - high
+     - With the midpoint registers placed in the corridor, their region reached 4 um into the front of the third column, where the far box bus meets its first pins, so half of those bits crossed that stretch twice and the corridor's busiest point carried about 580 nets, which the router could not finish.
+     - The gap between the second and third columns keeps its rows, and the midpoint registers stand there, reaching the corridor straight down and up the gap.
+     - run 10 (483 nets at the busiest point, no router marker)
+   * - FP-2
+     - medium
+     - Registers in the gap sit off the corridor's clock trunk. The tree builder's own clusters reached them by way of the east zone, 140 ps after the west zone, and clocked the slices' pins up to 55 ps off the top's registers.
+     - Smaller sink clusters for the top's tree, and a branch of its own from the root for the slices' clock pins, delayed to the top's port registers.
+     - run 10 (port registers within 4 ps after the tree, port skew and the clock-tree report across the levels at sign-off)

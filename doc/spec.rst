@@ -157,9 +157,9 @@ Floorplan and clocking
 
 The slice is a rectangle of about 105 x 90 um. Its cells take about 2,900 um2 and its two SRAMs (16.7 x 42.0 um each) 1,400 um2, so 46% starting utilization gives about 9,400 um2 of core. All signal pins sit on the edge that faces the spine, on M5, in the spine's bus order. The SRAMs stand upright (R0 and MY) near the far edge, one towards each side, with their pin edges facing the slice's centre, because their M4 supply straps must cross the slice's M5 straps. The multipliers and compare trees fill the space between the SRAMs and the pin edge.
 
-The top is a rectangle of about 530 x 196 um (2.7:1), long side west to east: a west zone of about 45 um for the input register, converters, box former, bridge and registers, four columns of two slices (north row R0, south row MX, so both pin edges face the spine corridor), and an east zone of about 20 um for the visibility assembler, replay FIFO and east registers. Every gap between slices, the corridor included, is at most 12 um. The corridor carries about 470 nets at its busiest point against about 700 tracks on M2, M4 and M6 in 12 um. ``w_*`` pins are on the west edge, ``e_*`` pins on the east edge, and AHB-Lite and ``fab_clk`` on the south edge within the west zone.
+The top is a rectangle of about 530 x 196 um (2.7:1), long side west to east: a west zone of about 45 um for the input register, converters, box former, bridge and registers, four columns of two slices (north row R0, south row MX, so both pin edges face the spine corridor), and an east zone of about 20 um for the visibility assembler, replay FIFO and east registers. Every gap between slices, the corridor included, is at most 12 um. The spine's midpoint registers stand in the rows of the gap between the second and third columns, next to the corridor, so that the corridor holds only repeaters and the merge cells. With the register bus at one byte a beat the corridor carries about 480 nets at its busiest point against about 700 tracks on M2, M4 and M6 in 12 um (run 10). ``w_*`` pins are on the west edge, ``e_*`` pins on the east edge, and AHB-Lite and ``fab_clk`` on the south edge within the west zone.
 
-geo_clk enters at the middle of the west edge. The top's tree runs a trunk along the corridor and balances its own flops against each slice's clock pin, using the insertion delay in the slice's timing views. Inside a slice the SRAMs' clock pins hang on the register tree. fab_clk clocks only the AHB-Lite slave and its side of the bridge.
+geo_clk enters at the middle of the west edge. The top's tree runs along the corridor to its own flops, and the eight slices' clock pins hang on a branch of their own from the root, balanced over the pins and delayed so that the slices' registers, counting the insertion delay in the slice's timing views, are clocked with the top's port registers. Inside a slice the SRAMs' clock pins hang on the register tree. fab_clk clocks only the AHB-Lite slave and its side of the bridge.
 
 Timing budget: of the 909 ps cycle, 27 ps go to setup uncertainty and about 5% to on-chip variation and flop overhead, which leaves about 690 ps of logic inside a slice and 660 ps on a path across the slice boundary. Revision A keeps at least 60 ps of setup slack on the multiply-to-compare path and on the ``w_ready`` path, which later changes extend.
 
