@@ -19,9 +19,13 @@ step() {
     fi
 }
 
-# Function: testbench, mutants
-step slice-function signoff run signoff/scu_slice.toml --only lock,design,bench,mutants
-step top-function signoff run signoff/scu_top.toml --only lock,design,bench,mutants
+# Function: testbench, mutants, and coverage since RTL freeze
+step slice-function signoff run signoff/scu_slice.toml --only lock,design,bench,mutants,coverage
+step top-function signoff run signoff/scu_top.toml --only lock,design,bench,mutants,coverage
+step reset-four-state make check-xprop-rtl
+
+# The project's own checks on inputs that they must reject
+step slvt-check-sees-bad-input make check-slvt-bad
 
 # Slice through global placement, and its netlist against the RTL
 step slice-place make slice-place
