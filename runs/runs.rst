@@ -3,6 +3,8 @@ Runs
 
 One row per run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the setup uncertainty, in ps. Overflow is the global router's total in tracks. Area is the placed cell area (standard cells and macros) in um2. The record of each run is the .rst file of the same number.
 
+The RTL is frozen at commit 5bd77b5 (run 09). A later change to ``rtl/`` needs a reason from a report, a review or a failing test, and a line here.
+
 .. list-table::
    :header-rows: 1
 
@@ -96,3 +98,23 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 8,346 router markers
      - 86,895
      - 16a1f91
+   * - 09
+     - slice
+     - GDS, SIGNOFF PASS
+     - +17.7
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 5,096
+     - d6588b6
+   * - 10
+     - top
+     - GDS after a timing ECO, whole sign-off run
+     - +11.1
+     - 0
+     - +3.2
+     - 194 (cleared by the detailed router)
+     - 0
+     - 86,892
+     - d6588b6

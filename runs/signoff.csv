@@ -2,15 +2,31 @@ name,figure,value
 scu_slice,bench_rep_per_cycle,1.987
 scu_slice,bench_tris_per_cycle,2
 scu_slice,bench_vis_latency_cycles,11
-scu_slice,cell_area_um2,3747.16
-scu_slice,core_area_um2,10410.1
-scu_slice,die_area_um2,10410.1
+scu_slice,cell_area_um2,3692.87
+scu_slice,core_area_um2,10420.3
+scu_slice,die_area_um2,10420.3
 scu_slice,excepted_endpoints,0
 scu_slice,exceptions,2
-scu_slice,hold_slack_ns,0.011534
+scu_slice,hold_slack_ns,0.011914
 scu_slice,period_ns,0.909
-scu_slice,power_mw,17.2976
-scu_slice,setup_slack_ns,0.01873
-scu_slice,synth_cells,23061
-scu_slice,timed_endpoints,11828
-scu_slice,wire_length_um,159828
+scu_slice,power_mw,17.0914
+scu_slice,setup_slack_ns,0.017715
+scu_slice,synth_cells,23269
+scu_slice,timed_endpoints,11628
+scu_slice,wire_length_um,159671
+scu_top,bench_rep_per_cycle,1.987
+scu_top,bench_tris_per_cycle,2
+scu_top,bench_vis_latency_cycles,11
+scu_top,cell_area_um2,3531.58
+scu_top,core_area_um2,108269
+scu_top,die_area_um2,108703
+scu_top,excepted_endpoints,472
+scu_top,exceptions,10
+scu_top,hold_slack_ns,0.003235
+scu_top,max_delays_ns,0.909
+scu_top,period_ns,0.909
+scu_top,power_mw,152.141
+scu_top,setup_slack_ns,0.011061
+scu_top,synth_cells,15893
+scu_top,timed_endpoints,22050
+scu_top,wire_length_um,350534
