@@ -118,3 +118,13 @@ The RTL is frozen at commit 5bd77b5 (run 09). A later change to ``rtl/`` needs a
      - 0
      - 86,892
      - d6588b6
+   * - 11
+     - both
+     - make signoff from a clean checkout: SIGNOFF PASS at both levels, own checks pass
+     - +17.7 slice, +11.1 top
+     - 0
+     - +11.9 slice, +3.2 top
+     - as runs 09 and 10
+     - 0
+     - as runs 09 and 10
+     - c619a3b
