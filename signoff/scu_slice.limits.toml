@@ -25,3 +25,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
+
+# Outline, from RTL freeze on: the frozen netlist's cells, scan flops, taps and the two SRAMs fill
+# about 46% of a 10,420 um2 core; the bound leaves only the site and row rounding.
+[[goal]]
+figure = "die_area_um2"
+max = 10500

@@ -84,3 +84,9 @@ max = 18
 [[goal]]
 figure = "bench_max_rep_per_cycle"         # survivors sent east per cycle, over a dense replay window
 min = 1.9
+
+# Outline, from RTL freeze on: eight slices in two rows with gaps of at most 12 um, the west and
+# east zones, 2.7:1; 541.1 x 200.9 um at freeze, and the bound leaves only the grid rounding.
+[[goal]]
+figure = "die_area_um2"
+max = 109500
