@@ -11,8 +11,9 @@ swap_scan_flops scan_en
 
 # Die
 # The core is sized to put cells, taps and macros at 46% of it, in the 7:6 shape of the plan's 105 x 90 um.
-# Taps take about 0.6% of the core. The first full netlist held 3,710 um2 of cells with scan flops and
-# 1,376 um2 of SRAM, so the core came out at 5,085 / 0.454 = 11,200 um2, or 114.3 x 98.0 um.
+# Taps take about 0.6% of the core. The frozen netlist holds 3,325 um2 of cells with scan flops and
+# 1,404 um2 of SRAM, so the core comes out at 4,729 / 0.454 = 10,417 um2, rounded up to 2,042 sites
+# and 350 rows, or 110.268 x 94.500 um (10,420 um2).
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
