@@ -155,9 +155,87 @@ The block runs from one supply. Static IR drop is held to 3% of the supply on ea
 Floorplan and clocking
 ----------------------
 
-The slice is a rectangle of about 105 x 90 um. Its cells take about 2,900 um2 and its two SRAMs (16.7 x 42.0 um each) 1,400 um2, so 46% starting utilization gives about 9,400 um2 of core. All signal pins sit on the edge that faces the spine, on M5, in the spine's bus order. The SRAMs stand upright (R0 and MY) near the far edge, one towards each side, with their pin edges facing the slice's centre, because their M4 supply straps must cross the slice's M5 straps. The multipliers and compare trees fill the space between the SRAMs and the pin edge.
+The figures in this section are measured on the final layouts, the slice of run 09 and the top of run 10 (see the runs table).
 
-The top is a rectangle of about 530 x 196 um (2.7:1), long side west to east: a west zone of about 45 um for the input register, converters, box former, bridge and registers, four columns of two slices (north row R0, south row MX, so both pin edges face the spine corridor), and an east zone of about 20 um for the visibility assembler, replay FIFO and east registers. Every gap between slices, the corridor included, is at most 12 um. The spine's midpoint registers stand in the rows of the gap between the second and third columns, next to the corridor, so that the corridor holds only repeaters and the merge cells. With the register bus at one byte a beat the corridor carries about 480 nets at its busiest point against about 700 tracks on M2, M4 and M6 in 12 um (run 10). ``w_*`` pins are on the west edge, ``e_*`` pins on the east edge, and AHB-Lite and ``fab_clk`` on the south edge within the west zone.
+The slice is a rectangle of 110.27 x 94.50 um, in the 7:6 shape of the plan. Its floorplan sizes it from the netlist. The cells take 3,325 um2 with their scan flops and the two SRAMs (16.72 x 42.0 um each) 1,404 um2, so 46% starting utilization, less 0.6% for the taps, asks for 10,417 um2 of core, which rounds up to 2,042 sites by 350 rows (10,420 um2). Cells, SRAMs and taps fill 45.7% of it at the floorplan and 49.3% once routed.
+
+.. list-table:: Slice floorplan (run 09)
+   :header-rows: 1
+
+   * - item
+     - placement
+   * - die and core
+     - 110.27 x 94.50 um, 10,420 um2
+   * - SRAM of bank 0
+     - x 0 to 16.72 um, y 51.84 to 93.84 um, MY
+   * - SRAM of bank 1
+     - x 93.55 to 110.27 um, y 51.84 to 93.84 um, R0
+   * - keep-outs
+     - 1.08 um halo around each SRAM, and a 6.48 um band in front of its pins that the placer leaves free of logic
+   * - signal pins
+     - 392 on the south edge, on M5, from x 0.78 to 109.79 um
+
+The SRAMs stand upright against the west and east edges, 0.66 um below the north edge, with their pin edges facing the slice's centre, because their M4 supply straps must cross the slice's M5 straps. The 124 hold buffers of the SRAMs' inputs all stand in the bands in front of their pins. The multipliers and compare trees fill the space between the SRAMs and the pin edge. The pins follow the spine's bus order from west to east: the box bus with its tags from 0.78 to 85.60 um, the pass bits, the register bus from 86.27 to 93.56 um, the replay port from 93.76 to 106.96 um, and scan. ``geo_clk`` and ``geo_rst_n`` sit among the box bus pins, at 56.12 and 56.36 um.
+
+The top is a rectangle of 541.13 x 200.88 um (2.69:1), long side west to east. Its height is two slices and a corridor of at most 12 um, rounded down to whole rows of 0.27 um: 744 rows, which leave a corridor of 11.88 um. Its width comes from the zones and the columns. A 45.36 um west zone, four columns and a 20 um east zone at 2.7:1 would leave column gaps of 11.98 um. The column pitch is rounded down to a multiple of 0.432 um, which is a whole number of 0.054 um sites and of 0.048 um M5 tracks, so the pitch is 121.824 um and each gap 11.556 um. The width is then 45.36 + 3 x 121.824 + 110.268 + 20.0 um, rounded up to a site. The core stops 1.08 um short of the west and east edges, so that the pins there stay clear of the straps' via stacks.
+
+.. list-table:: Slices of the top (run 10)
+   :header-rows: 1
+
+   * - column
+     - x (um)
+     - north row, R0, y 106.38 to 200.88 um
+     - south row, MX, y 0 to 94.50 um
+   * - 1
+     - 45.36 to 155.63
+     - slice 0
+     - slice 1
+   * - 2
+     - 167.18 to 277.45
+     - slice 2
+     - slice 3
+   * - 3
+     - 289.01 to 399.28
+     - slice 4
+     - slice 5
+   * - 4
+     - 410.83 to 521.10
+     - slice 6
+     - slice 7
+
+Both rows face the spine corridor between them with their pin edges. The top's own logic is placed in three regions, and the rest of the top's cells stand in the corridor and the column gaps.
+
+.. list-table:: Zones of the top (run 10)
+   :header-rows: 1
+
+   * - zone
+     - extent (um)
+     - cells (flops)
+     - contents
+   * - west
+     - x 0 to 45.36, full height, placed from x 1.08
+     - 16,334 (2,677)
+     - input register, converters and box former, batch control, register bridge and AHB-Lite slave, top registers, the spine's read-back registers, 3,355 hold buffers and 673 port buffers
+   * - midpoint
+     - x 278.53 to 287.93, y 83.11 to 117.77, in the gap between the second and third columns and centred on the corridor
+     - 616 (404)
+     - the spine's midpoint registers, both reset stages, and their hold, repair and clock buffers
+   * - corridor
+     - y 94.50 to 106.38, x 45.36 to 521.10, outside the midpoint zone
+     - 3,201 (none)
+     - 2,364 slew repair buffers and 32 repeaters, 600 inverters and 146 gates of the spine and the column merges, 35 clock tree cells, the slices' own branch among them, 17 hold buffers
+   * - column gaps
+     - 11.56 wide, outside the midpoint zone
+     - 44 (none)
+     - 17 buffers of the scan ports and ``geo_rst_n``, and 27 repeaters, tie cells and gates
+   * - east
+     - x 521.10 to 541.13, placed within y 50.44 to 150.44
+     - 3,202 (993)
+     - replay sequencer with its east FIFO and credit counter, visibility assembler, east output registers
+
+Of the midpoint zone's 616 cells, 274 stand in the rows of the gap and 342 in the corridor's rows. Within the height of the slice rows, the west zone's rows end 5.83 um before the first column and the east zone's start 5.83 um after the last. The gap between the second and third columns has rows only from x 283.28 to 287.93 um, beside the third column, and the gap between the first and second columns has a strip of the same width from x 161.46 to 166.10 um, beside the second column, which holds 15 of the 44 gap cells. The last gap has no rows.
+
+The corridor carries every wire between the zones and the slices. In the routed top it is crossed by 485 nets between the second column and the midpoint (x = 246 um) and by up to 553 at the west end of the fourth column (x = 411 um), 253 of them box bus nets that run on to that column's pins. It offers 696 signal tracks on M2, M4 and M6 (264, 247 and 185) over its 11.88 um. ``w_*`` pins are on the west edge, spread over its height, and ``e_*`` pins on the east edge between y 70.48 and 129.61 um. AHB-Lite, ``fab_clk`` and ``fab_rst_n`` sit on the south edge within the west zone (x 1.02 to 41.15 um), ``geo_rst_n`` on the south edge in the middle gap (x 282.78 um), and the scan ports along the south edge.
 
 geo_clk enters at the middle of the west edge. The top's tree runs along the corridor to its own flops, and the eight slices' clock pins hang on a branch of their own from the root, balanced over the pins and delayed so that the slices' registers, counting the insertion delay in the slice's timing views, are clocked with the top's port registers. Inside a slice the SRAMs' clock pins hang on the register tree. fab_clk clocks only the AHB-Lite slave and its side of the bridge.
 
