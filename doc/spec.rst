@@ -152,6 +152,51 @@ Power and supply
 
 The block runs from one supply. Static IR drop is held to 3% of the supply on each rail, shared out because the two levels' drops add: at most 0.6% inside a slice and 2.4% at the top, counting 3 mW for each SRAM. At 1.5 to 3 W/mm2 the top needs a dense M8/M9 mesh fed from supply bumps at most 50 um apart on each rail, modelled as pad-sized feed points on the M9 straps. The slice's straps end on M6. At most 28% of the cells at each level are SLVT.
 
+Size
+----
+
+The plan estimated about 24,000 cells for a slice and 16,000 for the top's own logic, 208,000 in all with eight slices, and 16 SRAMs. Synthesis of the frozen RTL gives 23,269 cells for a slice, besides its two SRAMs, and 15,893 for the top, so the block has 202,045 cells after synthesis (8 x 23,269 + 15,893). The final layouts hold 26,995 standard cells in a slice (run 09) and 23,397 at the top (run 10), taps and fill not counted, which makes about 239,000 placed cells (8 x 26,995 + 23,397 = 239,357). The estimate is the sum of the logic alone (8 x 24,000 + 16,000) and has no share for the cells that the layout flow adds after synthesis, 37,312 in this block. Nothing was padded or cut to meet either figure.
+
+.. list-table:: Cells added between synthesis and the final layouts, by kind in the final DEFs (runs 09 and 10)
+   :header-rows: 1
+
+   * - kind
+     - per slice
+     - top
+     - block
+   * - hold buffers
+     - 1,722
+     - 3,536
+     - 17,312
+   * - buffers and gates of setup, slew and wire-length repair
+     - 1,738
+     - 2,942
+     - 16,846
+   * - port buffers
+     - 390
+     - 779
+     - 3,899
+   * - clock tree cells
+     - 129
+     - 318
+     - 1,350
+   * - reset repeaters and tie cells
+     - 0
+     - 11
+     - 11
+   * - synthesized cells that repair removed
+     - -253
+     - -82
+     - -2,106
+   * - in all
+     - +3,726
+     - +7,504
+     - +37,312
+
+Hold buffers are the largest share, and most of them sit between an input port and its first register. Every input of the slice and of the top goes straight into a register, and its minimum input delay is 0, counted from the mean clock arrival at the registers. At the fast corner each input bit therefore needs a delay of its own, to cover the 8 ps hold uncertainty, the derate on its register's clock path and that register's clock arrival after the mean. In a slice 965 of the 1,722 hold buffers are on paths from the input pins, 762 of them in front of the box bus's input register. At the top 3,279 of the 3,536 are on paths from input ports, 2,946 of them in front of the west input register, about five for each of the 576 bits of ``w_pos``. The pipeline is also register-heavy, with 2,808 flops in a slice (12% of its synthesized cells) and 4,074 at the top (26%), and every pair of neighbouring flops on a scan chain is a path with no logic at all. A slice has 390 hold buffers on its chains and the top 84. A further 124 in each slice stand at the SRAM inputs. Scan adds no cells of its own, since the scan flops replace the flops one for one.
+
+Repair adds most of the rest. In a slice, setup repair adds 1,738 buffers and takes out 253 of the synthesized inverters. At the top, slew repair buffers the long spine nets (2,401 of its 2,762 buffers stand in the corridor's rows), and repair adds 47 repeaters for wire length and 133 rebuilt gates in place of 82 synthesized ones. Each level buffers its ports (390 in a slice, 779 at the top), and the clock trees add 129 cells to a slice and 318 to the top, the 4 of the slices' own branch included.
+
 Floorplan and clocking
 ----------------------
 
