@@ -124,9 +124,64 @@ cycles, with n the survivors in a word, provided credits do not run out. At 0.9 
 
 Dense replay, in which every triangle survives and credits never run out, sends close to two survivors a cycle (at least 1.9 over a window).
 
-Measured on the RTL, a slice sends its first transfer 5 cycles after ``rp_start`` reaches its pins, and answers a start with nothing to read with ``rp_done`` and ``rp_lastrd`` 2 cycles after. The hand-over between two replayed cascades costs 5 idle cycles when the next slice is in column 1 or 2 and 3 when it is in column 3 or 4, because only the slices of columns 1 and 2 reach the sequencer through the corridor's midpoint register, in both directions. A batch with eight replayed cascades therefore spends 37 cycles beyond its transfers, and one with a single cascade 10 (slices 0 to 3) or 8 (slices 4 to 7), inside the budget above.
+Replay costs
+------------
 
-For a batch whose bank becomes full after the previous end-of-batch transfer and whose replay never runs short of credit, these costs count at the ports from 15 cycles after the closing beat was taken to the edge at which the end-of-batch transfer is taken, and a cascade sends without an idle cycle between its transfers. A hand-over costs one cycle more when the current cascade's last four non-empty words, or all of them if it has fewer, hold one or two survivors each, because a slice reads at most four words ahead of the one it sends and the next slice is then started too late to have its first word ready, but for a cascade with four such words or fewer that is not the batch's first, the extra cycle depends on how early it was started.
+What a replay costs beyond its transfers follows from the registers that it passes, so we count them here edge by edge. Take a batch whose closing beat is taken at edge n, whose bank becomes full after the previous batch's end-of-batch transfer, and whose replay never runs short of credit. Two depths depend on the column of the slice. Replay control reaches a slice's input register g edges after the sequencer's own register, and a transfer in a slice's output register reaches the sequencer's arrival register r edges after it. Columns 3 and 4 are wired to the sequencer directly (g = 1, r = 1), while columns 1 and 2 pass the corridor's midpoint register in both directions (g = 2, r = 2).
+
+.. list-table:: From the closing beat to the first replay transfer
+   :header-rows: 1
+
+   * - edge
+     - register
+   * - n + 12
+     - the bank becomes full, and batch control reports it (``BANK_FULL_DELAY``)
+   * - n + 13
+     - the report reaches the sequencer's arrival register
+   * - n + 14
+     - ``rp_start`` of the first replayed cascade, since the sequencer takes the entry and starts the cascade in one cycle
+   * - n + 14 + g
+     - the slice's input register takes ``rp_start``
+   * - n + 15 + g
+     - read request of the first non-empty word, whose address the bitmask writer has kept
+   * - n + 16 + g
+     - SRAM read
+   * - n + 17 + g
+     - registered copy of the word
+   * - n + 18 + g
+     - slice output register, with the word's two lowest survivors
+   * - n + 18 + g + r
+     - sequencer's arrival register
+   * - n + 19 + g + r
+     - east FIFO
+   * - n + 20 + g + r
+     - ``e_rep_*`` output register
+   * - n + 21 + g + r
+     - the receiver takes the transfer
+
+The first transfer is therefore taken 8 cycles after edge n + 15 when the first cascade is in column 3 or 4 (slices 4 to 7), and 10 cycles after it in column 1 or 2 (slices 0 to 3). The sequencer raises that slice's ``rp_go`` one edge after ``rp_start``, so it arrives two edges before the first word is ready and never holds the first cascade back. The end-of-batch transfer follows the last survivor transfer without a gap. The last transfer and the slice's ``rp_done`` leave the slice on the same edge and reach the sequencer together, at edge A say. The sequencer drops the cascade at A + 1 and pushes the end-of-batch entry at A + 2, right behind the last transfer, which it pushed at A + 1. A replay of one cascade thus costs 8 or 10 cycles beyond its transfers, counted from edge n + 15 to the edge at which the receiver takes the end-of-batch transfer.
+
+Look-ahead. Within a cascade the reader holds up to four words, in flight from the SRAM, in its three-entry queue or in the registered copy, and it counts them with four slots. A word whose last transfer enters the output register at edge R frees its slot at R. The next read request is registered at R + 1, the SRAM reads at R + 2, the copy holds the word at R + 3 and its first transfer leaves at R + 4. Four words cover those four edges, so a cascade sends a transfer every cycle even when each of its words holds only one or two survivors. A word with n survivors takes ceil(n / 2) cycles. ``rp_go`` also falls when the east FIFO could not take every transfer that it has already allowed, but with credits to spare the FIFO never holds more than one entry, so this does not slow the replay.
+
+Hand-over. The sequencer registers ``rp_start`` of the next cascade b at the edge after the current cascade a's ``rp_lastrd`` reaches its arrival register, and b's ``rp_go`` at the edge after a's ``rp_done`` does. Both pulses come back the same way, so the hand-over depends on the lead of a, the number of edges from a's slice sending ``rp_lastrd`` to its sending the last transfer with ``rp_done``. If b's input register takes ``rp_start`` at edge T, it takes ``rp_go`` at T + lead, and b's first word is in its copy at T + 3. b's first transfer leaves one edge after the later of the two.
+
+- With a lead of 3 or more, b's word waits for ``rp_go``. a's last transfer arrives at the sequencer at edge A, ``rp_go`` is registered at A + 1 and reaches b's input register at A + 1 + g, and b's first transfer leaves at A + 2 + g and arrives at A + 2 + g + r. Both then take the same three edges to the receiver, so the hand-over leaves g + r + 1 idle cycles at the port: 3 when b is in column 3 or 4, and 5 when it is in column 1 or 2.
+- With a lead of 2, ``rp_go`` waits for the word, and the hand-over costs one idle cycle more. The lead is never less than 2.
+
+Lead. Let X be the transfers of a cascade's last four non-empty words (all of them, if it has fewer) less the number of those words. X is 0 when each of them holds one or two survivors.
+
+- The batch's first replayed cascade, and any cascade with five or more non-empty words, has a lead of 2 + X. Its reader is held back by its slots, so it requests the last word's read one edge after the word four places earlier frees its slot, and sends ``rp_lastrd`` one edge after that request. The last transfer follows after the transfers of the last four words, which are X + 4 cycles. A first cascade with four or fewer words requests every read in the edges right after its start and comes to the same count.
+- A later cascade with four or fewer non-empty words requests all its reads in the four edges after its start, which can come well before its ``rp_go``. Its first transfer leaves max(4, lead of the previous cascade + 1) edges after its start, and its lead is 2 + X + max(0, lead of the previous cascade - 3).
+
+The hand-over out of a cascade therefore costs the extra cycle exactly when that cascade's lead is 2. For the first cascade, or a cascade with five or more non-empty words, that is when each of its last four non-empty words holds one or two survivors. For a later cascade with four or fewer non-empty words of one or two survivors each, it is when the lead of the cascade replayed before it is 3 or less, for instance when the hand-over into it cost the extra cycle itself.
+
+For example, take a batch in which cascades 0, 2 and 5 are replayed. Cascade 0 has 40 non-empty words, the last four with 1, 2, 1 and 1 survivors, so its X is 0 and its lead 2, and the hand-over to cascade 2 (column 2) costs 5 + 1 = 6 idle cycles. Cascade 2 has three words of one survivor each, so its lead is 2 + 0 + max(0, 2 - 3) = 2, and the hand-over to cascade 5 (column 3) costs 3 + 1 = 4. The replay costs 10 + 6 + 4 = 20 cycles beyond its transfers. Had cascade 0's last word held all 64 survivors (32 transfers), its X would be 31 and its lead 33, and the hand-over to cascade 2 would cost 5. Cascade 2 would then be started 33 edges before its ``rp_go``, its lead would be 32, and the hand-over to cascade 5 would cost 3.
+
+In all, a replay costs beyond its transfers, from edge n + 15 to the end-of-batch transfer, 8 or 10 cycles for its first cascade, 3 or 5 for each hand-over by the column of the next cascade, and one more for each hand-over out of a cascade whose lead is 2. Eight replayed cascades cost 10 + 3 x 5 + 4 x 3 = 37 cycles, and up to 44 with every extra cycle. From the edge at which the bank becomes full, C replayed cascades cost at most 3 + 10 + 6 (C - 1) = 6 C + 7 cycles beyond their transfers, inside the bound of the previous section.
+
+A slice started with nothing to read up to the last word sends ``rp_done`` and ``rp_lastrd`` together from its output register one edge after its input register took ``rp_start``. The sequencer starts only cascades whose survivor flag is set, so a replay does not meet this case.
+
+The testbench holds these costs exactly, except in the one case that it accepts either way, a later cascade with four or fewer non-empty words of one or two survivors each, which the rule above now decides. A copy of the testbench that predicted every hand-over with this rule matched all 8,195 hand-overs and 3,751 whole replays that the testbench times exactly, in its eight runs at seeds 1 to 40. Among them were 119 hand-overs of that case, 35 of them with the extra cycle.
 
 Resets
 ------
