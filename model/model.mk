@@ -1,7 +1,8 @@
 # Model checks of the bank and replay protocol, run outside CI
 
 MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
-MODEL_BUILD ?= /var/cache/scu-build/model
+BUILD ?= build
+MODEL_BUILD ?= $(BUILD)/model
 
 # Runs: name, model, release rule, pop at start, expected outcome
 MODEL_RUNS := \
