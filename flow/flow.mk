@@ -219,7 +219,7 @@ $(TOP)/cts.odb: $(TOP)/cts.hash
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(TOP)/logs/cts.log
 
 $(TOP)/routed.hash: $(TOP)/cts.odb content-always
-	$(call content_stamp,$@,$(TOP)/cts.odb $(SLICE_VIEWS) $(TOP_SDC) $(TOP_BUILT_SETUP) flow/scu_top/route.tcl,$(PNR_RUN) $(TOP_VTS))
+	$(call content_stamp,$@,$(TOP)/cts.odb $(SLICE_VIEWS) $(TOP_SDC) $(TOP_BUILT_SETUP) flow/scu_top/margins.tcl flow/scu_top/route.tcl,$(PNR_RUN) $(TOP_VTS))
 
 $(TOP)/routed.odb: $(TOP)/routed.hash
 	$(TOP_ENV) $(PNR_RUN) flow/scu_top/route.tcl > $(TOP)/logs/route.log 2>&1 \
@@ -228,7 +228,7 @@ $(TOP)/routed.odb: $(TOP)/routed.hash
 
 # Timing ECO on the routed database, timed with extracted wires
 $(TOP)/eco.hash: $(TOP)/routed.odb content-always
-	$(call content_stamp,$@,$(TOP)/routed.odb $(SLICE_VIEWS) $(TOP_SDC) $(TOP_BUILT_SETUP) flow/scu_top/eco.tcl,$(PNR_RUN) $(TOP_VTS))
+	$(call content_stamp,$@,$(TOP)/routed.odb $(SLICE_VIEWS) $(TOP_SDC) $(TOP_BUILT_SETUP) flow/scu_top/margins.tcl flow/scu_top/eco.tcl,$(PNR_RUN) $(TOP_VTS))
 
 $(TOP)/eco.odb: $(TOP)/eco.hash
 	$(TOP_ENV) $(PNR_RUN) flow/scu_top/eco.tcl > $(TOP)/logs/eco.log 2>&1 \

@@ -2,8 +2,10 @@
 source flow/scu_top/setup.tcl
 source flow/scu_top/corners.tcl
 source flow/scu_top/zones.tcl
+source flow/scu_top/margins.tcl
 read_corners $vts {SS FF}
 load_built_stage routed
+keep_eco_margin
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Extracted timing
@@ -27,7 +29,8 @@ source $::env(PNR_HOOKS)
 before_setup_repair
 before_route_repair
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+# As on global routes, the repair keeps margin for the flat reading of the port paths.
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 3
 set locked {}
 foreach inst [$block getInsts] {

@@ -23,3 +23,8 @@ check_constraints
 source flow/common/report.tcl
 report_stage final
 report_slice_clocks
+
+# Setup slack at the w_ready register, which ECO B extends
+puts "== final: w_ready register"
+report_checks -path_delay max -to [get_pins -of_objects [get_cells {u_batch_ctrl.w_ready*}] -filter "name == D"] \
+    -format end -digits 1

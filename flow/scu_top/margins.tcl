@@ -1,0 +1,10 @@
+# scu_top setup margins kept by the repairs on routes
+
+# ECO B changes the release term in front of the w_ready register, so the repairs keep 70 ps of
+# setup slack in hand there (60 ps for the ECO and 10 ps for the difference between the flow's
+# extraction and sign-off's). The margin stays in the flow and is not part of the SDC.
+proc keep_eco_margin {} {
+    set register [get_cells -quiet {u_batch_ctrl.w_ready*}]
+    if {[llength $register] != 1} { stop_flow "expected one w_ready register, found [llength $register]" }
+    set_clock_uncertainty -setup [expr {27 + 70}] [get_pins -of_objects $register -filter "name == CLK"]
+}
