@@ -206,7 +206,7 @@ Top registers
    * - 0x010
      - ``STATUS``
      - RO
-     - [1:0] bank 0 state, [3:2] bank 1 state (0 free, 1 filling, 2 full, 3 replaying), [5:4] close queue entries, [6] replay busy: a batch is being replayed or a transfer waits in the east FIFO, [7] ``w_ready``, [9:8] bank b read: bank b is replaying and every cascade of its batch that is replayed has reported its last read, [21:16] credits
+     - [1:0] bank 0 state, [3:2] bank 1 state (0 free, 1 filling, 2 full, 3 replaying), [5:4] close queue entries, [6] replay busy: a batch is being replayed or a transfer waits in the east FIFO, [7] ``w_ready``, [9:8] bank b read: bank b is replaying and every cascade of its batch that is replayed has reported its last read, [21:16] credits. Revision B: [9:8] is 1 only in the cycle before the bank becomes free (section Revision B)
    * - 0x014
      - ``BATCHES``
      - RO
@@ -253,11 +253,11 @@ Each slice c holds a programmed set, written by software, and an active set, whi
    * - 0x10
      - ``CONTROL``
      - RW
-     - [0] ``FINER_ENABLE``: cascade c - 1 is enabled and excludes; other bits read 0
+     - [0] ``FINER_ENABLE``: cascade c - 1 is enabled and excludes; other bits read 0. Revision B adds [1] ``CONSERVATIVE`` (section Revision B)
    * - 0x20 to 0x30
      - ``ACTIVE_*``
      - RO
-     - the active copy of words 0x00 to 0x10
+     - the active copy of words 0x00 to 0x10 (revision B: ``ACTIVE_CONTROL`` [1] is the active ``CONSERVATIVE``)
    * - 0x3F
      - ``SLICE_STATUS``
      - RO
@@ -381,3 +381,73 @@ Every slice input goes straight into a register and every output comes straight 
      - in, in, out
      - 1, 4, 4
      - scan; ``scan_out`` is tied to 0 in the RTL and driven by the chains in the layout
+
+Revision B
+----------
+
+Revision B changes what is seen at the ports and registers in two places, described below, and nothing else. The function behind them is in the specification (section Revision B). With ``CONSERVATIVE`` at 0 in every slice, the visibility and replay outputs of revision B are those of revision A for the same input, and only the cycle at which ``w_ready`` rises after a stall can differ.
+
+Slice control register
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - name
+     - access
+     - fields in revision B
+   * - 0x10
+     - ``CONTROL``
+     - RW
+     - [0] ``FINER_ENABLE`` as in revision A, [1] ``CONSERVATIVE``: the small test of this cascade widens the texel box by half a texel on each side; other bits read 0
+   * - 0x30
+     - ``ACTIVE_CONTROL``
+     - RO
+     - [0] active ``FINER_ENABLE``, [1] active ``CONSERVATIVE``; other bits read 0
+
+A write of ``CONTROL`` takes bits [1:0] and ignores the rest. ``CONSERVATIVE`` resets to 0, and while the active bit is 0 the cascade judges every lane as in revision A. It is part of the programmed set and is applied like every other field of it: the first beat of a batch taken after an ``APPLY`` has reached the geo_clk side copies it into ``ACTIVE_CONTROL``, and every beat is judged with the value active for its own batch, also while beats of the previous batch are still in the slice. The rules of section Applying a register set, requests that meet included, hold for it unchanged. A write of ``CONTROL`` lands whole, both bits together.
+
+With the active bit set, a lane that is present passes cascade c when it is kept, or when its box overlaps the region and is not excluded. The widened box always holds a sample centre, so the small test removes no lane. The visibility bit is still 0 when the cascade is disabled for the batch, and the replay takes the same pass bits.
+
+Bank release and ``w_ready``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank that is replaying becomes free when every cascade of its batch that is replayed has reported its last read (``rp_lastrd`` at the slice's port), and at once after the sequencer takes a batch with no replayed cascade. Its end-of-batch transfer frees nothing. ``w_ready`` still falls only when a beat closes the filling bank while the other bank is not free, and it rises again at the edge at which that bank becomes free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - last replayed cascade of the batch
+     - ``w_ready`` rises
+   * - in slices 0 to 3
+     - 6 edges after the edge at which that slice raises ``rp_lastrd``
+   * - in slices 4 to 7
+     - 5 edges after the edge at which that slice raises ``rp_lastrd``
+   * - none (no cascade enabled, or none with survivors)
+     - 3 edges after the sequencer takes the batch; edge n + 17 after a closing beat taken at edge n when the sequencer is idle as the bank becomes full
+
+The first beat of the next batch can be taken at the edge after the one at which ``w_ready`` rises. ``w_ready`` still comes straight from a register and never depends combinationally on ``w_valid``.
+
+Example: with credits to spare, a one-beat batch A without survivors is taken at edge 0 and a one-beat batch B at edge 1, so ``w_ready`` falls at edge 1. A's end-of-batch transfer is on ``e_rep_*`` from edge 16 in both revisions. ``w_ready`` rises at edge 18 in revision A and at edge 17 in revision B, and the next beat can be taken at edge 19 or 18. If the receiver holds back every credit, revision B still raises ``w_ready`` at edge 17, while revision A waits for a credit.
+
+A bank's next batch can therefore fill, close and become full while survivors or the end-of-batch transfer of its previous batch are still to be sent. The order rules of section East replay output are unchanged: batches leave in close order, each with exactly one end-of-batch transfer that takes one credit, and no transfer holds survivors of two batches.
+
+Top status in revision B
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - revision B
+   * - [3:0] bank states
+     - a bank goes from replaying (3) to free (0) at the edge at which it becomes free as above, while its batch may still be sending
+   * - [5:4] close queue entries
+     - can read 2, with two batches waiting while a third is replayed
+   * - [6] replay busy
+     - unchanged: 1 while a batch is replayed or a transfer waits in the east FIFO, also after its bank has been freed
+   * - [9:8] bank b read
+     - same definition as revision A, which makes it 1 only in the one cycle before bank b becomes free
+
+``REPLAYED`` still counts end-of-batch transfers, so after the early release it can lag the bank states by the batches whose end-of-batch transfer has not yet been sent.

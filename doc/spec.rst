@@ -168,3 +168,129 @@ Protocol models
 
 The bank ping-pong, close queue, replay sequencer and credit link were model-checked before their RTL was written, with two Murphi models that ``make model`` runs (about 2 minutes). The messages model has 2 cascades, 2 words per batch, 3 batches, the two-entry close queue, a 2-entry east FIFO and a 2-entry receiver buffer, and checks ownership, each survivor sent exactly once, order, and that no state is stuck. The pipeline model follows ``w_ready`` cycle by cycle with the real 12-cycle write delay. Both pass under the revision A release and under the early release that counts every cascade not replayed as read. Four wrong variants give the expected counterexamples, which are kept as traces for the testbench: an early release that waits for every enabled cascade never frees a bank whose batch has no survivors in one of them, an early release ORed with the end-of-batch term frees a bank twice, one not limited to the replaying bank frees it before its replay, and a sequencer that pops its entry only at the end of the batch overflows the queue under the early release. The models leave out lane packing, the ``rp_go`` latency and FIFO headroom (one atomic step each), resets, the apply point, the visibility path and the register bridge.
 
+
+Revision B
+----------
+
+Revision B adds two functional changes, made after netlist freeze on the routed databases: a conservative mode of the small-primitive test in every slice (ECO A), and an earlier reopening of a bank at the top (ECO B). Everything in the sections above still holds unless this section says otherwise, and every register and port of revision A keeps its name and meaning. The RTL of revision B is revision A's with the two changes applied as patches.
+
+Conservative small test (ECO A)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice gets one new control bit, ``CONSERVATIVE``, in bit 1 of its ``CONTROL`` register. It resets to 0, and a slice whose active ``CONSERVATIVE`` is 0 judges every lane exactly as in revision A. The bit belongs to the programmed set like ``FINER_ENABLE``: software writes it with ``CONTROL``, and the beat with ``bx_load`` copies it into the active set, where it reads back as bit 1 of ``ACTIVE_CONTROL``. A batch without an apply keeps it from the previous batch.
+
+The small test uses the bit in the slice's third stage, two cycles after the region test, so the active value is registered twice beside its beat, as the scales are registered once for the multiply. Every beat is judged with its own batch's value, also in the cycles in which the last beats of one batch and the first beats of the next are in the slice together.
+
+With the bit set, the test widens the texel box by half a texel on each side before it looks for a sample centre. The texel box is in quarter texels, so [tmin, tmax] becomes [tmin - 2, tmax + 2], and the test in x is that some integer k has tmin - 2 <= 4k + 2 <= tmax + 2, and the same in y. A triangle whose box touches any texel then passes, not only one whose box covers a sample centre. Overlap, exclusion, keep and the enable mask work as before.
+
+Example: with origin 0 and scale 256.0 (0x010000), the triangle of the revision A example with x extent [0.0005, 0.0006] has the quarter-texel box [0, 1], that is [0, 0.25] texels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CONSERVATIVE``
+     - box tested (quarter texels)
+     - box tested (texels)
+     - nearest centre
+     - small test in x
+   * - 0
+     - [0, 1]
+     - [0, 0.25]
+     - 0.5 (quarter 2), outside
+     - small, the lane is culled
+   * - 1
+     - [-2, 3]
+     - [-0.5, 0.75]
+     - 0.5 (quarter 2), inside
+     - holds a centre, the lane passes if y holds one too
+
+Note that a widened box spans at least four quarter texels, so it always holds a centre. Every box that the block forms has tmin <= tmax, because a box has xmin <= xmax and the texel rounding only widens it, so with ``CONSERVATIVE`` set the small test culls no lane and a lane passes when it overlaps the region and is not excluded. That is what conservative rasterization asks for, since every triangle inside the region touches some texel. We still build the widening as stated rather than as a switch that bypasses the test, so that the logic follows the rule for any pair of texel values.
+
+Early bank release (ECO B)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision B the bank that is replaying becomes free once every cascade of its batch has read it. This is the read status that revision A already computes and shows in ``STATUS`` (bank b read): a cascade that is not replayed (disabled, or without survivors) counts as read from the cycle in which the sequencer takes the batch, and a replayed one once its slice's ``rp_lastrd`` has reached the sequencer.
+
+The read status replaces the end-of-batch term of revision A and is not ORed with it. The end-of-batch transfer is still sent for every batch, still takes one credit and still counts in ``REPLAYED``, but it frees no bank, because by the time it leaves its bank may already hold the next batch. The read status frees only a bank in the replaying state, so a full bank whose entry still waits in the close queue is never freed, even when none of its cascades will be replayed. The protocol models show the two faults that these rules avoid: a bank freed twice when the two terms are ORed, and a bank freed before its replay when the status is not limited to the replaying bank.
+
+The read status comes from registers only. It enters batch control through the input register that revision A already has for it, and joins the ``w_ready`` logic only where the bank's free term is formed, so the path from ``w_last`` to the ``w_ready`` register is unchanged and no cycle is added. The bank becomes free, and ``w_ready`` rises if the input waits for that bank, at the same edge. Counting from the edge at which the slice of the last replayed cascade raises ``rp_lastrd``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - slices 0 to 3 (columns 1 and 2)
+     - slices 4 to 7 (columns 3 and 4)
+   * - L
+     - the slice raises ``rp_lastrd``
+     - the slice raises ``rp_lastrd``
+   * - L + 1
+     - corridor midpoint register
+     - sequencer arrival register
+   * - L + 2
+     - sequencer arrival register
+     - the sequencer's read flags of the bank
+   * - L + 3
+     - the sequencer's read flags of the bank
+     - the sequencer's status register
+   * - L + 4
+     - the sequencer's status register
+     - batch control's input register: the read status is 1
+   * - L + 5
+     - batch control's input register: the read status is 1
+     - the bank is free, ``w_ready`` rises
+   * - L + 6
+     - the bank is free, ``w_ready`` rises
+     -
+
+So ``w_ready`` rises 6 edges after the last ``rp_lastrd`` of a batch whose last replayed cascade is in slices 0 to 3, and 5 edges after it for slices 4 to 7, and the next batch's first beat can be taken at the edge after that. The read status is 1 in ``STATUS`` for exactly the one cycle before the bank becomes free.
+
+A batch with no replayed cascade is read as soon as the sequencer takes it. Its bank is replaying from 2 edges after the sequencer's pop and free one edge later. For a batch whose bank becomes full while the sequencer is idle, with its closing beat taken at edge n, the bank is full at edge n + 12, the sequencer pops it at edge n + 14, the bank is replaying at edge n + 16 and free at edge n + 17.
+
+Example: two one-beat batches without survivors, with credits to spare. Batch A's beat is taken at edge 0 and closes bank 0, batch B's beat is taken at edge 1 and closes bank 1 while bank 0 is busy, so ``w_ready`` falls at edge 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - revision A
+     - revision B
+   * - bank 0 full
+     - 12
+     - 12
+   * - batch A popped by the sequencer
+     - 14
+     - 14
+   * - bank 0 replaying
+     - 16
+     - 16
+   * - A's end-of-batch transfer on ``e_rep_*``
+     - 16
+     - 16
+   * - bank 0 free, ``w_ready`` rises
+     - 18
+     - 17
+   * - first beat of the third batch taken (at the earliest)
+     - 19
+     - 18
+
+If the receiver holds back its credits, A's end-of-batch transfer waits, and in revision A ``w_ready`` waits with it. In revision B bank 0 is still free at edge 17, and the third batch fills it while A's end-of-batch transfer is still in the east FIFO.
+
+Close queue and sequencer under the early release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules of the close queue and the sequencer do not change, but the early release reaches states that revision A never does. A bank can be filling, closed and full again while the survivors and the end-of-batch transfer of its previous batch are still being sent, and two batches can wait in the close queue while a third is replayed (``STATUS`` [5:4] reads 2). Two entries remain enough. A batch closes only into a free bank, a bank is free only after its previous batch has been popped, and the sequencer pops an entry when it starts the batch (section Replay), so at most one batch per bank waits in the queue. A sequencer that popped its entry only at the end of the batch would overflow the queue on the third close, as the protocol model shows.
+
+Nothing that a slice still needs is overwritten by the next batch. A slice raises ``rp_lastrd`` only after it has issued its last SRAM read of the bank, and it takes its map of non-empty words, its first word and its last word only at ``rp_start``, while the words that it still has to send sit in its own registers. The sequencer has copied the batch's last word and survivor flags at its pop. The first write of the next batch reaches the bank's SRAM at least 13 cycles after the last ``rp_lastrd``.
+
+What revision B does not change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The visibility path and its latency of exactly 11 cycles, the texel arithmetic, the bank-full delay of 12 cycles, the rule that ``w_ready`` falls only when a beat closes the filling bank while the other bank is not free, the replay order, the replay costs of section Throughput, the end-of-batch transfer of every batch, the credit link, the register bridge, the resets and the scan chains are those of revision A. No register of revision A is renamed or moved, and no port changes.
+
+Decisions
+~~~~~~~~~
+
+- The requirements speak of one new control bit. We give each slice its own ``CONSERVATIVE``, next to ``FINER_ENABLE``, so that the mode can be chosen per cascade. Software that wants one switch for the whole block writes the same value into every slice before an apply.
+- The requirements reopen a bank once every slice has read its last word. A slice that is disabled or has no survivors is never started and never reports, so we count it as read from the pop, as the revision A status already does and as the protocol models require.
+- ``STATUS`` [9:8] keeps its revision A definition. Under the early release the bank leaves the replaying state one edge after its read status turns to 1, so software will seldom see the bit set. Bits [3:0] show the bank free at the same edge, while bit 6 still shows the replay busy until its end-of-batch transfer has left.
