@@ -12,6 +12,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
+include eco/eco.mk
 
 # The project's own checks, one make include each
 include $(sort $(wildcard scripts/*.mk))
