@@ -204,7 +204,7 @@ Example: with origin 0 and scale 256.0 (0x010000), the triangle of the revision 
      - 0.5 (quarter 2), inside
      - holds a centre, the lane passes if y holds one too
 
-Note that a widened box spans at least four quarter texels, so it always holds a centre. Every box that the block forms has tmin <= tmax, because a box has xmin <= xmax and the texel rounding only widens it, so with ``CONSERVATIVE`` set the small test culls no lane and a lane passes when it overlaps the region and is not excluded. That is what conservative rasterization asks for, since every triangle inside the region touches some texel. We still build the widening as stated rather than as a switch that bypasses the test, so that the logic follows the rule for any pair of texel values.
+Note that a widened box spans at least four quarter texels, so it always holds a centre. Every box that the block forms has tmin <= tmax, because a box has xmin <= xmax and the texel rounding only widens it, so with ``CONSERVATIVE`` set the small test culls no lane and a lane passes when it overlaps the region and is not excluded. That is what conservative rasterization asks for, since every triangle inside the region touches some texel. The slice therefore builds the mode as a term that clears the small result, which gives the widened test's answer for every box that the block forms. A widened copy of the centre test would need a second comparator for each of the four texel intervals of a beat, several times the gates that the routed slice can take as an ECO, and would differ only for a texel box with tmin > tmax, which the block never forms. A simulation check in the slice fails any such box.
 
 Early bank release (ECO B)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -281,7 +281,7 @@ Close queue and sequencer under the early release
 
 The rules of the close queue and the sequencer do not change, but the early release reaches states that revision A never does. A bank can be filling, closed and full again while the survivors and the end-of-batch transfer of its previous batch are still being sent, and two batches can wait in the close queue while a third is replayed (``STATUS`` [5:4] reads 2). Two entries remain enough. A batch closes only into a free bank, a bank is free only after its previous batch has been popped, and the sequencer pops an entry when it starts the batch (section Replay), so at most one batch per bank waits in the queue. A sequencer that popped its entry only at the end of the batch would overflow the queue on the third close, as the protocol model shows.
 
-Nothing that a slice still needs is overwritten by the next batch. A slice raises ``rp_lastrd`` only after it has issued its last SRAM read of the bank, and it takes its map of non-empty words, its first word and its last word only at ``rp_start``, while the words that it still has to send sit in its own registers. The sequencer has copied the batch's last word and survivor flags at its pop. The first write of the next batch reaches the bank's SRAM at least 13 cycles after the last ``rp_lastrd``.
+Nothing that a slice still needs is overwritten by the next batch. A slice raises ``rp_lastrd`` only after it has issued its last SRAM read of the bank, and it takes its map of non-empty words, its first word and its last word only at ``rp_start``, while the words that it still has to send sit in its own registers. The sequencer has copied the batch's last word and survivor flags at its pop. The first write of the next batch reaches the bank's SRAM at least 16 cycles after the slice's own ``rp_lastrd`` of the previous batch (5 or 6 edges to the release, one to the first beat, and 9 or 10 from a closing beat to its write).
 
 What revision B does not change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
