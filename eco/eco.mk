@@ -54,8 +54,9 @@ revb-lint: $(REVB)/patched.done
 	@echo "revb-lint: scu_slice and scu_top of revision B lint without a warning"
 
 # Revision A's testbench on the patched RTL
-# The bench and its tests stay as they are, so every check that depends on when a bank is freed
-# still expects revision A's timing.
+# The bench stays as it is, so it still expects revision A where revision B differs. Only workload
+# passes. The other seven fail on w_ready rising before the end-of-batch transfer (every one),
+# STATUS while both banks are held (credit_starvation) and CONTROL[1] reading back 1 (registers).
 .PHONY: revb-bench-reva-tests
 revb-bench-reva-tests: $(REVB)/patched.done
 	$(MAKE) --no-print-directory bench BUILD=$(REVB)/reva_tests RTL_FILES="$(REVB_RTL_FILES)"
