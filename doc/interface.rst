@@ -385,7 +385,7 @@ Every slice input goes straight into a register and every output comes straight 
 Revision B
 ----------
 
-Revision B changes what is seen at the ports and registers in two places, described below, and nothing else. The function behind them is in the specification (section Revision B). With ``CONSERVATIVE`` at 0 in every slice, the visibility and replay outputs of revision B are those of revision A for the same input, and only the cycle at which ``w_ready`` rises after a stall can differ.
+Revision B changes what is seen at the ports and registers in two places, described below, and nothing else. The function behind them is in the specification (section Revision B). With ``CONSERVATIVE`` at 0 in every slice, revision B gives the same visibility vectors and the same replayed survivors as revision A for the same beats, in the same order. What differs is the edge at which ``w_ready`` rises after a stall, and with it the cycles at which later beats are taken and their outputs appear, and the ``STATUS`` fields listed below.
 
 Slice control register
 ~~~~~~~~~~~~~~~~~~~~~~
