@@ -128,3 +128,13 @@ The RTL is frozen at commit 5bd77b5 (run 09). A later change to ``rtl/`` needs a
      - 0
      - as runs 09 and 10
      - c619a3b
+   * - 14
+     - top
+     - GDS on run 10's placement and clock tree, far scan port buffers moved before global route, repairs with 25 and 20 ps of margin (flow's extraction); three placements tried first (a to c)
+     - +20.3
+     - 0
+     - +11.0
+     - 2 (194 in run 10)
+     - 0
+     - 87,149
+     - ef912c4

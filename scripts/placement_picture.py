@@ -1,7 +1,5 @@
 # Placement picture of a DEF: instances as boxes coloured by kind, macros and pins on top.
 # klayout -zz -r scripts/placement_picture.py -rd design=DEF -rd lefs=LEF,LEF.. -rd out=PNG -rd width_px=PX
-# Optional: -rd markers=RPT draws the boxes of a report in DRC form (a global route's congestion
-# report) on top, each at least 2 um wide so that one gcell shows.
 import re
 
 import pya
@@ -67,20 +65,6 @@ for x, y in re.findall(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", p
     py = float(y) / dbu
     top.shapes(pin_layer).insert(pya.DBox(px - 0.4, py - 0.4, px + 0.4, py + 0.4))
 
-# Markers
-marker_layer = layout.layer(102, 0)
-marker_count = 0
-if "markers" in globals() and markers:  # noqa: F821
-    for box in re.findall(r"bbox = \(([\d.-]+), ([\d.-]+)\) - \(([\d.-]+), ([\d.-]+)\)", open(markers).read()):  # noqa: F821
-        x0, y0, x1, y1 = (float(value) for value in box)
-        cx = (x0 + x1) / 2
-        cy = (y0 + y1) / 2
-        half_x = max((x1 - x0) / 2, 1.0)
-        half_y = max((y1 - y0) / 2, 1.0)
-        top.shapes(marker_layer).insert(pya.DBox(cx - half_x, cy - half_y, cx + half_x, cy + half_y))
-        marker_count += 1
-    print(f"markers drawn: {marker_count}")
-
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -91,7 +75,6 @@ view.select_cell(view.cellview(index).layout().cell_by_name("picture"), index)
 styles = [(layers[name], colour, 0) for name, _, colour in kinds]
 styles.append((outline_layer, 0x303030, 1))
 styles.append((pin_layer, 0xd02020, 0))
-styles.append((marker_layer, 0xff00ff, 0))
 for layer, colour, pattern_index in styles:
     info = layout.get_info(layer)
     properties = pya.LayerPropertiesNode()
