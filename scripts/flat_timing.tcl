@@ -1,7 +1,7 @@
 # Flat timing of the top with every slice copy's own netlist and parasitics, one mode and corner a
 # session
 # Environment: MODE, CORNER (SS or FF), SDC, TOP_NETLIST, SLICE_NETLIST, TOP_SPEF, SLICE_SPEF,
-# REPORT, PLATFORM_DIR, and PATHS, the crossing paths listed for each check
+# REPORT, PLATFORM_DIR, and PATHS, the crossing paths listed for each check and direction
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -60,6 +60,27 @@ if {![llength $slices]} {
     finish
 }
 set slice_names [lmap slice $slices { get_full_name $slice }]
+
+# Slice pins that each mode lists
+# The functional mode lists data pins alone, because the chains' own paths would crowd out the
+# spine and the merge. The shift mode lists the chains' pins.
+if {$mode ni {func shift}} {
+    fail "unknown mode $mode"
+    finish
+}
+set boundary [dict create into {} out {}]
+foreach pin [get_pins -of_objects $slices] {
+    set port [lindex [split [get_full_name $pin] /] end]
+    if {$port eq "geo_clk"} continue
+    if {[regexp {^scan_} $port] != ($mode eq "shift")} continue
+    dict lappend boundary [expr {[get_property $pin direction] eq "input" ? "into" : "out"}] $pin
+}
+dict for {side pins} $boundary {
+    if {![llength $pins]} {
+        fail "no slice pin to list paths $side"
+        finish
+    }
+}
 
 # Constraints of the mode
 # The port budgets count from the mean register arrival behind the built tree. The SDC carries
@@ -138,6 +159,10 @@ proc facts {path} {
     dict create slack [ps [get_property $path slack]] from $from to $to sram $sram line $line
 }
 
+proc scan_end {name} {
+    regexp {(^scan_(in|out|en)|/(SI|SE))(\[\d+\])?$} $name
+}
+
 set summary {}
 foreach {check delay} {setup max hold min} {
     set worst [lmap path [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] { facts $path }]
@@ -158,17 +183,25 @@ foreach {check delay} {setup max hold min} {
     say "Worst $check path"
     say [dict get $worst line]
 
-    # Paths across the slice boundary
-    set crossing [lmap path [find_timing_paths -through [get_pins -of_objects $slices] -path_delay $delay \
-        -group_path_count $path_count -sort_by_slack] { facts $path }]
-    say "Worst $check paths across the slice boundary"
-    foreach path [lrange $crossing 0 [expr {$path_count - 1}]] {
-        set from [place_of [dict get $path from]]
-        set to [place_of [dict get $path to]]
-        set side [expr {$from eq "top" ? "into $to" : $to eq "top" ? "out of $from" : "$from to $to"}]
-        say "[dict get $path line]  ($side)"
+    # Paths across the slice boundary, each direction
+    # More paths are searched than listed, so that enough are left once any scan end is dropped.
+    foreach {side words} {into "into the slices" out "out of the slices"} {
+        set crossing {}
+        foreach path [find_timing_paths -through [dict get $boundary $side] -path_delay $delay \
+            -group_path_count [expr {4 * $path_count}] -sort_by_slack] {
+            set path [facts $path]
+            if {$mode eq "func" && ([scan_end [dict get $path from]] || [scan_end [dict get $path to]])} continue
+            lappend crossing $path
+        }
+        say "Worst $check paths $words"
+        foreach path [lrange $crossing 0 [expr {$path_count - 1}]] {
+            set from [place_of [dict get $path from]]
+            set to [place_of [dict get $path to]]
+            set place [expr {$from eq "top" ? "into $to" : $to eq "top" ? "out of $from" : "$from to $to"}]
+            say "[dict get $path line]  ($place)"
+        }
+        if {![llength $crossing]} { fail "no $check path $words" }
     }
-    if {![llength $crossing]} { fail "no $check path crosses the slice boundary" }
     if {$slack < 0} { incr failures }
 }
 
