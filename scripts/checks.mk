@@ -124,6 +124,8 @@ check-flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
 
 # The functional constraints with 400 ps more setup uncertainty. Setup at SS must then read -300 ps
 # or worse, so that the failure shows the tightened clock and not only the layout's own misses.
+# Then the functional constraints with every path through a slice's functional pins false, which
+# must fail on all four empty lists of boundary paths.
 check-flat-timing-bad:
 	@mkdir -p $(CHECKS)/flat_timing
 	@if MODE=func CORNER=SS SDC=tests/cases/flat_timing_bad.sdc REPORT=$(CHECKS)/flat_timing/bad.rpt $(FLAT_ENV) \
@@ -134,6 +136,14 @@ check-flat-timing-bad:
 	    awk -v slack="$$slack" 'BEGIN { exit !(slack != "" && slack <= -300) }' \
 	    || { echo "flat_timing failed for another reason:"; tail -n 15 $(CHECKS)/flat_timing/bad.log; exit 1; }
 	@echo "flat_timing rejects the tightened constraints as expected"
+	@if MODE=func CORNER=SS SDC=tests/cases/flat_timing_no_crossing.sdc REPORT=$(CHECKS)/flat_timing/no_crossing.rpt \
+	    $(FLAT_ENV) $(FLAT_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_timing/no_crossing.log 2>&1; then \
+	    echo "flat_timing passed with no functional path across the slice boundary"; exit 1; fi
+	@for list in 'setup path into' 'setup path out of' 'hold path into' 'hold path out of'; do \
+	    grep -q "^FAIL flat_timing func SS: no $$list the slices" $(CHECKS)/flat_timing/no_crossing.log \
+	        || { echo "flat_timing missed the empty list: $$list"; tail -n 15 $(CHECKS)/flat_timing/no_crossing.log; exit 1; }; done
+	@grep '^FAIL' $(CHECKS)/flat_timing/no_crossing.log
+	@echo "flat_timing rejects the empty boundary lists as expected"
 
 # Every check on the current layouts, and their verdicts copied for the run records
 .PHONY: checks check-excerpts
