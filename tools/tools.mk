@@ -18,9 +18,9 @@ PNR_LOG_FAULTS = -pattern {^ERROR}
 
 # Simulation and equivalence
 SIM_RUN = poppy sim
-SIM_POPPY = poppy sim --top scu_tb --threads $(THREADS) --timescale 1ns/1ps
 EQUIV_RUN = eqcheck --config
 
+include tools/sim.mk
 include tools/equiv.mk
 
 # Scan shift and four-state checks: $(call sim_check,BENCH,DEFINES) FILES PLUSARGS
