@@ -20,6 +20,7 @@ include $(sort $(wildcard scripts/*.mk))
 
 help:
 	@echo "make bench            testbench runs on the RTL"
+	@echo "make bench-4state     the same runs in the four-state simulator"
 	@echo "make model            protocol model checks (outside CI)"
 	@echo "make slice-place      slice through global placement"
 	@echo "make top-groute       top through global route"

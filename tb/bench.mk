@@ -29,7 +29,7 @@ $(BENCH_BUILD)/obj/V$(BENCH_TOP): $(BENCH_SOURCES) tb/bench.mk
 	  -Mdir $(BENCH_BUILD)/obj $(BENCH_SOURCES) > $(BENCH_BUILD)/build.log 2>&1 \
 	  || { tail -n 30 $(BENCH_BUILD)/build.log; exit 1; }
 
-.PHONY: bench bench-poppy
+.PHONY: bench
 bench: $(BENCH_BUILD)/obj/V$(BENCH_TOP)
 	@failed=0; \
 	for test in $(BENCH_TESTS); do \
@@ -40,17 +40,5 @@ bench: $(BENCH_BUILD)/obj/V$(BENCH_TOP)
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  if [ $$status -eq 0 ] && $(call bench_verdict,$$log); then verdict=pass; else verdict=FAIL; failed=1; fi; \
 	  printf '%-20s %-5s %6.1f s  %s\n' $$test $$verdict $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
-	done; \
-	exit $$failed
-
-bench-poppy:
-	@mkdir -p $(BENCH_BUILD)/poppy
-	@failed=0; \
-	for test in $(BENCH_TESTS); do \
-	  log=$(BENCH_BUILD)/poppy/$$test.log; \
-	  $(SIM_POPPY) $(BENCH_SOURCES) +test=$$test +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	  status=$$?; \
-	  if [ $$status -eq 0 ] && $(call bench_verdict,$$log); then verdict=pass; else verdict=FAIL; failed=1; fi; \
-	  printf '%-20s %-5s %s\n' $$test $$verdict "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; \
 	exit $$failed
