@@ -11,6 +11,7 @@ export BUILD THREADS
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
+include tb/revb.mk
 include model/model.mk
 
 # The project's own checks, one make include each
@@ -21,6 +22,7 @@ include $(sort $(wildcard scripts/*.mk))
 help:
 	@echo "make bench            testbench runs on the RTL"
 	@echo "make bench-4state     the same runs in the four-state simulator"
+	@echo "make revb-bench       revision B's testbench on the patched RTL"
 	@echo "make model            protocol model checks (outside CI)"
 	@echo "make slice-place      slice through global placement"
 	@echo "make top-groute       top through global route"
