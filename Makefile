@@ -16,6 +16,9 @@ include model/model.mk
 # The project's own checks, one make include each
 include $(sort $(wildcard scripts/*.mk))
 
+# Revision B's ECOs on the routed databases
+include flow/revb.mk
+
 .PHONY: help ci ci-checks signoff signoff-early signoff-function
 
 help:
