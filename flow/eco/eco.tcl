@@ -104,10 +104,16 @@ proc graft::database_net {net_name} {
     set block [ord::get_db_block]
     set db [ord::get_db]
 
+    # An input port is taken behind its port buffer, which every input has, since sign-off wants a
+    # buffer between each port and its logic.
     if {![dict exists $drivers $net_name]} {
         set bterm [$block findBTerm $net_name]
         if {$bterm eq "NULL"} { stop_flow "net $net_name has no driver and names no port" }
         set net [$bterm getNet]
+        set loads [$net getITerms]
+        if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+        }
         dict set nets $net_name $net
         return $net
     }
@@ -588,4 +594,35 @@ proc repair_changed_paths {start bottom top} {
     report_worst_slack -max -digits 1
     report_tns -max -digits 1
     report_worst_slack -min -digits 1
+}
+
+# The router may join new gates to an input port's own net, which its buffer already drives, since
+# both carry the same signal. They move behind the buffer, as sign-off wants a buffer between each
+# port and its logic. Cells of the start stay where they are. Returns the nets whose pins changed.
+proc keep_port_buffers {start} {
+    set touched {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set buffer ""
+        set others {}
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {$buffer eq "" && [string match input* [$inst getName]] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+                set buffer $inst
+            } elseif {![dict exists $start [$inst getName]]} {
+                lappend others $term
+            }
+        }
+        if {$buffer eq "" || ![llength $others]} continue
+        set behind [[$buffer findITerm Y] getNet]
+        foreach term $others {
+            $term disconnect
+            $term connect $behind
+            puts "[[$term getInst] getName]/[[$term getMTerm] getName] moved behind [$buffer getName] from port [$bterm getName]"
+        }
+        lappend touched $net $behind
+    }
+    return $touched
 }

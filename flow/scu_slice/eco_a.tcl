@@ -40,6 +40,7 @@ take_eco_netlist $build_dir/eco_target.v
 report_cell_changes $start "after the netlist"
 eliminate_dead_logic
 report_cell_changes $start "after the sweep"
+set port_nets [keep_port_buffers $start]
 
 # New flops on clock leaves and chains
 set new_flops {}
@@ -60,7 +61,7 @@ report_cell_changes $start "placed"
 # Changed nets
 # The router took the wires off the nets whose pins it changed. Those that the new flops joined
 # lose theirs here, and global routing then finds a way for every net without wires.
-foreach net $joined_nets {
+foreach net [concat $joined_nets $port_nets] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental
