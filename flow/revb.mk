@@ -8,13 +8,13 @@ REVB_TOP ?= $(REVB)/scu_top
 include tools/eco.mk
 
 # ECO A
-REVB_SLICE_VIEWS = $(REVB_SLICE)/scu_slice.lef $(REVB_SLICE)/scu_slice_ss.lib $(REVB_SLICE)/scu_slice_tt.lib \
+REVB_SLICE_VIEW_FILES = $(REVB_SLICE)/scu_slice.lef $(REVB_SLICE)/scu_slice_ss.lib $(REVB_SLICE)/scu_slice_tt.lib \
     $(REVB_SLICE)/scu_slice_ff.lib
 
 .PHONY: revb-slice-eco revb-slice-gds revb-slice-views revb-slice-final
 revb-slice-eco: $(REVB_SLICE)/final.odb
 revb-slice-gds: $(REVB_SLICE)/final.gds
-revb-slice-views: $(REVB_SLICE_VIEWS)
+revb-slice-views: $(REVB_SLICE_VIEW_FILES)
 revb-slice-final: $(REVB_SLICE)/final.odb $(REVB_SLICE)/final.gds revb-slice-views
 
 $(REVB_SLICE)/eco.hash: $(SLICE)/final.odb $(REVB_SLICE)/synth.v $(REVB_SLICE)/eco_points.txt content-always
@@ -44,7 +44,7 @@ $(REVB_SLICE)/abstract.hash: $(REVB_SLICE)/final.odb $(REVB_SLICE)/views.sdc con
 	$(call content_stamp,$@,$(REVB_SLICE)/final.odb $(REVB_SLICE)/views.sdc $(SLICE_SETUP) flow/scu_slice/abstract.tcl \
 	    flow/scu_slice/pin_slots.tcl,$(PNR_RUN) $(SLICE_VTS))
 
-$(REVB_SLICE_VIEWS) &: $(REVB_SLICE)/abstract.hash
+$(REVB_SLICE_VIEW_FILES) &: $(REVB_SLICE)/abstract.hash
 	for corner in SS TT FF; do \
 	    BUILD_DIR=$(REVB_SLICE) VTS="$(SLICE_VTS)" VIEW_SDC=$(REVB_SLICE)/views.sdc CORNER=$$corner \
 	        $(PNR_RUN) flow/scu_slice/abstract.tcl > $(REVB_SLICE)/logs/abstract_$$corner.log 2>&1 \
@@ -61,8 +61,8 @@ revb-top-eco: $(REVB_TOP)/final.odb
 revb-top-gds: $(REVB_TOP)/final.gds
 revb-top-final: $(REVB_TOP)/final.odb $(REVB_TOP)/final.gds
 
-$(REVB_TOP)/eco.hash: $(TOP)/final.odb $(REVB_TOP)/synth.v $(REVB_TOP)/eco_points.txt $(REVB_SLICE_VIEWS) content-always
-	$(call content_stamp,$@,$(TOP)/final.odb $(REVB_TOP)/synth.v $(REVB_TOP)/eco_points.txt $(REVB_SLICE_VIEWS) \
+$(REVB_TOP)/eco.hash: $(TOP)/final.odb $(REVB_TOP)/synth.v $(REVB_TOP)/eco_points.txt $(REVB_SLICE_VIEW_FILES) content-always
+	$(call content_stamp,$@,$(TOP)/final.odb $(REVB_TOP)/synth.v $(REVB_TOP)/eco_points.txt $(REVB_SLICE_VIEW_FILES) \
 	    $(TOP_SDC) $(TOP_BUILT_SETUP) flow/eco/eco.tcl flow/scu_top/eco_b.tcl $(ECO_HOOKS),$(PNR_RUN) $(TOP_VTS))
 
 $(REVB_TOP)/final.odb $(REVB_TOP)/final.def $(REVB_TOP)/final.v $(REVB_TOP)/final.spef &: $(REVB_TOP)/eco.hash
