@@ -505,6 +505,24 @@ proc frozen_parts {} {
     return $parts
 }
 
+# Clock tree cells are held while the netlist changes and dead logic is swept, so a leaf whose
+# flops all go keeps its buffers, which then drive nothing.
+proc hold_clock_tree {hold} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { lappend names [[$term getInst] getName] }
+        }
+    }
+    if {$hold} {
+        set_dont_touch [get_cells $names]
+    } else {
+        unset_dont_touch [get_cells $names]
+    }
+    return [llength $names]
+}
+
 # Macros, clock tree and power grid as the start had them
 proc check_frozen_parts {start_parts} {
     set now [frozen_parts]
@@ -571,7 +589,8 @@ proc route_changed_nets {bottom top} {
 
 # Setup and hold repair where the change left a path late or early, with the repair's new and
 # resized cells legalized around locked neighbours and their nets routed again
-proc repair_changed_paths {start bottom top} {
+# A top passes its own legalization, which first gives new cells their regions.
+proc repair_changed_paths {start bottom top {legalize detailed_placement}} {
     set setup_before [sta::worst_slack_cmd max]
     set hold_before [sta::worst_slack_cmd min]
     if {$setup_before >= 0 && $hold_before >= 0} {
@@ -584,7 +603,7 @@ proc repair_changed_paths {start bottom top} {
     repair_timing -setup -setup_margin 5 -skip_last_gasp {*}[eco_setup_repair_options]
     repair_timing -hold -hold_margin 3 {*}[eco_hold_repair_options]
     set locked [lock_unchanged $before]
-    detailed_placement
+    uplevel #0 $legalize
     unlock $locked
     global_route -end_incremental
     report_cell_changes $before "by the repair"

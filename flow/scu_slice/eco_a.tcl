@@ -36,9 +36,11 @@ end_trial -undo
 # Logic
 source $::env(ECO_HOOKS)
 global_route -start_incremental
+puts "clock tree cells held: [hold_clock_tree 1]"
 take_eco_netlist $build_dir/eco_target.v
 report_cell_changes $start "after the netlist"
 eliminate_dead_logic
+hold_clock_tree 0
 report_cell_changes $start "after the sweep"
 set port_nets [keep_port_buffers $start]
 
