@@ -45,9 +45,9 @@ endef
 # has no such readers, which the guard refuses even with scan held off. Then against the patched RTL
 # as slice-equiv does, with the guard on and registers free. Both sides leave out scan_out, and only
 # exit 0 passes.
-# $(call eco_equiv_recipe,LEVEL,SETUP,GOLDEN,CANDIDATE,LIBS,CLOCKS,WORK,ENV,RTL,REF_OPTIONS,STAGES,MORE)
-define eco_equiv_recipe
-	@set -e; work=$$(realpath -m $(7)); rm -rf $$work; mkdir -p $$work/netlist/in $$work/rtl/in; \
+# $(call eco_equiv_script,LEVEL,SETUP,GOLDEN,CANDIDATE,LIBS,CLOCKS,WORK,ENV,RTL,REF_OPTIONS,STAGES,MORE)
+define eco_equiv_script
+set -e; work=$$(realpath -m $(7)); rm -rf $$work; mkdir -p $$work/netlist/in $$work/rtl/in; \
 	for side in golden:$(3) candidate:$(4); do \
 	    $(8) LEVEL_SETUP=$(2) NETLIST_IN=$${side#*:} NETLIST_OUT=$$work/netlist/in/$${side%%:*}.v \
 	        $(PNR_RUN) flow/eco/equiv_netlist.tcl > $$work/$${side%%:*}_netlist.log 2>&1 \
@@ -92,7 +92,20 @@ $(REVB_TOP)/eco_points.txt: $(TOP)/synth.v $(REVB_TOP)/synth.v $(SLICE)/scu_slic
 
 .PHONY: revb-slice-equiv revb-top-equiv
 revb-slice-equiv: $(REVB_SLICE)/final.v $(REVB_SLICE)/synth.v
-	$(call eco_equiv_recipe,scu_slice,flow/scu_slice/setup.tcl,$(REVB_SLICE)/synth.v,$(REVB_SLICE)/final.v,$(ECO_EQUIV_LIBS),geo_clk,$(REVB_SLICE)/equiv,BUILD_DIR=$(REVB_SLICE) VTS="$(SLICE_VTS)",$(REVB_SLICE_RTL_FILES),,$(REVB_SLICE)/stages)
+	@$(call eco_equiv_script,scu_slice,flow/scu_slice/setup.tcl,$(REVB_SLICE)/synth.v,$(REVB_SLICE)/final.v,$(ECO_EQUIV_LIBS),geo_clk,$(REVB_SLICE)/equiv,BUILD_DIR=$(REVB_SLICE) VTS="$(SLICE_VTS)",$(REVB_SLICE_RTL_FILES),,$(REVB_SLICE)/stages)
 
 revb-top-equiv: $(REVB_TOP)/final.v $(REVB_TOP)/synth.v $(REVB_SLICE)/scu_slice.lef $(REVB_SLICE)/scu_slice_ss.lib
-	$(call eco_equiv_recipe,scu_top,flow/scu_top/setup.tcl,$(REVB_TOP)/synth.v,$(REVB_TOP)/final.v,$(ECO_EQUIV_LIBS) $(REVB_SLICE)/scu_slice_ss.lib,geo_clk fab_clk,$(REVB_TOP)/equiv,BUILD_DIR=$(REVB_TOP) VTS="$(TOP_VTS)" SLICE_LEF=$(REVB_SLICE)/scu_slice.lef SLICE_LIB=$(REVB_SLICE)/scu_slice_ss.lib,$(REVB_RTL_FILES),--blackbox scu_slice,$(REVB_TOP)/stages,'control_rule: off')
+	@$(call eco_equiv_script,scu_top,flow/scu_top/setup.tcl,$(REVB_TOP)/synth.v,$(REVB_TOP)/final.v,$(ECO_EQUIV_LIBS) $(REVB_SLICE)/scu_slice_ss.lib,geo_clk fab_clk,$(REVB_TOP)/equiv,BUILD_DIR=$(REVB_TOP) VTS="$(TOP_VTS)" SLICE_LEF=$(REVB_SLICE)/scu_slice.lef SLICE_LIB=$(REVB_SLICE)/scu_slice_ss.lib,$(REVB_RTL_FILES),--blackbox scu_slice,$(REVB_TOP)/stages,'control_rule: off')
+
+# The proofs must fail on an ECO netlist whose new pipeline flop takes its scan input as its data.
+.PHONY: revb-equiv-bad
+revb-equiv-bad: $(REVB_SLICE)/final.v $(REVB_SLICE)/synth.v
+	@rm -rf $(REVB_SLICE)/equiv_bad && mkdir -p $(REVB_SLICE)/equiv_bad
+	BUILD_DIR=$(REVB_SLICE) VTS="$(SLICE_VTS)" NETLIST_IN=$(REVB_SLICE)/final.v NETLIST_OUT=$(REVB_SLICE)/equiv_bad/spoiled.v \
+	    $(PNR_RUN) tests/cases/eco_equiv_bad.tcl > $(REVB_SLICE)/equiv_bad/spoil.log 2>&1 \
+	    || { tail -5 $(REVB_SLICE)/equiv_bad/spoil.log; exit 1; }
+	@if ( $(call eco_equiv_script,scu_slice,flow/scu_slice/setup.tcl,$(REVB_SLICE)/synth.v,$(REVB_SLICE)/equiv_bad/spoiled.v,$(ECO_EQUIV_LIBS),geo_clk,$(REVB_SLICE)/equiv_bad/work,BUILD_DIR=$(REVB_SLICE) VTS="$(SLICE_VTS)",$(REVB_SLICE_RTL_FILES),,$(REVB_SLICE)/stages) ) \
+	    > $(REVB_SLICE)/equiv_bad/check.log 2>&1; then echo "the equivalence check passed a spoiled ECO netlist"; exit 1; fi
+	@grep -q "Verdict: NOT-EQUIVALENT" $(REVB_SLICE)/equiv_bad/work/netlist/run.log \
+	    || { tail -5 $(REVB_SLICE)/equiv_bad/check.log; echo "the equivalence check failed for another reason"; exit 1; }
+	@echo "the equivalence check rejects the spoiled ECO netlist as expected"
