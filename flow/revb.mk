@@ -78,3 +78,17 @@ $(REVB_TOP)/final.gds: $(REVB_TOP)/final.def $(REVB_SLICE)/final.gds $(REVB_SLIC
 	    -rd cells=$(subst $(space),$(comma),$(strip $(ASAP7_CELL_GDS) $(REVB_SLICE)/final.gds)) \
 	    -rd out=$@ -rd empty=fakeram_256x64 > $(REVB_TOP)/logs/gds.log 2>&1 \
 	    || { cat $(REVB_TOP)/logs/gds.log; rm -f $@; exit 1; }
+
+# The ECO stage's own checks must reject a cut chain, a moved clock buffer, a lost strap of the
+# grid and 251 added cells.
+.PHONY: revb-eco-checks-bad
+revb-eco-checks-bad: $(REVB_SLICE)/final.odb
+	@for fault in chain:"scan chains broken" clock:"clock tree cells or grid nets changed" \
+	    grid:"clock tree cells or grid nets changed" limit:"adds or moves 251 cells"; do \
+	    log=$(REVB_SLICE)/logs/eco_checks_bad_$${fault%%:*}.log; \
+	    if BUILD_DIR=$(REVB_SLICE) VTS="$(SLICE_VTS)" FAULT=$${fault%%:*} \
+	        $(PNR_RUN) tests/cases/eco_checks_bad.tcl > $$log 2>&1; then \
+	        echo "the ECO checks passed a slice spoiled by $${fault%%:*}"; exit 1; fi; \
+	    grep -q "FLOW FAIL: .*$${fault#*:}" $$log || { tail -3 $$log; echo "the ECO checks missed $${fault%%:*}"; exit 1; }; \
+	    echo "the ECO checks reject $${fault%%:*} as expected"; \
+	done
