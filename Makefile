@@ -18,6 +18,9 @@ include eco/eco.mk
 # The project's own checks, one make include each
 include $(sort $(wildcard scripts/*.mk))
 
+# Revision B's ECOs on the routed databases
+include flow/revb.mk
+
 .PHONY: help ci ci-checks signoff signoff-early signoff-function
 
 help:
