@@ -1,4 +1,4 @@
-Run 14: ECO B on the routed top
+Run 17: ECO B on the routed top
 ===============================
 
 ECO B frees a replaying bank once every cascade of its batch has reported its last read
@@ -6,7 +6,7 @@ ECO B frees a replaying bank once every cascade of its batch has reported its la
 release term in front of ``w_ready`` and the bank states in ``scu_batch_ctrl``. Synthesis of the patched
 top also drops 18 flops whose outputs nothing reads any more: the end-of-batch bit of the 16 replay
 FIFO entries, the sequencer's end-of-batch bank and batch control's copy of it. This run made the ECO
-on revision A's final top (run 10) with ``make revb-top-final``, with the ECO slices of run 13 and
+on revision A's final top (run 10) with ``make revb-top-final``, with the ECO slices of run 16 and
 their views in place of revision A's. The stage is ``flow/scu_top/eco_b.tcl``, the same steps as the
 slice's with the top's regions, layers and repair settings. It ran on four threads.
 

@@ -1,4 +1,4 @@
-Run 13: ECO A on the routed slice
+Run 16: ECO A on the routed slice
 =================================
 
 ECO A gives each slice the CONSERVATIVE bit (``CONTROL[1]``), which travels with its beat and clears
