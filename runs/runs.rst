@@ -128,3 +128,13 @@ The RTL is frozen at commit 5bd77b5 (run 09). A later change to ``rtl/`` needs a
      - 0
      - as runs 09 and 10
      - c619a3b
+   * - 12
+     - both, read flat
+     - analysis
+     - +0.1 flat, +11.1 top alone
+     - 0
+     - +9.2 (FF, flat)
+     - -
+     - -
+     - as runs 09 and 10
+     - d6caf63
