@@ -12,6 +12,11 @@ Clocks
 
 In scan shift mode every clock runs at 100 MHz and ``scan_en`` is 1.
 
+Timing views
+------------
+
+The port budgets count from the mean arrival of geo_clk over all of the block's registers, and 85% of them sit in the slices. When the block is integrated, the flat reading with every slice copy's netlist and parasitics therefore binds, whether the block is timed flat or by timing views made from that reading. The top's own sign-off leaves the slices out of the mean and reads 10.9 ps more setup slack at SS on the worst input path (+11.1 ps against +0.1 ps on ``e_rep_credit``, run 12 of the runs record).
+
 Resets
 ------
 
