@@ -47,9 +47,9 @@ fails. The worst setup and hold over all paths are found as before and did not c
      - not listed
      - +94.1 ``u_reader.send_index[21]`` of slice 7 to ``u_replay_seq.arrive_idx[21]``
 
-The four sessions of ``make check-flat-timing`` took 10.5 minutes on two threads, and
+The four timing runs of ``make check-flat-timing`` (both modes at SS and FF) took 10.5 minutes on two threads, and
 ``make check-flat-timing-bad`` 6.4 minutes. In shift mode the lists hold the chains, with setup above 6.5 ns and hold from +45.2 ps (FF, into
-slice 0). The four sessions give the same verdicts as in run 11, and the whole reports are in
+slice 0). The four runs give the same verdicts as in run 11, and the whole reports are in
 ``runs/excerpts/flat_timing.txt``.
 
 .. code-block:: text
