@@ -20,8 +20,8 @@ step() {
 }
 
 # Function: testbench, mutants, and coverage since RTL freeze
-step slice-function signoff run signoff/scu_slice.toml --only lock,design,bench,mutants,coverage
-step top-function signoff run signoff/scu_top.toml --only lock,design,bench,mutants,coverage
+step slice-function signoff run signoff/scu_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_slice
+step top-function signoff run signoff/scu_top.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_top
 step reset-four-state make check-xprop-rtl
 
 # The project's own checks on inputs that they must reject
@@ -35,8 +35,14 @@ step slice-equivalence make slice-equiv
 
 # Constraints at both levels
 step top-synth make top-synth
-step slice-early signoff run signoff/scu_slice.toml --early build/scu_slice/placed.def
-step top-early signoff run signoff/scu_top.toml --early build/scu_top/synth.v
+step slice-early signoff run signoff/scu_slice.toml --early build/scu_slice/placed.def --out build/ci/signoff_slice_early
+step top-early signoff run signoff/scu_top.toml --early build/scu_top/synth.v --out build/ci/signoff_top_early
+
+# Revision B: the patched RTL and testbench, and their function checks
+step revb-sources make revb-rtl
+step patch-rule-sees-bad-input make revb-rtl-bad
+step revb-slice-function signoff run signoff/scu_slice_revb.toml --only lock,design,bench --out build/ci/signoff_revb_slice
+step revb-top-function signoff run signoff/scu_top_revb.toml --only lock,design,bench --out build/ci/signoff_revb_top
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -82,19 +82,20 @@ dict for {side pins} $boundary {
     }
 }
 
-# Constraints of the mode
-# The port budgets count from the mean register arrival behind the built tree. The SDC carries
-# the derates of sign-off.
-set ::clock_tree_built 1
-source $::env(SDC)
-set_propagated_clock [all_clocks]
-
-# Parasitics, after the SDC's loads
+# Parasitics
 read_spef $::env(TOP_SPEF)
 foreach name $slice_names {
     read_spef -path $name $::env(SLICE_SPEF)
 }
 say "  slice copies: [llength $slice_names] ([join $slice_names {, }])"
+
+# Constraints of the mode
+# The port budgets count from the mean register arrival behind the built tree, so the SDC comes
+# after the parasitics: sourced before them, it took its reference register from a tree without
+# wires, 2.2 ps off on the credit input (run 12). The SDC carries the derates of sign-off.
+set ::clock_tree_built 1
+source $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # Annotation
 # A driver without parasitics is harmless only where nothing loads it (unused adder outputs,
