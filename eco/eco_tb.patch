@@ -190,7 +190,7 @@
        rx.withhold = 1'b0;
        wait_idle(20000);
        reg_check(A_STATUS);
-@@ -1210,6 +1248,443 @@
+@@ -1210,6 +1248,452 @@
        error("no credit offered during a geo_clk reset");
    endtask
  
@@ -247,19 +247,23 @@
 +  task automatic conservative_midstream();
 +    int         lengths[$];
 +    int         applies;
++    int         adjacent;
 +    logic [7:0] conservative;
 +
-+    applies = sb.applies_taken;
++    applies  = sb.applies_taken;
++    adjacent = sb.applies_adjacent;
 +    program_subtexel(8'h00, 8'h00);
 +    request_apply();
++    // Few lanes inside the regions, so that the replay keeps pace and no batch waits for a bank
++    subtexel_outside = 90;
 +    for (int i = 0; i < 80; i++)
-+      lengths.push_back(20 + int'($urandom_range(140)));
++      lengths.push_back(200 + int'($urandom_range(300)));
 +    stop_stream = 1'b0;
 +    fork
 +      stream(lengths, SCENE_SUBTEXEL);
 +      begin
 +        for (int round = 0; round < 6; round++) begin
-+          repeat (150 + $urandom_range(300)) @(negedge geo_clk);
++          repeat (300 + $urandom_range(600)) @(negedge geo_clk);
 +          conservative = (round == 0) ? 8'hff : 8'($urandom);
 +          program_subtexel(conservative, 8'h00);
 +          hold_first = 1'b1;
@@ -274,9 +278,14 @@
 +      end
 +    join
 +    stop_stream = 1'b0;
++    subtexel_outside = 20;
 +    wait_idle(20000);
 +    if (sb.applies_taken != applies + 7)
 +      error($sformatf("%0d applies taken while beats flowed, expected 7", sb.applies_taken - applies));
++    note($sformatf("%0d of the applies loaded on the beat right after the last beat of the batch before",
++                   sb.applies_adjacent - adjacent));
++    if (sb.applies_adjacent == adjacent)
++      error("no apply loaded right behind the previous batch's last beat");
 +  endtask
 +
 +  task automatic test_conservative();
@@ -394,7 +403,7 @@
 +    lengths = '{416};
 +    stream(lengths, SCENE_PATTERN);
 +    set_pattern(2, '{0, 1}, '{5, 9});
-+    lengths = '{24, 24, 3};
++    lengths = '{24, 24, 3, 3, 2};
 +    stream_done = 1'b0;
 +    fork
 +      begin
@@ -634,7 +643,7 @@
    // End of a run
  
    task automatic finish_run();
-@@ -1219,9 +1694,12 @@
+@@ -1219,9 +1703,12 @@
        error($sformatf("run ends with %0d beats and %0d batches outstanding", sb.beats.size(), sb.batches.size()));
      note($sformatf("%0d beats, %0d batches, %0d survivors sent, %0d geo_clk cycles",
                     sb.beats_taken, sb.batches_closed, sb.survivors_sent, run_cycles));
@@ -648,7 +657,7 @@
      if (sb.timed_batches > 0) begin
        note($sformatf("replay time of %0d batches within the bound, least slack %0d cycles (batch %0d), %0d batches short of credit not timed",
                       sb.timed_batches, sb.least_slack, sb.least_slack_batch, sb.untimed_batches));
-@@ -1241,11 +1719,14 @@
+@@ -1241,11 +1728,14 @@
    initial begin
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", seed));
@@ -665,7 +674,7 @@
        cycle_limit = 120000;
  
      power_up();
-@@ -1258,6 +1739,10 @@
+@@ -1258,6 +1748,10 @@
        "special_values":    test_special_values();
        "registers":         test_registers();
        "resets":            test_resets();
@@ -732,7 +741,11 @@
    // Counts since the last geo_clk reset, as the block's registers hold them
    longint      batches_closed = 0;
    longint      eobs_sent = 0;
-@@ -98,6 +129,12 @@
+@@ -95,9 +126,16 @@
+   int          ready_rise_min = 1000;
+   int          ready_rise_max = 0;
+   int          applies_taken = 0;
++  int          applies_adjacent = 0;
    int          kept_lanes = 0;
    longint      cascade_survivors [CASCADES];
  
@@ -745,7 +758,7 @@
    // Replay time against its bound
    longint      short_cycle = -1;
    int          timed_batches = 0;
-@@ -114,6 +151,9 @@
+@@ -114,6 +152,9 @@
        programmed[c] = '0;
        active[c]     = '0;
        cascade_survivors[c] = 0;
@@ -755,7 +768,7 @@
      end
    end
  
-@@ -177,9 +217,16 @@
+@@ -177,9 +218,16 @@
    endfunction
  
    function automatic bit banks_held();
@@ -772,7 +785,7 @@
    function automatic bit idle();
      return beats.size() == 0 && batches.size() == 0 && !batch_open;
    endfunction
-@@ -213,6 +260,15 @@
+@@ -213,6 +261,15 @@
      ready_rule = READY_HIGH;
      stall_batch = null;
      stall_release = -1;
@@ -788,7 +801,7 @@
    endfunction
  
    function automatic void clear_registers();
-@@ -236,10 +292,13 @@
+@@ -236,10 +293,13 @@
      stall_release   = eob_edge;
    endfunction
  
@@ -804,7 +817,7 @@
      if ($isunknown(w_ready))
        error("w_ready is unknown");
      else if (ready_rule == READY_HIGH && w_ready !== 1'b1)
-@@ -258,6 +317,136 @@
+@@ -258,6 +318,136 @@
      end
    endfunction
  
@@ -900,9 +913,9 @@
 +      low_required  = cycle < early_exact;
 +      high_required = cycle >= early_exact;
 +    end else begin
-+      if (early_rule == READY_LOW && early_batch != null && !may_be_read(early_batch))
-+        low_required = 1'b1;
-+      else if (early_rule == READY_LOW) begin
++      if (early_rule == READY_LOW && early_batch != null)
++        low_required = !may_be_read(early_batch);
++      if (early_rule == READY_LOW && !low_required) begin
 +        early_rule  = READY_WINDOW;
 +        window_from = cycle;
 +        if (early_batch != null)
@@ -941,7 +954,7 @@
    function automatic void check_vis();
      beat_record expected;
      int         latency;
-@@ -475,8 +664,18 @@
+@@ -475,8 +665,18 @@
        void'(batches.pop_front());
        eobs_sent++;
        eob_cycle = cycle;
@@ -960,7 +973,7 @@
        if (batch.sent >= 64) begin
          rate = real'(batch.sent) / real'(batch.last_sent - batch.first_sent + 1);
          if (rep_windows == 0 || rate < min_rep_rate)
-@@ -531,6 +730,45 @@
+@@ -531,6 +731,45 @@
      end
    endfunction
  
@@ -1006,7 +1019,16 @@
    function automatic void take_beat();
      batch_record batch;
      beat_record  expected;
-@@ -557,6 +795,10 @@
+@@ -544,6 +783,8 @@
+         active_enable = enable_programmed;
+         apply_armed   = 1'b0;
+         applies_taken++;
++        if (last_beat_cycle == cycle - 1)
++          applies_adjacent++;
+       end
+       batch = new();
+       batch.number        = int'(batches_closed);
+@@ -557,6 +798,10 @@
        batch.sent          = 0;
        batch.transfers     = 0;
        batch.inner_idle    = 0;
@@ -1017,7 +1039,7 @@
        for (int c = 0; c < CASCADES; c++)
          batch.survivors[c] = '0;
        batches.push_back(batch);
-@@ -576,6 +818,8 @@
+@@ -576,6 +821,8 @@
          box = form_box(w_pos, lane);
          if (box.keep)
            kept_lanes++;
@@ -1026,7 +1048,7 @@
        end
        for (int c = 0; c < CASCADES; c++)
          if (vector[c]) begin
-@@ -601,6 +845,20 @@
+@@ -601,6 +848,21 @@
        batch.close_cycle = cycle;
        batch_open        = 1'b0;
        batches_closed++;
@@ -1039,6 +1061,7 @@
 +        hold_bank(batches[batches.size() - 2]);
 +        stall_since = cycle;
 +      end else if (eob_cycle == cycle) begin
++        early_stalls++;
 +        early_rule     = READY_WINDOW;
 +        early_batch    = null;
 +        early_deadline = cycle + 2;
@@ -1047,7 +1070,7 @@
  
        // The other bank is still held while an older batch waits for its end-of-batch transfer.
        // A transfer seen at this very edge frees that bank one edge too late, so w_ready still
-@@ -627,7 +885,11 @@
+@@ -627,7 +889,11 @@
    endfunction
  
    function automatic void check_running();
@@ -1060,7 +1083,7 @@
      check_vis();
      check_replay();
      if (w_valid === 1'b1 && w_ready === 1'b1)
-@@ -666,6 +928,7 @@
+@@ -666,6 +932,7 @@
        if (!running) begin
          if (high_edges == 1) begin
            ready_rule = READY_HIGH;
@@ -1080,12 +1103,13 @@
    } scene_t;
  
    // Cluster state of the cascade scene
-@@ -291,6 +292,53 @@
+@@ -291,6 +292,54 @@
      return index / 64 < survivor_words.size() && survivor_words[index / 64][index % 64];
    endfunction
  
 +  // Grid of the sub-texel scene: 256 texels per unit from origin 0, regions [-0.5, 0.5) in x and y
 +  localparam real SUBTEXEL = 1.0 / 256.0;
++  int subtexel_outside = 20;
 +
 +  function automatic slice_set_t subtexel_set(bit conservative, bit exclude);
 +    slice_set_t set;
@@ -1120,7 +1144,7 @@
 +    for (int lane = 0; lane < 2; lane++) begin
 +      x = real'($urandom_range(239)) - 120.0;
 +      y = real'($urandom_range(239)) - 120.0;
-+      case ($urandom_range(4))
++      case (($urandom_range(99) < subtexel_outside) ? 4 : $urandom_range(3))
 +        0: pos = texel_triangle(pos, lane, x + 0.05, x + 0.22, y + 0.3, y + 0.7);
 +        1: pos = texel_triangle(pos, lane, x + 0.78, x + 0.95, y + 0.05, y + 0.2);
 +        2: pos = texel_triangle(pos, lane, x + 0.8, x + 1.2, y + 0.3, y + 0.7);
@@ -1134,7 +1158,7 @@
    function automatic logic [575:0] beat(scene_t scene);
      logic [575:0] pos;
  
-@@ -299,6 +347,7 @@
+@@ -299,6 +348,7 @@
        SCENE_SPECIAL:  return special_beat();
        SCENE_BEYOND:   return beyond_beat();
        SCENE_EDGES:    return edge_beat();
