@@ -49,11 +49,13 @@ ci:
 ci-checks:
 	bash scripts/ci_checks.sh
 
-# Both levels from RTL to GDS, a whole sign-off run of each, slice first, and the project's own
-# checks on the final layouts and the two sign-off reports
+# Both levels of both revisions from RTL to GDS, ECOs included, a whole sign-off run of each, slices
+# first, and the project's own checks on revision A's final layouts and sign-off reports
 OWN_CHECKS = check-slvt check-outline check-ir-sum check-flat-timing check-clock-tree check-scan-shift check-xprop
 
-signoff: slice-final top-final
+signoff: slice-final top-final revb-slice-final revb-top-final
 	signoff run signoff/scu_slice.toml
 	signoff run signoff/scu_top.toml
+	signoff run signoff/scu_slice_revb.toml
+	signoff run signoff/scu_top_revb.toml
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
