@@ -158,17 +158,22 @@ proc graft::attach {iterm net} {
         $iterm connect $net
         return
     }
+    # A net that also feeds other pins is shared with logic that the cone does not replace (one
+    # repair buffer fed two registers of different cones on run 14's top), so the pin leaves it.
+    set shared 0
     while 1 {
         set driver ""
+        set sinks 0
         foreach term [$target getITerms] {
-            if {[$term isOutputSignal]} { set driver $term }
+            if {[$term isOutputSignal]} { set driver $term } else { incr sinks }
         }
+        if {$sinks > 1} { set shared 1; break }
         if {$driver eq "" || [llength [$target getBTerms]]} break
         set cell [[$driver getInst] getMaster]
         if {![regexp {^(BUF|HB)} [$cell getName]]} break
         set target [[[$driver getInst] findITerm A] getNet]
     }
-    if {[llength [$target getBTerms]] || [llength [$net getBTerms]]} {
+    if {$shared || [llength [$target getBTerms]] || [llength [$net getBTerms]]} {
         $iterm disconnect
         $iterm connect $net
         return
