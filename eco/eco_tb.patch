@@ -190,7 +190,7 @@
        rx.withhold = 1'b0;
        wait_idle(20000);
        reg_check(A_STATUS);
-@@ -1210,6 +1248,452 @@
+@@ -1210,6 +1248,453 @@
        error("no credit offered during a geo_clk reset");
    endtask
  
@@ -635,7 +635,8 @@
 +
 +    note($sformatf("triangles per cycle with credit held back: %.3f with the end-of-batch release, %.3f as built, gain %.2f",
 +                   rates[0], rates[1], rates[1] / rates[0]));
-+    $display("FIGURE withheld_tris_per_cycle %.3f %.3f", rates[1], rates[0]);
++    $display("FIGURE withheld_tris_per_cycle %.3f", rates[1]);
++    $display("FIGURE withheld_tris_per_cycle_end_release %.3f", rates[0]);
 +    if (revision_b && rates[1] < 1.1 * rates[0])
 +      error($sformatf("the early release gains only %.3f over %.3f triangles per cycle", rates[1], rates[0]));
 +  endtask
@@ -643,7 +644,7 @@
    // End of a run
  
    task automatic finish_run();
-@@ -1219,9 +1703,12 @@
+@@ -1219,9 +1704,12 @@
        error($sformatf("run ends with %0d beats and %0d batches outstanding", sb.beats.size(), sb.batches.size()));
      note($sformatf("%0d beats, %0d batches, %0d survivors sent, %0d geo_clk cycles",
                     sb.beats_taken, sb.batches_closed, sb.survivors_sent, run_cycles));
@@ -657,7 +658,7 @@
      if (sb.timed_batches > 0) begin
        note($sformatf("replay time of %0d batches within the bound, least slack %0d cycles (batch %0d), %0d batches short of credit not timed",
                       sb.timed_batches, sb.least_slack, sb.least_slack_batch, sb.untimed_batches));
-@@ -1241,11 +1728,14 @@
+@@ -1241,11 +1729,14 @@
    initial begin
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", seed));
@@ -674,7 +675,7 @@
        cycle_limit = 120000;
  
      power_up();
-@@ -1258,6 +1748,10 @@
+@@ -1258,6 +1749,10 @@
        "special_values":    test_special_values();
        "registers":         test_registers();
        "resets":            test_resets();
