@@ -16,3 +16,13 @@ proc eco_setup_repair_options {} {
 proc eco_hold_repair_options {} {
     return {-hold_missed_only}
 }
+
+# The target netlist is written from a trial copy of the database, which is then taken back with
+# its wiring.
+proc open_eco_trial {} {
+    begin_trial
+}
+
+proc undo_eco_trial {} {
+    end_trial -undo
+}
