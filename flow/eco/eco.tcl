@@ -557,13 +557,12 @@ proc check_eco_limit {start limit} {
 }
 
 # Detailed route of the nets without wires
-# A routed block can stop the router on a pin that it finds no way into (DRT-1231), on a net that
-# the change did not touch. That net's wires then go too, and the route runs once more.
+# On a routed block the router can stop on a pin that it finds no way into, on a net that the change
+# did not touch. The nets that its message names lose their wires too, and the route runs once more.
 proc route_changed_nets {bottom top} {
     set arguments [list -output_drc $::build_dir/eco_drc.rpt -bottom_routing_layer $bottom \
         -top_routing_layer $top -droute_end_iter 64 -verbose 1]
     if {[catch {detailed_route {*}$arguments} message]} {
-        if {![string match *DRT-1231* $message]} { error $message }
         puts "detailed route stopped: $message"
         set block [ord::get_db_block]
         set cleared 0
@@ -578,7 +577,7 @@ proc route_changed_nets {bottom top} {
                 incr cleared
             }
         }
-        if {!$cleared} { stop_flow "detailed route stopped on DRT-1231 and names no net" }
+        if {!$cleared} { stop_flow "detailed route stopped and names no net: $message" }
         puts "wires taken off $cleared nets, routing again"
         detailed_route {*}$arguments
     }

@@ -27,15 +27,15 @@ remove_fillers
 # Target netlist, as in the slice
 set new_netlist [read_gate_netlist $::env(NEW_NETLIST)]
 set points [read_eco_points $::env(ECO_POINTS)]
-begin_trial
+source $::env(ECO_HOOKS)
+open_eco_trial
 graft_changes $new_netlist $points scan_en
 puts "cones copied into the trial: $graft::count cells and nets"
 write_verilog $build_dir/eco_target.v
-end_trial -undo
+undo_eco_trial
 
 # Logic
 source $::env(PNR_HOOKS)
-source $::env(ECO_HOOKS)
 global_route -start_incremental
 puts "clock tree cells held: [hold_clock_tree 1]"
 take_eco_netlist $build_dir/eco_target.v
