@@ -8,13 +8,9 @@ made the ECO on revision A's final slice (run 09) with ``make revb-slice-final``
 ``flow/scu_slice/eco_a.tcl``, the GDS and the three timing views. It ran on four threads.
 
 Which registers change comes from the equivalence checker, run on revision A's synthesized netlist
-against the patched one (``build/revb/scu_slice/eco_points.txt``):
-
-.. code-block:: text
-
-   diagnosis: points that differ, with registers paired by name or behaviour (3): u_regs.read_data[1]$_SDFF_PP0_:data,
-       u_cull.g_lane[0].pass_s3$_SDFF_PP0_:data, u_cull.g_lane[1].pass_s3$_SDFF_PP0_:data
-   eco_points: 4 new, 0 removed, 3 changed registers, 0 ports
+against the patched one (``build/revb/scu_slice/eco_points.txt``): the four new flops, both
+``pass_s3`` registers and ``u_regs.read_data[1]``. The lines of the tools' logs quoted in words below
+are kept in ``tools/log_excerpts.rst``.
 
 Taking the patched netlist whole
 --------------------------------
@@ -22,13 +18,8 @@ Taking the patched netlist whole
 The router's own ECO command takes a new netlist into a routed design and keeps the cells that still
 serve. Given the patched netlist as synthesis writes it, it turned all 2,808 scan flops back into
 plain flops, since the netlist has no scan, and took out 390 hold buffers and 162 repair buffers,
-since the netlist has none of those either. It also took the wires off 7,044 nets:
-
-.. code-block:: text
-
-   [INFO ECO-0022] Registers, blocks and cells that pair by name: 4 come, 0 go, 2808 change their kind, ...
-   [INFO ECO-0023] Of 28240 cells 3495 go and 3111 come; 42 pins of cells that stay change nets; 6659 nets have other pins.
-   [WARNING GRT-1347] This repair removed the detailed wires of 7044 net(s) that it changed.
+since the netlist has none of those either. It also took the wires off 7,044 nets, and 3,111 cells
+came in against 3,495 that went.
 
 With the patched netlist first rewritten into the layout's form (SDFH flops on the same chains)
 the flops and buffers stayed, but 310 cells still came in. Most of them went into the texel
@@ -43,14 +34,9 @@ netlist's fan-in cone of each changed or new register, from register outputs and
 register, and joins it where the old cone ended. Hold and repair buffers in front of a register stay
 in front of it. The trial's netlist is written out and the trial taken back, so every cell outside
 those cones is the start's own. The router's command (``take_eco_netlist`` in ``tools/``) then finds
-most of the copied cones already in the database and brings in only the rest:
-
-.. code-block:: text
-
-   cones copied into the trial: 986 cells and nets
-   [INFO ECO-0020] Of 11456 inputs of registers, blocks and output ports 15 get another signal. 76 gates of
-       the new netlist come, 2 signals are mended by a few gates, 0 inputs of gates move.
-   [INFO ECO-0023] Of 28240 cells 53 go and 101 come; 2 pins of cells that stay change nets; 346 nets have other pins.
+most of the copied cones already in the database and brings in only the rest. Of the 986 cells and
+nets copied into the trial, 76 gates came in besides the four flops, the two pass registers were
+mended by a few gates each, and 53 cells went.
 
 Every clock tree cell is held (dont_touch) while the netlist changes and the dead gates are swept.
 The four new flops take the clock leaf, scan enable and chain place of the nearest flop behind the

@@ -13,17 +13,10 @@ slice's with the top's regions, layers and repair settings. It ran on four threa
 The equivalence checker's list of changed points is much longer than the change. Once the 18 flops are
 gone, names no longer pair every register, and the checker pairs the rest by behaviour, partly wrongly
 (``w_ready`` against ``u_front.load_s0``, for one). Every register that it lists as failing, unpaired
-or merged is taken as changed, 129 in all. That costs nothing in the result, because the router finds
-the copied cones of the unchanged ones already in the database:
-
-.. code-block:: text
-
-   eco_points: 0 new, 18 removed, 129 changed registers, 3 ports
-   cones copied into the trial: 818 cells and nets
-   [INFO ECO-0020] Of 19440 inputs of registers, blocks and output ports 12 get another signal. 6 gates of
-       the new netlist come, 0 signals are mended by a few gates, 3 inputs of gates move.
-   [INFO ECO-0022] Registers, blocks and cells that pair by name: 0 come, 18 go, ...
-   [INFO ECO-0023] Of 29895 cells 76 go and 6 come; 14 pins of cells that stay change nets; 93 nets have other pins.
+or merged is taken as changed, 129 in all, with three output ports (``w_ready`` and two bits of
+``hrdata``). That costs nothing in the result, because the router finds the copied cones of the
+unchanged ones already in the database. Of the 818 cells and nets copied into the trial, 6 gates
+came in, and 76 cells went, the 18 flops among them (``tools/log_excerpts.rst``).
 
 Clock tree
 ----------
