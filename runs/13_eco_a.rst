@@ -35,7 +35,7 @@ register, and joins it where the old cone ended. Hold and repair buffers in fron
 in front of it. The trial's netlist is written out and the trial taken back, so every cell outside
 those cones is the start's own. The router's command (``take_eco_netlist`` in ``tools/``) then finds
 most of the copied cones already in the database and brings in only the rest. Of the 986 cells and
-nets copied into the trial, 76 gates came in besides the four flops, the two pass registers were
+nets copied into the trial, 76 gates came in besides the four flops, two signals were
 mended by a few gates each, and 53 cells went.
 
 Every clock tree cell is held (dont_touch) while the netlist changes and the dead gates are swept.
