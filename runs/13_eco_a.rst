@@ -99,9 +99,24 @@ second try that the stage makes after a DRT-1231 stop was not needed and has not
 LEF of the ECO slice equals revision A's.
 
 ``make revb-slice-equiv`` proves the ECO netlist equal to the patched synthesized netlist, register by
-register from the first frame, and to the patched RTL, both with ``scan_en`` held at 0. Sign-off's
-``equiv``, ``frozen``, ``slack`` and ``electrical`` pass on ``signoff/scu_slice_revb.toml`` with a
-provisional copy of the revision B design file. The whole sign-off run of the slice has not been made
-yet. ``make revb-equiv-bad`` and ``make revb-eco-checks-bad`` show the proofs and the stage's own checks
+register from the first frame, and to the patched RTL, both with ``scan_en`` held at 0.
+
+A whole sign-off run of ``signoff/scu_slice_revb.toml``, with a provisional copy of the revision B
+design file that points at the patched RTL and an unpatched copy of the testbench, took 12 minutes 45
+seconds. Every layout, timing, logic and deck check passes: equiv, rtl, frozen, slack, electrical,
+clocks, placement, routing, grid, DRC, LVS, power (17.1 mW) and IR drop (0.31%), and the goals (die
+area 10,420 um2, 101 cells added or moved). It ends in SIGNOFF FAIL because the testbench is still
+revision A's. Seven of its eight runs fail on the patched RTL as expected, on ``w_ready`` rising before
+the end-of-batch transfer and on ``CONTROL[1]`` reading back 1, and with them bench, coverage,
+mutants and the gate-level runs fail. ``record`` fails too, as ``runs/signoff.csv`` has no row for
+revision B yet:
+
+.. code-block:: text
+
+   fail run/test=registers,seed=1: BENCH FAIL, after: ERROR cycle 37162: read of 340 gives 00000002, expected 00000000 (mask ffffffff)
+   fail run/test=short_batches,seed=1: BENCH FAIL, after: ERROR cycle 4031: w_ready high while batch 0 still holds the other bank
+   SIGNOFF FAIL scu_slice_revb (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, record; not applicable: antenna, rebuilt, levels, faults
+
+``make revb-equiv-bad`` and ``make revb-eco-checks-bad`` show the proofs and the stage's own checks
 (chains, clock tree, grid, cell limit) failing on spoiled inputs. The layouts were made on four threads,
 not the eight of revision A's runs, and a run on eight may route differently.
