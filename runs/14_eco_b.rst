@@ -75,7 +75,11 @@ stage compares every strap of both grids with the start's.
 
 ``make revb-top-equiv`` proves the ECO netlist equal to the patched synthesized netlist, register by
 register, and to the patched RTL with the slices as boxes, with ``scan_en`` held at 0 and the checker's
-guard against new pulses off, since the top has two clocks. Sign-off's ``lock``, ``design``, ``equiv``,
-``frozen``, ``slack`` and ``electrical`` pass on ``signoff/scu_top_revb.toml`` with a provisional copy of
-the revision B design file. The whole sign-off run of the top has not been made yet, and neither have
-flat timing and the other own checks on revision B.
+guard against new pulses off, since the top has two clocks. On ``signoff/scu_top_revb.toml``, with a provisional copy of the revision B design file, sign-off's
+lock, design, equiv, rtl, frozen, slack, electrical, clocks, structure, crossings, placement, routing,
+grid, macros, corners, parasitics, constrained, sdc and exceptions pass in partial runs. The branch of
+seven clock buffers that drives nothing passes structure and clocks. The whole sign-off run of the top
+has not been made: bench, coverage, mutants, gate-level runs, power, IR drop, DRC, LVS, levels and
+the goals are still unchecked. The top's levels check also needs a whole pass of the ECO slice, which
+fails on revision A's testbench (run 13). Flat timing and the other own checks have not been run on
+revision B either.
