@@ -13,17 +13,10 @@ slice's with the top's regions, layers and repair settings. It ran on four threa
 The equivalence checker's list of changed points is much longer than the change. Once the 18 flops are
 gone, names no longer pair every register, and the checker pairs the rest by behaviour, partly wrongly
 (``w_ready`` against ``u_front.load_s0``, for one). Every register that it lists as failing, unpaired
-or merged is taken as changed, 129 in all. That costs nothing in the result, because the router finds
-the copied cones of the unchanged ones already in the database:
-
-.. code-block:: text
-
-   eco_points: 0 new, 18 removed, 129 changed registers, 3 ports
-   cones copied into the trial: 818 cells and nets
-   [INFO ECO-0020] Of 19440 inputs of registers, blocks and output ports 12 get another signal. 6 gates of
-       the new netlist come, 0 signals are mended by a few gates, 3 inputs of gates move.
-   [INFO ECO-0022] Registers, blocks and cells that pair by name: 0 come, 18 go, ...
-   [INFO ECO-0023] Of 29895 cells 76 go and 6 come; 14 pins of cells that stay change nets; 93 nets have other pins.
+or merged is taken as changed, 129 in all, with three output ports (``w_ready`` and two bits of
+``hrdata``). That costs nothing in the result, because the router finds the copied cones of the
+unchanged ones already in the database. Of the 818 cells and nets copied into the trial, 6 gates
+came in, and 76 cells went, the 18 flops among them (``tools/log_excerpts.rst``).
 
 Clock tree
 ----------
@@ -82,7 +75,11 @@ stage compares every strap of both grids with the start's.
 
 ``make revb-top-equiv`` proves the ECO netlist equal to the patched synthesized netlist, register by
 register, and to the patched RTL with the slices as boxes, with ``scan_en`` held at 0 and the checker's
-guard against new pulses off, since the top has two clocks. Sign-off's ``lock``, ``design``, ``equiv``,
-``frozen``, ``slack`` and ``electrical`` pass on ``signoff/scu_top_revb.toml`` with a provisional copy of
-the revision B design file. The whole sign-off run of the top has not been made yet, and neither have
-flat timing and the other own checks on revision B.
+guard against new pulses off, since the top has two clocks. On ``signoff/scu_top_revb.toml``, with a provisional copy of the revision B design file, sign-off's
+lock, design, equiv, rtl, frozen, slack, electrical, clocks, structure, crossings, placement, routing,
+grid, macros, corners, parasitics, constrained, sdc and exceptions pass in partial runs. The branch of
+seven clock buffers that drives nothing passes structure and clocks. The whole sign-off run of the top
+has not been made: bench, coverage, mutants, gate-level runs, power, IR drop, DRC, LVS, levels and
+the goals are still unchecked. The top's levels check also needs a whole pass of the ECO slice, which
+fails on revision A's testbench (run 13). Flat timing and the other own checks have not been run on
+revision B either.
