@@ -148,3 +148,13 @@ The RTL is frozen at commit 5bd77b5 (run 09). A later change to ``rtl/`` needs a
      - 0
      - 87,149
      - ef912c4
+   * - 15
+     - both
+     - make signoff from a clean checkout: SIGNOFF PASS at both levels with the outline goals, own checks pass
+     - +17.7 slice, +21.1 top
+     - 0
+     - +11.9 slice, +3.5 top
+     - slice 0, top 2
+     - 0
+     - as runs 09 and 14
+     - ef912c4
