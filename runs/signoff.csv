@@ -30,3 +30,22 @@ scu_top,setup_slack_ns,0.011061
 scu_top,synth_cells,15893
 scu_top,timed_endpoints,22050
 scu_top,wire_length_um,350534
+scu_top_revb,bench_rep_per_cycle,1.987
+scu_top_revb,bench_tris_per_cycle,2
+scu_top_revb,bench_vis_latency_cycles,11
+scu_top_revb,bench_withheld_tris_per_cycle,1.896
+scu_top_revb,bench_withheld_tris_per_cycle_end_of_batch_release,1.397
+scu_top_revb,cell_area_um2,3584.3
+scu_top_revb,core_area_um2,108269
+scu_top_revb,die_area_um2,108703
+scu_top_revb,eco_cells_added_or_moved,6
+scu_top_revb,excepted_endpoints,472
+scu_top_revb,exceptions,10
+scu_top_revb,hold_slack_ns,0.003494
+scu_top_revb,max_delays_ns,0.909
+scu_top_revb,period_ns,0.909
+scu_top_revb,power_mw,152.369
+scu_top_revb,setup_slack_ns,0.019274
+scu_top_revb,synth_cells,15920
+scu_top_revb,timed_endpoints,21978
+scu_top_revb,wire_length_um,349386
