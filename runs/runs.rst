@@ -128,3 +128,13 @@ The RTL is frozen at commit 5bd77b5 (run 09). A later change to ``rtl/`` needs a
      - 0
      - as runs 09 and 10
      - c619a3b
+   * - 12
+     - both
+     - mutant check on the RTL: slice 29 of 30 and 20 of 20, top 28 of 30 and 18 of 20; the five survivors' own proofs undecided
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 980dffc
