@@ -138,6 +138,16 @@ The RTL is frozen at commit 5bd77b5 (run 09). A later change to ``rtl/`` needs a
      - -
      - as runs 09 and 10
      - d6caf63
+   * - 13
+     - both
+     - mutant check on the RTL: slice 29 of 30 and 20 of 20, top 28 of 30 and 18 of 20; the five survivors' own proofs undecided
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 980dffc
    * - 14
      - top
      - GDS on run 10's placement and clock tree, far scan port buffers moved before global route, repairs with 25 and 20 ps of margin (flow's extraction); three placements tried first (a to c)
