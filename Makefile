@@ -49,13 +49,34 @@ ci:
 ci-checks:
 	bash scripts/ci_checks.sh
 
-# Both levels of both revisions from RTL to GDS, ECOs included, a whole sign-off run of each, slices
-# first, and the project's own checks on revision A's final layouts and sign-off reports
+# Both levels of both revisions from RTL to GDS, ECOs included, each ECO netlist proved equal to
+# its patched RTL's netlist, a whole sign-off run of each, slices first, and the project's own
+# checks on the final layouts and sign-off reports of both revisions
 OWN_CHECKS = check-slvt check-outline check-ir-sum check-flat-timing check-clock-tree check-scan-shift check-xprop
 
 signoff: slice-final top-final revb-slice-final revb-top-final
+	$(MAKE) --no-print-directory revb-slice-equiv revb-top-equiv
 	signoff run signoff/scu_slice.toml
 	signoff run signoff/scu_top.toml
 	signoff run signoff/scu_slice_revb.toml
 	signoff run signoff/scu_top_revb.toml
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+	status=0; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory revb-checks || status=1; \
+	exit $$status
+
+# The own checks on revision B: its ECO layouts, its sign-off reports and the patched RTL, into
+# folders of their own
+REVB_CHECKS_ENV = CHECKS=$(BUILD)/checks_revb SIM_CHECKS=$(BUILD)/simchecks_revb SIM_CELLS=$(BUILD)/simchecks/cells \
+    SLVT_SLICE_DB=$(REVB_SLICE)/final.odb SLVT_TOP_DB=$(REVB_TOP)/final.odb \
+    OUTLINE_SLICE_DB=$(REVB_SLICE)/final.odb OUTLINE_SLICE_DEF=$(REVB_SLICE)/final.def OUTLINE_TOP_DB=$(REVB_TOP)/final.odb \
+    IR_SLICE_REPORT=$(BUILD)/signoff/scu_slice_revb/report.json IR_TOP_REPORT=$(BUILD)/signoff/scu_top_revb/report.json \
+    FLAT_TOP_NETLIST=$(REVB_TOP)/final.v FLAT_SLICE_NETLIST=$(REVB_SLICE)/final.v \
+    FLAT_TOP_SPEF=$(REVB_TOP)/final.spef FLAT_SLICE_SPEF=$(REVB_SLICE)/final.spef \
+    SLICE_NETLIST=$(REVB_SLICE)/final.v SLICE_CHAIN_LIST=$(REVB_SLICE)/scan_chains.txt \
+    TOP_NETLIST=$(REVB_TOP)/final.v TOP_CHAIN_LIST=$(REVB_TOP)/scan_chains.txt \
+    SIM_CHECK_RTL="$(REVB_RTL_FILES)"
+
+.PHONY: revb-checks
+revb-checks: $(REVB_SLICE)/scan_chains.txt $(REVB_TOP)/scan_chains.txt $(REVB)/patched.done
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(REVB_CHECKS_ENV)

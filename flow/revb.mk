@@ -92,3 +92,14 @@ revb-eco-checks-bad: $(REVB_SLICE)/final.odb
 	    grep -q "FLOW FAIL: .*$${fault#*:}" $$log || { tail -3 $$log; echo "the ECO checks missed $${fault%%:*}"; exit 1; }; \
 	    echo "the ECO checks reject $${fault%%:*} as expected"; \
 	done
+
+# Scan chain lists of the ECO databases for the scan shift check, traced from the scan ports
+$(REVB_SLICE)/scan_chains.txt: $(REVB_SLICE)/final.odb flow/eco/chain_list.tcl
+	DB=$< CHAIN_LIST=$@ $(PNR_RUN) flow/eco/chain_list.tcl > $(REVB_SLICE)/logs/chain_list.log 2>&1 \
+	    || { rm -f $@; tail -20 $(REVB_SLICE)/logs/chain_list.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(REVB_SLICE)/logs/chain_list.log
+
+$(REVB_TOP)/scan_chains.txt: $(REVB_TOP)/final.odb flow/eco/chain_list.tcl
+	DB=$< CHAIN_LIST=$@ $(PNR_RUN) flow/eco/chain_list.tcl > $(REVB_TOP)/logs/chain_list.log 2>&1 \
+	    || { rm -f $@; tail -20 $(REVB_TOP)/logs/chain_list.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(REVB_TOP)/logs/chain_list.log
