@@ -21,6 +21,8 @@ include $(sort $(wildcard scripts/*.mk))
 # Revision B's ECOs on the routed databases
 include flow/revb.mk
 
+include flow/handoff.mk
+
 .PHONY: help ci ci-checks signoff signoff-early signoff-function
 
 help:
@@ -30,6 +32,7 @@ help:
 	@echo "make model            protocol model checks (outside CI)"
 	@echo "make slice-place      slice through global placement"
 	@echo "make top-groute       top through global route"
+	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF, SDC and databases of both revisions"
 	@echo "make signoff-early    sign-off's constraint checks at both levels"
 	@echo "make signoff          both levels to GDS, a whole sign-off run of each, and the own checks"
 	@echo "make ci               what CI runs"
