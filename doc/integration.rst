@@ -46,3 +46,81 @@ Software
 --------
 
 Registers change only at an apply point. Software writes the programmed sets of the slices, ``FINER_ENABLE`` of slice c equal to bit c - 1 of ``ENABLE``, and ``ENABLE`` itself, then writes 1 to ``APPLY`` and polls it until it reads 0 before the next set is written.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of both levels of both revisions, builds whatever stage of either revision is missing first, and puts one folder per level under ``build/handoff/reva/`` and ``build/handoff/revb/`` (``scu_slice/`` and ``scu_top/``). Every file is named after its level, for example ``build/handoff/revb/scu_top/scu_top_ff.lib``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - use
+   * - GDS
+     - ``LEVEL.gds``
+     - merge into the parent's layout (the top's GDS holds the slices' own layouts)
+   * - abstract LEF
+     - ``LEVEL.lef``
+     - placement and routing of the block at the parent
+   * - Liberty per corner
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - the parent's timing with the block as one cell
+   * - netlist
+     - ``LEVEL.v``
+     - gate-level simulation and equivalence checks
+   * - SPEF per corner
+     - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - the parent's flat timing with the block's netlist
+   * - SDC per mode
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the block's own constraints in functional and scan shift mode
+   * - routed database
+     - ``LEVEL.odb``, ``LEVEL.def``
+     - ECOs on the routed block
+
+Each corner's Liberty model and SPEF come from a session of their own with only that corner's cell libraries loaded, because a session with several corners gives every model the slow corner's clock-to-output. The top's model at each corner is timed with the slice's model of the same corner and revision. The models are timed from the functional SDC without its ``set_driving_cell`` line, so that no input driver is counted into the arcs. Note that a timing model leaves out path exceptions that name ``-to`` or ``-through`` points, so the top's arcs between geo_clk and fab_clk are modelled without the 909 ps bounds of the register bridge and may read tighter than the block's own timing. The mode SDCs take their port budgets from the block's mean clock arrival through the sign-off helper that they source, so the parent must load that helper with them.
+
+The PDK has one set of extraction rules, so the three SPEF files of a level hold the same extraction, and the corners differ in the Liberty models alone. The files are not byte for byte equal, though. In the hand-off run at commit 5a047ee, every net's total capacitance was the same in the three files and the same as in the final stage's SPEF, while up to 252 of the 1.1 to 1.7 million lines of a file came out with other node numbers or a different last digit between the sessions.
+
+The corners can be told apart by their clock-to-output. At the smallest input slew and load, the late arcs of revision A's top read as follows in the same run (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - SS
+     - TT
+     - FF
+   * - ``w_ready``
+     - 810.0
+     - 572.2
+     - 436.5
+   * - ``e_vis[0]``
+     - 726.9
+     - 508.1
+     - 384.5
+   * - ``hreadyout``
+     - 477.5
+     - 325.1
+     - 237.6
+   * - slice ``ps_pass[0]``
+     - 428.5
+     - 296.8
+     - 223.3
+
+These figures include the geo_clk insertion delay inside the block, which the port budgets count from.
+
+The top's LEF has a pin for every port of its netlist (783, with VDD and VSS besides), and the slice's for every port of its own (392). The top's abstract blocks each layer that the top uses over the whole outline, the pins included. Unlike the slice's abstract it has no slots cut around its pins yet, so a parent's router can count a wire that reaches an M4 or M5 pin as touching the blockage.
+
+``build/handoff/MANIFEST.txt`` lists one line per file: revision, level, view, size in bytes, SHA-256 and path. ``make handoff`` fails and writes no manifest when any of the 52 files is missing or empty. ``make handoff-check-bad`` runs the same check on a copy with ``revb/scu_top/scu_top_ff.lib`` removed, and succeeds only when the check fails and names that file.
+
+Revision B views
+~~~~~~~~~~~~~~~~
+
+Revision B changes no port and no pin, so the parent can take its views in place of revision A's without other changes. In the hand-off run both LEF files of each level were identical between the revisions, and the Liberty models had the same pins, directions and arcs, with other delays and checks. What is seen at the ports and registers differs as follows (see `Interface`, section Revision B):
+
+- ``CONTROL`` [1] (``CONSERVATIVE``) and ``ACTIVE_CONTROL`` [1] are new in each slice. At 0 the cascade judges every lane as in revision A.
+- ``STATUS`` [3:0] shows a bank as free while its batch may still be sending, [5:4] can read 2, and [9:8] is 1 only in the cycle before the bank becomes free.
+- ``w_ready`` rises earlier after a stall, because a bank is freed once every replayed cascade has read its last word instead of when the end-of-batch transfer leaves. Beats after a stall are taken, and their outputs appear, earlier than in revision A.
