@@ -31,7 +31,7 @@ $(1)/views.sdc: $(TOP_SDC)
 $(1)/abstract.hash: $(1)/final.odb $(1)/views.sdc content-always
 	$$(call content_stamp,$$@,$(1)/final.odb $(1)/views.sdc $(2)/scu_slice.lef \
 	    $(foreach corner,$(VIEW_CORNERS),$(2)/scu_slice_$(corner).lib) $(FLOW_COMMON) flow/scu_top/setup.tcl \
-	    flow/scu_top/corners.tcl flow/scu_top/abstract.tcl,$(VIEW_SETTINGS) $(TOP_VTS))
+	    flow/scu_top/corners.tcl flow/scu_top/abstract.tcl flow/scu_top/pin_slots.tcl,$(VIEW_SETTINGS) $(TOP_VTS))
 
 $(1)/scu_top.lef $(foreach corner,$(VIEW_CORNERS),$(1)/scu_top_$(corner).lib $(1)/scu_top_$(corner).spef) &: $(1)/abstract.hash
 	for corner in SS TT FF; do \

@@ -26,5 +26,8 @@ read_spef $build_dir/scu_top_$suffix.spef
 # Abstract and timing model
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/scu_top.lef
+    source flow/scu_top/pin_slots.tcl
+    open_edge_slots $build_dir/scu_top.lef M4 0.072
+    open_edge_slots $build_dir/scu_top.lef M5 0.072
 }
 write_timing_model -library_name scu_top_$suffix $build_dir/scu_top_$suffix.lib
