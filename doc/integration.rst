@@ -112,7 +112,7 @@ The corners can be told apart by their clock-to-output. At the smallest input sl
 
 These figures include the geo_clk insertion delay inside the block, which the port budgets count from.
 
-The top's LEF has a pin for every port of its netlist (783, with VDD and VSS besides), and the slice's for every port of its own (392). The top's abstract blocks each layer that the top uses over the whole outline, the pins included. Unlike the slice's abstract it has no slots cut around its pins yet, so a parent's router can count a wire that reaches an M4 or M5 pin as touching the blockage.
+The top's LEF has a pin for every port of its netlist (783, with VDD and VSS besides), and the slice's for every port of its own (392). Each abstract blocks every layer that its level uses over the whole outline, except for slots around the pins. The slice's are on M5 along its pin edge. The top's are on M4 along the west and east edges (653 pins) and on M5 along the south edge (130 pins), each cut back to the pins' depth and opened by 72 nm on both sides of a pin, so that a wire onto a pin keeps the layer's spacing to the blockage. The top's slots have been read back by the router (hand-off run at commit 07c9518) but not yet routed to from a parent.
 
 ``build/handoff/MANIFEST.txt`` lists one line per file: revision, level, view, size in bytes, SHA-256 and path. ``make handoff`` fails and writes no manifest when any of the 52 files is missing or empty. ``make handoff-check-bad`` runs the same check on a copy with ``revb/scu_top/scu_top_ff.lib`` removed, and succeeds only when the check fails and names that file.
 
