@@ -103,7 +103,7 @@
      return failures;
 --- tb/scu_tb.sv
 +++ tb/scu_tb.sv
-@@ -135,6 +135,7 @@
+@@ -143,6 +143,7 @@
  
    // Run settings
    string  test = "workload";
@@ -111,16 +111,16 @@
    int     seed = 1;
    real    period_ns = 0.909;
    int     geo_high_ps = 454;
-@@ -151,6 +152,8 @@
-   int     outside_until = 0;
+@@ -160,6 +161,8 @@
    bit     close_by_count = 1'b0;
    bit     stop_stream = 1'b0;
+   int     empty_position = -1;
 +  bit     end_release_only = 1'b0;
 +  bit     stream_done = 1'b0;
  
    // Clocks: fab_clk starts at an odd offset so that the two clocks drift through every phase.
    initial begin
-@@ -334,8 +337,26 @@
+@@ -343,8 +346,26 @@
    endtask
  
    // Beat driver: batches of the given lengths back to back. The batch position comes from
@@ -148,7 +148,7 @@
      int           length;
      int           position;
      bit           presented;
-@@ -384,6 +405,9 @@
+@@ -395,6 +416,9 @@
          w_valid = 1'b0;
        if (position == 0 && hold_first)
          w_valid = 1'b0;
@@ -158,7 +158,7 @@
        presented    = w_valid;
        taken_before = sb.beats_taken;
      end
-@@ -528,6 +552,15 @@
+@@ -539,6 +563,15 @@
      status_checks++;
      reg_read(A_STATUS, data);
      full_banks = int'(data[1:0] == 2'd2) + int'(data[3:2] == 2'd2);
@@ -174,7 +174,7 @@
      if (data[7] !== 1'b0 || data[1:0] < 2 || data[3:2] < 2 || data[5:4] > 2'd1 || data[6] !== 1'b1 ||
          int'(data[5:4]) != full_banks || data[8] !== (data[1:0] == 2'd3) || data[9] !== (data[3:2] == 2'd3) ||
          int'(data[21:16]) != rx.held)
-@@ -596,8 +629,13 @@
+@@ -607,8 +640,13 @@
          error($sformatf("%0d credits left after 300 cycles of a dense replay", rx.held));
        states[bank]     = 2'd3;
        states[1 - bank] = 2'd0;
@@ -190,8 +190,8 @@
        rx.withhold = 1'b0;
        wait_idle(20000);
        reg_check(A_STATUS);
-@@ -1210,6 +1248,453 @@
-       error("no credit offered during a geo_clk reset");
+@@ -1232,6 +1270,453 @@
+     run_batches(lengths, SCENE_CASCADES, 2000);
    endtask
  
 +  // Conservative small test
@@ -644,7 +644,7 @@
    // End of a run
  
    task automatic finish_run();
-@@ -1219,9 +1704,12 @@
+@@ -1241,9 +1726,12 @@
        error($sformatf("run ends with %0d beats and %0d batches outstanding", sb.beats.size(), sb.batches.size()));
      note($sformatf("%0d beats, %0d batches, %0d survivors sent, %0d geo_clk cycles",
                     sb.beats_taken, sb.batches_closed, sb.survivors_sent, run_cycles));
@@ -658,7 +658,7 @@
      if (sb.timed_batches > 0) begin
        note($sformatf("replay time of %0d batches within the bound, least slack %0d cycles (batch %0d), %0d batches short of credit not timed",
                       sb.timed_batches, sb.least_slack, sb.least_slack_batch, sb.untimed_batches));
-@@ -1241,11 +1729,14 @@
+@@ -1263,11 +1751,14 @@
    initial begin
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", seed));
@@ -675,10 +675,10 @@
        cycle_limit = 120000;
  
      power_up();
-@@ -1258,6 +1749,10 @@
-       "special_values":    test_special_values();
+@@ -1281,6 +1772,10 @@
        "registers":         test_registers();
        "resets":            test_resets();
+       "empty_beat":        test_empty_beat();
 +      "conservative":      test_conservative();
 +      "conservative_workload": test_conservative_workload();
 +      "early_release":     test_early_release();

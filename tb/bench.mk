@@ -42,3 +42,15 @@ bench: $(BENCH_BUILD)/obj/V$(BENCH_TOP)
 	  printf '%-20s %-5s %6.1f s  %s\n' $$test $$verdict $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; \
 	exit $$failed
+
+# The bad input offers one beat with w_tri_en 00, and the run must fail on the west-input assertion.
+.PHONY: bench-tri-en-bad
+bench-tri-en-bad: $(BENCH_BUILD)/obj/V$(BENCH_TOP) tests/cases/bench_tri_en_bad.args
+	@log=$(BENCH_BUILD)/tri_en_bad.log; \
+	$(BENCH_BUILD)/obj/V$(BENCH_TOP) $$(cat tests/cases/bench_tri_en_bad.args) +seed=$(BENCH_SEED) \
+	  +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && $(call bench_verdict,$$log); then echo "bench-tri-en-bad: the run passed"; exit 1; fi; \
+	if ! grep -q 'w_valid high with w_tri_en 00 at the west input' $$log; then \
+	  echo "bench-tri-en-bad: the run failed without the west-input assertion"; tail -n 5 $$log; exit 1; fi; \
+	echo "bench-tri-en-bad: the west-input assertion flags the beat with no lane, as it must"

@@ -133,6 +133,14 @@ module scu_tb;
     .credit_short (credit_short)
   );
 
+  // Every offered beat carries a lane
+  // The slice loads its active set and tags the first and last beats of a batch only on a beat
+  // with a lane present, so a beat with w_tri_en 00 can lose an apply or the last word.
+  always @(posedge geo_clk)
+    if (w_valid === 1'b1)
+      assert (w_tri_en !== 2'b00)
+        else error($sformatf("w_valid high with w_tri_en %b at the west input", w_tri_en));
+
   // Run settings
   string  test = "workload";
   int     seed = 1;
@@ -151,6 +159,7 @@ module scu_tb;
   int     outside_until = 0;
   bit     close_by_count = 1'b0;
   bit     stop_stream = 1'b0;
+  int     empty_position = -1;
 
   // Clocks: fab_clk starts at an odd offset so that the two clocks drift through every phase.
   initial begin
@@ -374,6 +383,8 @@ module scu_tb;
           else
             pos[287:0] = {9{32'h7fc0_0000 ^ 32'($urandom_range(255))}};
         end
+        if (position == empty_position)
+          w_tri_en = 2'b00;
         w_pos  = pos;
         closes = position == length - 1;
         w_last = closes && !(close_by_count && length == BATCH_BEATS);
@@ -1210,6 +1221,17 @@ module scu_tb;
       error("no credit offered during a geo_clk reset");
   endtask
 
+  // Bad input for the west-input assertion: the third beat of a batch offered with no lane
+  task automatic test_empty_beat();
+    int lengths[$];
+
+    program_nested(8'hff);
+    request_apply();
+    empty_position = 2;
+    lengths = '{4};
+    run_batches(lengths, SCENE_CASCADES, 2000);
+  endtask
+
   // End of a run
 
   task automatic finish_run();
@@ -1258,6 +1280,7 @@ module scu_tb;
       "special_values":    test_special_values();
       "registers":         test_registers();
       "resets":            test_resets();
+      "empty_beat":        test_empty_beat();
       default:             error($sformatf("unknown test %s", test));
     endcase
     finish_run();
