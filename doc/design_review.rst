@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of the cull unit was reviewed before design work by working concrete cases through it. A second reading of the plan added the cases SR-1 to SR-4, and the narrower register bus and the midpoint registers' move into a column gap, both from the layout's first full pass, were worked through in the same way (RB-1 to RB-3, FP-1 and FP-2). Each row gives the failing case, the fix that is now in the specification, and the test or run that covers it. Test names are the testbench's runs (``+test=NAME``) and the protocol models run by ``make model``.
+The plan of the cull unit was reviewed before design work by working concrete cases through it. A second reading of the plan added the cases SR-1 to SR-4, and the narrower register bus and the midpoint registers' move into a column gap, both from the layout's first full pass, were worked through in the same way (RB-1 to RB-3, FP-1 and FP-2). Revision B's two changes, the conservative small test in the slice and the early bank release at the top, were read against the requirements and the specification, and the cases EB-1 to EB-4 came from that reading. Each row gives the failing case, the fix that is now in the specification or the interface, and the test or run that covers it. Test names are the testbench's runs (``+test=NAME``) and the protocol models run by ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +112,26 @@ The plan of the cull unit was reviewed before design work by working concrete ca
      - A register is written a byte at a time, so between the beats of a write the programmed set holds a mix of old and new bytes.
      - The programmed set reaches the datapath only at an apply point, and the apply is a later access to the top registers, which the bridge starts only after the last beat, so no beat is ever judged with a partly written set.
      - ``apply_midstream``
+   * - EB-1
+     - low
+     - The specification said that the conservative test is built as the widened box, not as a switch, while the slice clears the small result. The two differ only for a texel box with tmin > tmax. With origin 0, scale 0x010000, an open region and x box [6, 1] quarter texels at the slice ports, the widened box [4, 3] holds no centre, so the lane is small and ``ps_pass`` is 0, but the slice passes it. No box that the top forms has tmin > tmax, so no output of the top differs.
+     - The specification (Revision B, Conservative small test) describes the clearing term, says that it equals the widening for every tmin <= tmax, and states that a simulation check in the slice fails any box with tmin > tmax.
+     - text only for the case itself, which was worked by hand and not simulated at the slice. The slice's check on tmin <= tmax is compiled into every run of ``make revb-bench``.
+   * - EB-2
+     - low
+     - Revision A ignores bits [31:1] of a ``CONTROL`` write, so software may write 0xFFFFFFFF there. Revision B takes bit 1, so the same write reads back 0x3 instead of 0x1 and turns the conservative test on at the next apply. The revision A testbench's ``registers`` run, which writes random words, fails four ``CONTROL`` read-backs on revision B.
+     - The interface (Slice registers) requires software to write 0 to the bits of ``CONTROL`` that it does not use, and its Revision B section lists this as the one promise of revision A that revision B breaks. The specification's Revision B section says the same.
+     - ``registers`` in ``make revb-bench``. The revision B testbench patch masks the expected ``CONTROL`` read-back with ``control_bits()`` (bits [1:0] in revision B, bit 0 with ``+revision=a``). The write rule itself is text only, since no test sees what software writes.
+   * - EB-3
+     - low
+     - The interface said that with ``CONSERVATIVE`` at 0 revision B gives revision A's outputs and that only the rise of ``w_ready`` after a stall differs. The earlier rise moves every later beat. In the specification's example the third batch's first beat is taken at edge 18 instead of 19, so its ``e_vis`` and replay come a cycle earlier, and with every credit held revision B takes beats of later batches that revision A takes only after credit returns. ``STATUS`` [3:0], [5:4] and [9:8] differ as well.
+     - The interface (Revision B) says that the visibility vectors and replayed survivors and their order are those of revision A, while the edge at which ``w_ready`` rises, the cycles of every later beat and output, and the listed ``STATUS`` fields can differ.
+     - the eight revision A runs and ``early_release`` in ``make revb-bench``. Their scoreboard checks every visibility vector and replayed survivor against the reference model under the early release, and ``early_release`` takes later batches while credit is held back.
+   * - EB-4
+     - medium if ``w_tri_en`` = 00 can occur, else none
+     - A revision A gap that the conservative test inherits, since ``CONSERVATIVE`` is applied like ``FINER_ENABLE``. The top takes an apply and closes a batch on any beat, but a slice loads its active set and writes its bitmask only on a beat with a lane present. After ``CONTROL`` = 2 in slice 0, ``ENABLE`` = 3 and ``APPLY``, a first beat with ``w_tri_en`` = 00 leaves ``APPLY`` at 0 and ``ACTIVE_ENABLE`` at 3 but slice 0's ``ACTIVE_CONTROL`` at 0, so the next small triangle is culled. A closing beat with no lane leaves the batch's last word unwritten, and the replay sends that word from the previous batch of the bank. A mutant run found the same gap (a closing beat with no lane leaves the last word unwritten).
+     - The interface (West triangle input) forbids ``w_tri_en`` = 00 while ``w_valid`` is 1 and gives the reason. The slice is frozen and is not changed. A later stepping could make the slice's load and its first and last tags independent of the lane bits.
+     - the testbench's west-input assertion in every bench run of both revisions, and ``make bench-tri-en-bad`` (run ``empty_beat``), which succeeds only when that assertion fails on a beat with no lane. The two cases themselves are not run in the repository's testbench.
    * - FP-1
      - high
      - With the midpoint registers placed in the corridor, their region reached 4 um into the front of the third column, where the far box bus meets its first pins, so half of those bits crossed that stretch twice and the corridor's busiest point carried about 580 nets, which the router could not finish.

@@ -48,7 +48,7 @@ West triangle input
    * - ``w_tri_en``
      - in
      - 2
-     - lanes present, bit l for lane l (the assembler sends 01 or 11)
+     - lanes present, bit l for lane l; never 00 while ``w_valid`` is 1 (the assembler sends 01 or 11)
    * - ``w_last``
      - in
      - 1
@@ -59,6 +59,8 @@ West triangle input
      - FP32 coordinate of lane l, vertex v, axis a (x, y, z) at bits [(l*9 + v*3 + a)*32 +: 32]
 
 A beat is taken at a rising edge where ``w_valid`` and ``w_ready`` are both 1. The two lanes of the k-th beat of a batch carry batch indices 2k and 2k+1. Each ``w_tri_en`` bit is honoured alone, so a lane that is absent never passes, is never replayed and has its visibility bits and valid bit at 0, while the beat still takes its two indices. A batch closes on a beat with ``w_last`` or on its 8,192nd beat, whichever comes first, and the next beat starts a new batch at index 0.
+
+A beat must carry at least one lane, so ``w_tri_en`` must not be 00 while ``w_valid`` is 1. The top takes an apply and closes a batch on any beat, but each slice loads its active set and marks the first and last beats of a batch only on a beat with a lane present. A beat with no lane that is the first after an apply therefore leaves the slices on their old sets while ``APPLY`` reads 0, and one that closes a batch leaves the batch's last bitmask word unwritten, so the replay sends whatever that word held from an older batch of the same bank. The testbench flags every beat offered with ``w_tri_en`` at 00.
 
 The top's logic acts on a registered copy of ``geo_rst_n``, so it enters and leaves reset one edge after the pin. ``w_ready`` is 0 from the second edge at which ``geo_rst_n`` is low and rises at the second edge at which it is high again. It falls only when a beat closes the filling bank while the other bank is not free, and rises again two edges after the one at which that bank's end-of-batch transfer is sent. It never depends combinationally on ``w_valid``. ``w_valid`` may fall without a transfer (the block needs no hold of an offered beat).
 
@@ -253,7 +255,7 @@ Each slice c holds a programmed set, written by software, and an active set, whi
    * - 0x10
      - ``CONTROL``
      - RW
-     - [0] ``FINER_ENABLE``: cascade c - 1 is enabled and excludes; other bits read 0. Revision B adds [1] ``CONSERVATIVE`` (section Revision B)
+     - [0] ``FINER_ENABLE``: cascade c - 1 is enabled and excludes; other bits read 0 and must be written 0. Revision B adds [1] ``CONSERVATIVE`` (section Revision B)
    * - 0x20 to 0x30
      - ``ACTIVE_*``
      - RO
@@ -263,7 +265,7 @@ Each slice c holds a programmed set, written by software, and an active set, whi
      - RO
      - [0] replay reader busy, [1] bank 0 has a non-empty word, [2] bank 1 has a non-empty word
 
-Writes take bits [23:0] (bit 0 for ``CONTROL``) and ignore the rest. Coordinate-format fields read back sign-extended to 32 bits and scales zero-extended. A write to a read-only register answers OKAY and changes nothing. With ``cf_we`` and ``cf_re`` both set, the write lands and the read returns the value from before it, and a read of ``ACTIVE_*`` in the cycle of a load returns the set from before the load. Every register resets to 0. A bound holding 0x800000 (a low bound) or 0x7FFFFF (a high bound) leaves that side open. Software programs ``FINER_ENABLE`` of slice c equal to bit c - 1 of ``ENABLE``, and 0 in slice 0.
+Writes take bits [23:0] (bit 0 for ``CONTROL``) and ignore the rest. Software must still write 0 to the bits of ``CONTROL`` that it does not use (bits [23:1] in revision A), because revision B gives bit 1 a meaning. Coordinate-format fields read back sign-extended to 32 bits and scales zero-extended. A write to a read-only register answers OKAY and changes nothing. With ``cf_we`` and ``cf_re`` both set, the write lands and the read returns the value from before it, and a read of ``ACTIVE_*`` in the cycle of a load returns the set from before the load. Every register resets to 0. A bound holding 0x800000 (a low bound) or 0x7FFFFF (a high bound) leaves that side open. Software programs ``FINER_ENABLE`` of slice c equal to bit c - 1 of ``ENABLE``, and 0 in slice 0.
 
 Applying a register set
 -----------------------
@@ -406,9 +408,11 @@ Slice control register
      - RO
      - [0] active ``FINER_ENABLE``, [1] active ``CONSERVATIVE``; other bits read 0
 
-A write of ``CONTROL`` takes bits [1:0] and ignores the rest. ``CONSERVATIVE`` resets to 0, and while the active bit is 0 the cascade judges every lane as in revision A. It is part of the programmed set and is applied like every other field of it: the first beat of a batch taken after an ``APPLY`` has reached the geo_clk side copies it into ``ACTIVE_CONTROL``, and every beat is judged with the value active for its own batch, also while beats of the previous batch are still in the slice. The rules of section Applying a register set, requests that meet included, hold for it unchanged. A write of ``CONTROL`` lands whole, both bits together.
+A write of ``CONTROL`` takes bits [1:0] and ignores the rest, and software must write 0 to bits [23:2]. ``CONSERVATIVE`` resets to 0, and while the active bit is 0 the cascade judges every lane as in revision A. It is part of the programmed set and is applied like every other field of it: the first beat of a batch taken after an ``APPLY`` has reached the geo_clk side copies it into ``ACTIVE_CONTROL``, and every beat is judged with the value active for its own batch, also while beats of the previous batch are still in the slice. The rules of section Applying a register set, requests that meet included, hold for it unchanged. A write of ``CONTROL`` lands whole, both bits together.
 
 With the active bit set, a lane that is present passes cascade c when it is kept, or when its box overlaps the region and is not excluded. The widened box always holds a sample centre, so the small test removes no lane. The visibility bit is still 0 when the cascade is disabled for the batch, and the replay takes the same pass bits.
+
+This is the one place where revision B breaks a promise of revision A. Revision A ignores a 1 written into bit 1 of ``CONTROL``, and revision B takes it. Software that writes 0xFFFFFFFF to ``CONTROL`` reads back 0x1 in revision A and 0x3 in revision B, and in revision B it turns the conservative test on at the next apply. Software that writes 0 to the bits it does not use, as section Slice registers requires, sees no difference. The effect of such a write is only that more lanes survive, never that one is lost.
 
 Bank release and ``w_ready``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -350,7 +350,7 @@ The bank ping-pong, close queue, replay sequencer and credit link were model-che
 Revision B
 ----------
 
-Revision B adds two functional changes, made after netlist freeze on the routed databases: a conservative mode of the small-primitive test in every slice (ECO A), and an earlier reopening of a bank at the top (ECO B). Everything in the sections above still holds unless this section says otherwise, and every register and port of revision A keeps its name and meaning. The RTL of revision B is revision A's with the two changes applied as patches.
+Revision B adds two functional changes, made after netlist freeze on the routed databases: a conservative mode of the small-primitive test in every slice (ECO A), and an earlier reopening of a bank at the top (ECO B). Everything in the sections above still holds unless this section says otherwise, and every register and port of revision A keeps its name and meaning. The one promise of revision A that changes is that a 1 written into bit 1 of ``CONTROL`` is ignored, so software must write 0 to the bits of ``CONTROL`` that it does not use (see `Interface`, section Revision B). The RTL of revision B is revision A's with the two changes applied as patches.
 
 Conservative small test (ECO A)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
