@@ -255,7 +255,7 @@ Each slice c holds a programmed set, written by software, and an active set, whi
    * - 0x10
      - ``CONTROL``
      - RW
-     - [0] ``FINER_ENABLE``: cascade c - 1 is enabled and excludes; other bits read 0 and must be written 0. Revision B adds [1] ``CONSERVATIVE`` (section Revision B)
+     - [0] ``FINER_ENABLE``: cascade c - 1 is enabled and excludes; other bits read 0. Revision B adds [1] ``CONSERVATIVE`` (section Revision B)
    * - 0x20 to 0x30
      - ``ACTIVE_*``
      - RO
