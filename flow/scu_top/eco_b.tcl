@@ -113,6 +113,9 @@ check_constraints
 source flow/common/report.tcl
 report_stage final
 report_slice_clocks
+puts "== final: w_ready register"
+report_checks -path_delay max -to [get_pins -of_objects [get_cells {u_batch_ctrl.w_ready*}] -filter "name == D"] \
+    -format end -digits 1
 puts "== final: ECO B paths"
 report_checks -path_delay max -to $eco_ends -format end -group_path_count 10
 report_checks -path_delay min -to $eco_ends -format end -group_path_count 10
