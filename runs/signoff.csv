@@ -14,6 +14,24 @@ scu_slice,setup_slack_ns,0.017715
 scu_slice,synth_cells,23269
 scu_slice,timed_endpoints,11628
 scu_slice,wire_length_um,159671
+scu_slice_revb,bench_rep_per_cycle,1.987
+scu_slice_revb,bench_tris_per_cycle,2
+scu_slice_revb,bench_vis_latency_cycles,11
+scu_slice_revb,bench_withheld_tris_per_cycle,1.896
+scu_slice_revb,bench_withheld_tris_per_cycle_end_of_batch_release,1.397
+scu_slice_revb,cell_area_um2,3698.49
+scu_slice_revb,core_area_um2,10420.3
+scu_slice_revb,die_area_um2,10420.3
+scu_slice_revb,eco_cells_added_or_moved,101
+scu_slice_revb,excepted_endpoints,0
+scu_slice_revb,exceptions,2
+scu_slice_revb,hold_slack_ns,0.009246
+scu_slice_revb,period_ns,0.909
+scu_slice_revb,power_mw,17.096
+scu_slice_revb,setup_slack_ns,0.017714
+scu_slice_revb,synth_cells,23078
+scu_slice_revb,timed_endpoints,11644
+scu_slice_revb,wire_length_um,160825
 scu_top,bench_rep_per_cycle,1.987
 scu_top,bench_tris_per_cycle,2
 scu_top,bench_vis_latency_cycles,11
