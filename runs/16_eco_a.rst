@@ -120,3 +120,7 @@ revision B yet:
 ``make revb-equiv-bad`` and ``make revb-eco-checks-bad`` show the proofs and the stage's own checks
 (chains, clock tree, grid, cell limit) failing on spoiled inputs. The layouts were made on four threads,
 not the eight of revision A's runs, and a run on eight may route differently.
+
+Since then the testbench patch of revision B and the record row exist. In run 18 the stage ran on
+eight threads from a clean checkout, gave the same counts (101 added, 0 moved, 57 removed), and the
+whole sign-off run of the slice passes.

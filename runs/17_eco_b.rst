@@ -5,10 +5,10 @@ ECO B frees a replaying bank once every cascade of its batch has reported its la
 (``rp_lastrd``), instead of when its end-of-batch transfer leaves. The patch in ``eco/`` changes the
 release term in front of ``w_ready`` and the bank states in ``scu_batch_ctrl``. Synthesis of the patched
 top also drops 18 flops whose outputs nothing reads any more: the end-of-batch bit of the 16 replay
-FIFO entries, the sequencer's end-of-batch bank and batch control's copy of it. This run made the ECO
-on revision A's final top (run 10) with ``make revb-top-final``, with the ECO slices of run 16 and
+FIFO entries, the sequencer's end-of-batch bank and batch control's copy of it. This run first made the ECO
+on revision A's top of run 10, and then, unchanged, on the final top of run 14 with ``make revb-top-final``, with the ECO slices of run 16 and
 their views in place of revision A's. The stage is ``flow/scu_top/eco_b.tcl``, the same steps as the
-slice's with the top's regions, layers and repair settings. It ran on four threads.
+slice's with the top's regions, layers and repair settings.
 
 The equivalence checker's list of changed points is much longer than the change. Once the 18 flops are
 gone, names no longer pair every register, and the checker pairs the rest by behaviour, partly wrongly
@@ -39,7 +39,11 @@ and came out the same.
 Results
 -------
 
-.. list-table:: Top, revision A (run 10) against this run (ps unless stated)
+The figures are those of the ECO on run 14's top, which revision B keeps. The first trial on run 10's
+top cost the ``w_ready`` path 48 ps and left it at +7.4 ps, which led to the margin kept on that
+register in run 14.
+
+.. list-table:: Top, revision A (run 14) against revision B (ps unless stated)
    :header-rows: 1
 
    * - figure
@@ -48,18 +52,21 @@ Results
    * - cells added / removed / resized / moved against revision A (sign-off's frozen figures)
      - -
      - 6 / 80 / 0 / 0
-   * - nets rerouted (sign-off)
-     - -
-     - 170
+   * - setup WNS at SS, flow's extraction, before and after the ECO
+     - +20.3
+     - +18.8
+   * - hold WNS, flow's extraction
+     - +11.0
+     - +9.1
    * - setup WNS at SS, sign-off
-     - +11.1 (the credit input)
-     - +7.0 (``w_last`` to ``w_ready``)
+     - +21.1
+     - +19.3
    * - hold WNS, sign-off (shift mode, FF)
-     - +3.2
-     - +3.2
+     - +3.5
+     - +3.5
    * - ``w_ready``, flow's report at SS
-     - +55.2
-     - +7.4
+     - +96.6
+     - +48.9
    * - router markers
      - 0
      - 0
@@ -67,19 +74,13 @@ Results
      - 4,074
      - 4,056
 
-The new release term cost the ``w_ready`` path 48 ps, so it is now the top's worst path, still with
-7.0 ps in hand at sign-off. No repair was needed: the stage's timing after routing the changed nets
-was +7.4 ps of setup and +9.1 ps of hold by the flow's extraction. The stage takes 12 s and 1.3 GB on
-four threads. The grid's own layers V7 to M9 are held whole by sign-off's frozen ``layers``, and the
-stage compares every strap of both grids with the start's.
+The new release term costs the ``w_ready`` path 47.7 ps, less than the margin that revision A
+leaves, so the term is not registered and the release timing of the specification stands. No repair
+was needed. The stage takes about 12 s on eight threads. The grid's own layers V7 to M9 are held
+whole by sign-off's frozen ``layers``, and the stage compares every strap of both grids with the
+start's.
 
 ``make revb-top-equiv`` proves the ECO netlist equal to the patched synthesized netlist, register by
 register, and to the patched RTL with the slices as boxes, with ``scan_en`` held at 0 and the checker's
-guard against new pulses off, since the top has two clocks. On ``signoff/scu_top_revb.toml``, with a provisional copy of the revision B design file, sign-off's
-lock, design, equiv, rtl, frozen, slack, electrical, clocks, structure, crossings, placement, routing,
-grid, macros, corners, parasitics, constrained, sdc and exceptions pass in partial runs. The branch of
-seven clock buffers that drives nothing passes structure and clocks. The whole sign-off run of the top
-has not been made: bench, coverage, mutants, gate-level runs, power, IR drop, DRC, LVS, levels and
-the goals are still unchecked. The top's levels check also needs a whole pass of the ECO slice, which
-fails on revision A's testbench (run 13). Flat timing and the other own checks have not been run on
-revision B either.
+guard against new pulses off, since the top has two clocks. The whole sign-off run of
+``signoff/scu_top_revb.toml`` and the own checks on this layout are in run 18.

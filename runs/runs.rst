@@ -168,3 +168,33 @@ The RTL is frozen at commit 5bd77b5 (run 09). A later change to ``rtl/`` needs a
      - 0
      - as runs 09 and 14
      - ef912c4
+   * - 16
+     - slice
+     - ECO A on the routed slice: 101 cells added, 0 moved, 57 removed, 0 resized; only changed nets routed
+     - +17.7 (sign-off)
+     - 0
+     - +9.2 (sign-off)
+     - -
+     - 0
+     - as run 09 with the ECO
+     - 75bba70
+   * - 17
+     - top
+     - ECO B on run 14's routed top: 6 cells added, 0 moved, 80 removed (18 flops), 0 resized; ``w_ready`` +96.6 to +48.9
+     - +19.3 (sign-off)
+     - 0
+     - +3.5 (sign-off)
+     - -
+     - 0
+     - as run 14 with the ECO
+     - 75bba70
+   * - 18
+     - both, both revisions
+     - release 1.0: make signoff from a clean checkout, four whole sign-off runs and the own checks on both revisions, then signoff run --release on each configuration: SIGNOFF PASS in all eight
+     - +17.7 / +21.1 (A), +17.7 / +19.3 (B)
+     - 0
+     - +11.9 / +3.5 (A), +9.2 / +3.5 (B)
+     - slice 0, top 2
+     - 0
+     - as runs 09, 14, 16 and 17
+     - ea03516
