@@ -198,3 +198,13 @@ The RTL is frozen at commit 5bd77b5 (run 09). A later change to ``rtl/`` needs a
      - 0
      - as runs 09, 14, 16 and 17
      - ea03516
+   * - 19
+     - both, both revisions
+     - release 1.0 rebuilt on a new machine: make signoff from a clean checkout, SIGNOFF PASS at all four configurations and every own check; 48 of 52 hand-off views equal run 18's by SHA-256 (the GDS files differ in their write dates); the top's recorded figures renewed with --record
+     - +17.7 / +21.1 (A), +17.7 / +19.3 (B)
+     - 0
+     - +11.9 / +3.5 (A), +9.2 / +3.5 (B)
+     - slice 0, top 2
+     - 0
+     - as run 18
+     - 5440e0a

@@ -35,19 +35,19 @@ scu_slice_revb,wire_length_um,160825
 scu_top,bench_rep_per_cycle,1.987
 scu_top,bench_tris_per_cycle,2
 scu_top,bench_vis_latency_cycles,11
-scu_top,cell_area_um2,3531.58
+scu_top,cell_area_um2,3597.22
 scu_top,core_area_um2,108269
 scu_top,die_area_um2,108703
 scu_top,excepted_endpoints,472
 scu_top,exceptions,10
-scu_top,hold_slack_ns,0.003235
+scu_top,hold_slack_ns,0.003494
 scu_top,max_delays_ns,0.909
 scu_top,period_ns,0.909
-scu_top,power_mw,152.141
-scu_top,setup_slack_ns,0.011061
+scu_top,power_mw,152.363
+scu_top,setup_slack_ns,0.02114
 scu_top,synth_cells,15893
 scu_top,timed_endpoints,22050
-scu_top,wire_length_um,350534
+scu_top,wire_length_um,350089
 scu_top_revb,bench_rep_per_cycle,1.987
 scu_top_revb,bench_tris_per_cycle,2
 scu_top_revb,bench_vis_latency_cycles,11
