@@ -27,7 +27,7 @@ netlist, SPEF, Liberty view and LEF of both levels and revisions. The four GDS f
 sizes and other sums, because a GDS carries the time it was written in its library and structure
 headers (here 2026-12-23 20:50:10 in the slice's library header).
 
-The run shared the 15 cores with a CI rehearsal, a testbench build and a whole sign-off run of the
+The run shared the 15 cores with a CI run, a testbench build and a whole sign-off run of the
 top (below), so it took longer than run 18.
 
 The top's recorded figures
