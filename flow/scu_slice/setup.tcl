@@ -62,3 +62,6 @@ proc load_built_stage {name} {
 proc keep_eco_margin {} {
     set_clock_uncertainty -setup [expr {27 + 60}] [get_pins -hierarchical u_cull.g_lane*.pass_s3*/CLK]
 }
+
+# A speed grade of the slice reads its own settings after these, from the file that GRADE_SETUP names.
+if {[info exists ::env(GRADE_SETUP)]} { source $::env(GRADE_SETUP) }

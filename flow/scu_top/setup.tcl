@@ -21,3 +21,6 @@ proc read_slice_views {} {
     read_lef $::env(SLICE_LEF)
     read_liberty $::env(SLICE_LIB)
 }
+
+# A speed grade of the top reads its own settings after these, from the file that GRADE_SETUP names.
+if {[info exists ::env(GRADE_SETUP)]} { source $::env(GRADE_SETUP) }
