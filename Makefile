@@ -21,9 +21,12 @@ include $(sort $(wildcard scripts/*.mk))
 # Revision B's ECOs on the routed databases
 include flow/revb.mk
 
+# The 1.20 GHz grade, from synthesis
+include flow/fast.mk
+
 include flow/handoff.mk
 
-.PHONY: help ci ci-checks signoff signoff-early signoff-function
+.PHONY: help ci ci-checks signoff signoff-early signoff-early-fast signoff-function
 
 help:
 	@echo "make bench            testbench runs on the RTL"
@@ -35,6 +38,7 @@ help:
 	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF, SDC and databases of both revisions"
 	@echo "make signoff-early    sign-off's constraint checks at both levels"
 	@echo "make signoff          both levels to GDS, a whole sign-off run of each, and the own checks"
+	@echo "make signoff-fast     the 1.20 GHz grade at both levels, its sign-off runs and the own checks"
 	@echo "make ci               what CI runs"
 
 # Sign-off's function and constraint checks
@@ -45,6 +49,11 @@ signoff-function:
 signoff-early: $(SLICE)/placed.def $(TOP)/synth.v
 	signoff run signoff/scu_slice.toml --early $(SLICE)/placed.def
 	signoff run signoff/scu_top.toml --early $(TOP)/synth.v
+
+# The grade's constraint checks on its placed slice and synthesized top
+signoff-early-fast: $(FAST_SLICE)/placed.def $(FAST_TOP)/synth.v
+	signoff run signoff/scu_slice_fast.toml --early $(FAST_SLICE)/placed.def
+	signoff run signoff/scu_top_fast.toml --early $(FAST_TOP)/synth.v
 
 ci:
 	bash .ci/run

@@ -98,6 +98,7 @@ FLAT_SLICE_NETLIST ?= $(SLICE)/final.v
 FLAT_TOP_SPEF ?= $(TOP)/final.spef
 FLAT_SLICE_SPEF ?= $(SLICE)/final.spef
 FLAT_PATHS ?= 5
+FLAT_SDC_STEM ?= constraints/scu_top
 FLAT_SESSIONS = func_SS func_FF shift_SS shift_FF
 FLAT_RUN = sta -no_splash -threads $(THREADS) -exit
 FLAT_ENV = TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
@@ -108,7 +109,7 @@ FLAT_ENV = TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) T
 $(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%:
 	@mkdir -p $(CHECKS)/flat_timing
 	@rm -f $(CHECKS)/flat_timing/$*.rpt $(CHECKS)/flat_timing/$*.status
-	@session=$*; MODE=$${session%_*} CORNER=$${session#*_} SDC=constraints/scu_top.$${session%_*}.sdc \
+	@session=$*; MODE=$${session%_*} CORNER=$${session#*_} SDC=$(FLAT_SDC_STEM).$${session%_*}.sdc \
 	    REPORT=$(CHECKS)/flat_timing/$*.rpt $(FLAT_ENV) $(FLAT_RUN) scripts/flat_timing.tcl \
 	    > $(CHECKS)/flat_timing/$*.log 2>&1; echo $$? > $(CHECKS)/flat_timing/$*.status
 
@@ -163,7 +164,7 @@ check-excerpts:
 # It reads the same netlists and parasitics as the flat timing, and takes the same overrides.
 .PHONY: check-clock-tree check-clock-tree-bad
 CLOCK_TREE_CORNERS = SS FF
-CLOCK_TREE_ENV = SDC=constraints/scu_top.func.sdc $(FLAT_ENV)
+CLOCK_TREE_ENV = SDC=$(FLAT_SDC_STEM).func.sdc $(FLAT_ENV)
 
 .PHONY: $(addprefix clock-tree-,$(CLOCK_TREE_CORNERS))
 $(addprefix clock-tree-,$(CLOCK_TREE_CORNERS)): clock-tree-%:

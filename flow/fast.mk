@@ -1,0 +1,218 @@
+# The 1.20 GHz grade: revision B's patched RTL implemented again from synthesis at both levels, in
+# revision B's outline, with the level's own stage scripts and the grade's settings read after the
+# level's (GRADE_SETUP). Included after flow/revb.mk, which gives the patched copy.
+
+FAST ?= $(BUILD)/fast
+FAST_SLICE ?= $(FAST)/scu_slice
+FAST_TOP ?= $(FAST)/scu_top
+
+# scu_slice
+FAST_SLICE_SDC = constraints/scu_slice_fast.func.sdc
+FAST_SLICE_GRADE = flow/scu_slice_fast/settings.tcl
+FAST_SLICE_SETUP = $(SLICE_SETUP) $(FAST_SLICE_GRADE)
+FAST_SLICE_SCRIPTS = $(SLICE_SCRIPTS) $(FAST_SLICE_GRADE)
+FAST_SLICE_ENV = BUILD_DIR=$(FAST_SLICE) VTS="$(SLICE_VTS)" GRADE_SETUP=$(FAST_SLICE_GRADE)
+FAST_SLICE_VIEWS = $(FAST_SLICE)/scu_slice.lef $(FAST_SLICE)/scu_slice_ss.lib $(FAST_SLICE)/scu_slice_tt.lib \
+    $(FAST_SLICE)/scu_slice_ff.lib
+
+.PHONY: fast-slice-synth fast-slice-place fast-slice-cts fast-slice-route fast-slice-eco fast-slice-final fast-slice-views
+fast-slice-synth: $(FAST_SLICE)/synth.v
+fast-slice-place: $(FAST_SLICE)/placed.odb
+fast-slice-cts: $(FAST_SLICE)/cts.odb
+fast-slice-route: $(FAST_SLICE)/routed.odb
+fast-slice-eco: $(FAST_SLICE)/eco.odb
+fast-slice-views: $(FAST_SLICE_VIEWS)
+fast-slice-final: $(FAST_SLICE)/final.odb $(FAST_SLICE)/final.gds fast-slice-views
+
+$(FAST_SLICE)/synth.hash: $(REVB)/patched.done content-always
+	$(call content_stamp,$@,$(REVB_SLICE_RTL_FILES) $(FAST_SLICE_SDC) tools/synth.tcl,$(SYNTH_RUN) $(SLICE_VTS))
+
+$(FAST_SLICE)/synth.v: $(FAST_SLICE)/synth.hash
+	@mkdir -p $(FAST_SLICE)/logs
+	$(SYNTH_RUN) -top scu_slice -out $(FAST_SLICE) -sdc $(FAST_SLICE_SDC) -vt "$(SLICE_VTS)" $(REVB_SLICE_RTL_FILES) \
+	    > $(FAST_SLICE)/logs/synth.log 2>&1 || { tail -20 $(FAST_SLICE)/logs/synth.log; exit 1; }
+	$(CHECK_LOG) $(SYNTH_LOG_FAULTS) $(FAST_SLICE)/logs/synth.log
+
+$(FAST_SLICE)/floorplan.hash: $(FAST_SLICE)/synth.v content-always
+	$(call content_stamp,$@,$(FAST_SLICE)/synth.v $(FAST_SLICE_SDC) $(FAST_SLICE_SCRIPTS),$(PNR_RUN) $(SLICE_VTS))
+
+$(FAST_SLICE)/floorplan.odb: $(FAST_SLICE)/floorplan.hash
+	$(FAST_SLICE_ENV) NETLIST=$(FAST_SLICE)/synth.v $(PNR_RUN) flow/scu_slice/floorplan.tcl \
+	    > $(FAST_SLICE)/logs/floorplan.log 2>&1 || { tail -20 $(FAST_SLICE)/logs/floorplan.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_SLICE)/logs/floorplan.log
+
+$(FAST_SLICE)/placed.hash: $(FAST_SLICE)/floorplan.odb content-always
+	$(call content_stamp,$@,$(FAST_SLICE)/floorplan.odb $(FAST_SLICE_SDC) $(FAST_SLICE_SCRIPTS),$(PNR_RUN) $(SLICE_VTS))
+
+$(FAST_SLICE)/placed.odb: $(FAST_SLICE)/placed.hash
+	$(FAST_SLICE_ENV) $(PNR_RUN) flow/scu_slice/place.tcl > $(FAST_SLICE)/logs/place.log 2>&1 \
+	    || { tail -20 $(FAST_SLICE)/logs/place.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_SLICE)/logs/place.log
+
+$(FAST_SLICE)/cts.hash: $(FAST_SLICE)/placed.odb content-always
+	$(call content_stamp,$@,$(FAST_SLICE)/placed.odb $(FAST_SLICE_SDC) $(FAST_SLICE_SETUP) flow/scu_slice_fast/cts.tcl $(PNR_HOOKS),$(PNR_RUN) $(SLICE_VTS))
+
+$(FAST_SLICE)/cts.odb: $(FAST_SLICE)/cts.hash
+	$(FAST_SLICE_ENV) $(PNR_RUN) flow/scu_slice_fast/cts.tcl > $(FAST_SLICE)/logs/cts.log 2>&1 \
+	    || { tail -20 $(FAST_SLICE)/logs/cts.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_SLICE)/logs/cts.log
+
+$(FAST_SLICE)/routed.hash: $(FAST_SLICE)/cts.odb content-always
+	$(call content_stamp,$@,$(FAST_SLICE)/cts.odb $(FAST_SLICE_SDC) $(FAST_SLICE_SETUP) flow/scu_slice/route.tcl $(PNR_HOOKS),$(PNR_RUN) $(SLICE_VTS))
+
+$(FAST_SLICE)/routed.odb: $(FAST_SLICE)/routed.hash
+	$(FAST_SLICE_ENV) $(PNR_RUN) flow/scu_slice/route.tcl > $(FAST_SLICE)/logs/route.log 2>&1 \
+	    || { tail -20 $(FAST_SLICE)/logs/route.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_SLICE)/logs/route.log
+
+# Timing ECO on the routed slice, timed with extracted wires
+$(FAST_SLICE)/eco.hash: $(FAST_SLICE)/routed.odb content-always
+	$(call content_stamp,$@,$(FAST_SLICE)/routed.odb $(FAST_SLICE_SDC) $(FAST_SLICE_SETUP) flow/scu_slice_fast/eco.tcl $(PNR_HOOKS),$(PNR_RUN) $(SLICE_VTS))
+
+$(FAST_SLICE)/eco.odb: $(FAST_SLICE)/eco.hash
+	$(FAST_SLICE_ENV) $(PNR_RUN) flow/scu_slice_fast/eco.tcl > $(FAST_SLICE)/logs/eco.log 2>&1 \
+	    || { tail -20 $(FAST_SLICE)/logs/eco.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_SLICE)/logs/eco.log
+
+$(FAST_SLICE)/final.hash: $(FAST_SLICE)/eco.odb content-always
+	$(call content_stamp,$@,$(FAST_SLICE)/eco.odb $(FAST_SLICE_SDC) $(FAST_SLICE_SETUP) flow/scu_slice_fast/finish.tcl,$(PNR_RUN) $(SLICE_VTS))
+
+$(FAST_SLICE)/final.odb $(FAST_SLICE)/final.def $(FAST_SLICE)/final.v $(FAST_SLICE)/final.spef &: $(FAST_SLICE)/final.hash
+	$(FAST_SLICE_ENV) $(PNR_RUN) flow/scu_slice_fast/finish.tcl > $(FAST_SLICE)/logs/finish.log 2>&1 \
+	    || { tail -20 $(FAST_SLICE)/logs/finish.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_SLICE)/logs/finish.log
+
+$(FAST_SLICE)/final.gds: $(FAST_SLICE)/final.def scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd design=$(FAST_SLICE)/final.def -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs=$(subst $(space),$(comma),$(strip $(ASAP7_LEFS))) \
+	    -rd cells=$(subst $(space),$(comma),$(strip $(ASAP7_CELL_GDS))) \
+	    -rd out=$@ -rd empty=fakeram_256x64 > $(FAST_SLICE)/logs/gds.log 2>&1 \
+	    || { cat $(FAST_SLICE)/logs/gds.log; rm -f $@; exit 1; }
+
+# Views of the grade's slice for the grade's top, one corner a session
+$(FAST_SLICE)/views.sdc: $(FAST_SLICE_SDC)
+	@mkdir -p $(FAST_SLICE)
+	grep -v '^set_driving_cell' $< > $@
+
+$(FAST_SLICE)/abstract.hash: $(FAST_SLICE)/final.odb $(FAST_SLICE)/views.sdc content-always
+	$(call content_stamp,$@,$(FAST_SLICE)/final.odb $(FAST_SLICE)/views.sdc $(FAST_SLICE_SETUP) flow/scu_slice/abstract.tcl \
+	    flow/scu_slice/pin_slots.tcl,$(PNR_RUN) $(SLICE_VTS))
+
+$(FAST_SLICE_VIEWS) &: $(FAST_SLICE)/abstract.hash
+	for corner in SS TT FF; do \
+	    $(FAST_SLICE_ENV) VIEW_SDC=$(FAST_SLICE)/views.sdc CORNER=$$corner \
+	        $(PNR_RUN) flow/scu_slice/abstract.tcl > $(FAST_SLICE)/logs/abstract_$$corner.log 2>&1 \
+	        || { tail -20 $(FAST_SLICE)/logs/abstract_$$corner.log; exit 1; }; \
+	    $(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_SLICE)/logs/abstract_$$corner.log || exit 1; \
+	done
+
+# scu_top, with the grade's slice views
+FAST_TOP_SDC = constraints/scu_top_fast.func.sdc
+FAST_TOP_GRADE = flow/scu_top_fast/settings.tcl
+FAST_TOP_SCRIPTS = $(filter-out flow/scu_top/place.tcl,$(TOP_SCRIPTS)) flow/scu_top_fast/place.tcl $(FAST_TOP_GRADE)
+FAST_TOP_BUILT_SETUP = $(TOP_BUILT_SETUP) $(FAST_TOP_GRADE)
+FAST_TOP_ENV = BUILD_DIR=$(FAST_TOP) VTS="$(TOP_VTS)" SLICE_LEF=$(FAST_SLICE)/scu_slice.lef \
+    SLICE_LIB=$(FAST_SLICE)/scu_slice_ss.lib SLICE_VIEWS=$(FAST_SLICE) GRADE_SETUP=$(FAST_TOP_GRADE)
+
+.PHONY: fast-top-synth fast-top-place fast-top-groute fast-top-cts fast-top-route fast-top-eco fast-top-final
+fast-top-synth: $(FAST_TOP)/synth.v
+fast-top-place: $(FAST_TOP)/placed.odb
+fast-top-groute: $(FAST_TOP)/groute.odb
+fast-top-cts: $(FAST_TOP)/cts.odb
+fast-top-route: $(FAST_TOP)/routed.odb
+fast-top-eco: $(FAST_TOP)/eco.odb
+fast-top-final: $(FAST_TOP)/final.odb $(FAST_TOP)/final.gds
+
+$(FAST_TOP)/synth.hash: $(REVB)/patched.done $(FAST_SLICE_VIEWS) content-always
+	$(call content_stamp,$@,$(REVB_RTL_FILES) $(FAST_TOP_SDC) tools/synth.tcl $(FAST_SLICE)/scu_slice_ss.lib,$(SYNTH_RUN) $(TOP_VTS))
+
+$(FAST_TOP)/synth.v: $(FAST_TOP)/synth.hash
+	@mkdir -p $(FAST_TOP)/logs
+	$(SYNTH_RUN) -top scu_top -out $(FAST_TOP) -sdc $(FAST_TOP_SDC) -vt "$(TOP_VTS)" \
+	    -blackbox scu_slice -lib $(FAST_SLICE)/scu_slice_ss.lib $(REVB_RTL_FILES) \
+	    > $(FAST_TOP)/logs/synth.log 2>&1 || { tail -20 $(FAST_TOP)/logs/synth.log; exit 1; }
+	$(CHECK_LOG) $(SYNTH_LOG_FAULTS) $(FAST_TOP)/logs/synth.log
+
+$(FAST_TOP)/floorplan.hash: $(FAST_TOP)/synth.v content-always
+	$(call content_stamp,$@,$(FAST_TOP)/synth.v $(FAST_SLICE_VIEWS) $(FAST_TOP_SDC) $(FAST_TOP_SCRIPTS),$(PNR_RUN) $(TOP_VTS))
+
+$(FAST_TOP)/floorplan.odb: $(FAST_TOP)/floorplan.hash
+	$(FAST_TOP_ENV) NETLIST=$(FAST_TOP)/synth.v $(PNR_RUN) flow/scu_top/floorplan.tcl > $(FAST_TOP)/logs/floorplan.log 2>&1 \
+	    || { tail -20 $(FAST_TOP)/logs/floorplan.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_TOP)/logs/floorplan.log
+
+$(FAST_TOP)/placed.hash: $(FAST_TOP)/floorplan.odb content-always
+	$(call content_stamp,$@,$(FAST_TOP)/floorplan.odb $(FAST_SLICE_VIEWS) $(FAST_TOP_SDC) $(FAST_TOP_SCRIPTS),$(PNR_RUN) $(TOP_VTS))
+
+$(FAST_TOP)/placed.odb: $(FAST_TOP)/placed.hash
+	$(FAST_TOP_ENV) $(PNR_RUN) flow/scu_top_fast/place.tcl > $(FAST_TOP)/logs/place.log 2>&1 \
+	    || { tail -20 $(FAST_TOP)/logs/place.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_TOP)/logs/place.log
+
+$(FAST_TOP)/groute.hash: $(FAST_TOP)/placed.odb content-always
+	$(call content_stamp,$@,$(FAST_TOP)/placed.odb $(FAST_SLICE_VIEWS) $(FAST_TOP_SDC) $(FAST_TOP_SCRIPTS),$(PNR_RUN) $(TOP_VTS))
+
+$(FAST_TOP)/groute.odb: $(FAST_TOP)/groute.hash
+	$(FAST_TOP_ENV) $(PNR_RUN) flow/scu_top/groute.tcl > $(FAST_TOP)/logs/groute.log 2>&1 \
+	    || { tail -20 $(FAST_TOP)/logs/groute.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_TOP)/logs/groute.log
+
+$(FAST_TOP)/cts.hash: $(FAST_TOP)/placed.odb content-always
+	$(call content_stamp,$@,$(FAST_TOP)/placed.odb $(FAST_SLICE_VIEWS) $(FAST_TOP_SDC) $(FAST_TOP_BUILT_SETUP) flow/scu_top/cts.tcl,$(PNR_RUN) $(TOP_VTS))
+
+$(FAST_TOP)/cts.odb: $(FAST_TOP)/cts.hash
+	$(FAST_TOP_ENV) $(PNR_RUN) flow/scu_top/cts.tcl > $(FAST_TOP)/logs/cts.log 2>&1 \
+	    || { tail -20 $(FAST_TOP)/logs/cts.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_TOP)/logs/cts.log
+
+$(FAST_TOP)/routed.hash: $(FAST_TOP)/cts.odb content-always
+	$(call content_stamp,$@,$(FAST_TOP)/cts.odb $(FAST_SLICE_VIEWS) $(FAST_TOP_SDC) $(FAST_TOP_BUILT_SETUP) flow/scu_top/margins.tcl flow/scu_top/route.tcl,$(PNR_RUN) $(TOP_VTS))
+
+$(FAST_TOP)/routed.odb: $(FAST_TOP)/routed.hash
+	$(FAST_TOP_ENV) $(PNR_RUN) flow/scu_top/route.tcl > $(FAST_TOP)/logs/route.log 2>&1 \
+	    || { tail -20 $(FAST_TOP)/logs/route.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_TOP)/logs/route.log
+
+$(FAST_TOP)/eco.hash: $(FAST_TOP)/routed.odb content-always
+	$(call content_stamp,$@,$(FAST_TOP)/routed.odb $(FAST_SLICE_VIEWS) $(FAST_TOP_SDC) $(FAST_TOP_BUILT_SETUP) flow/scu_top/margins.tcl flow/scu_top/eco.tcl,$(PNR_RUN) $(TOP_VTS))
+
+$(FAST_TOP)/eco.odb: $(FAST_TOP)/eco.hash
+	$(FAST_TOP_ENV) $(PNR_RUN) flow/scu_top/eco.tcl > $(FAST_TOP)/logs/eco.log 2>&1 \
+	    || { tail -20 $(FAST_TOP)/logs/eco.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_TOP)/logs/eco.log
+
+$(FAST_TOP)/final.hash: $(FAST_TOP)/eco.odb content-always
+	$(call content_stamp,$@,$(FAST_TOP)/eco.odb $(FAST_SLICE_VIEWS) $(FAST_TOP_SDC) $(FAST_TOP_BUILT_SETUP) flow/scu_top/finish.tcl,$(PNR_RUN) $(TOP_VTS))
+
+$(FAST_TOP)/final.odb $(FAST_TOP)/final.def $(FAST_TOP)/final.v $(FAST_TOP)/final.spef &: $(FAST_TOP)/final.hash
+	$(FAST_TOP_ENV) $(PNR_RUN) flow/scu_top/finish.tcl > $(FAST_TOP)/logs/finish.log 2>&1 \
+	    || { tail -20 $(FAST_TOP)/logs/finish.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_TOP)/logs/finish.log
+
+$(FAST_TOP)/final.gds: $(FAST_TOP)/final.def $(FAST_SLICE)/final.gds $(FAST_SLICE)/scu_slice.lef scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd design=$(FAST_TOP)/final.def -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs=$(subst $(space),$(comma),$(strip $(ASAP7_LEFS) $(FAST_SLICE)/scu_slice.lef)) \
+	    -rd cells=$(subst $(space),$(comma),$(strip $(ASAP7_CELL_GDS) $(FAST_SLICE)/final.gds)) \
+	    -rd out=$@ -rd empty=fakeram_256x64 > $(FAST_TOP)/logs/gds.log 2>&1 \
+	    || { cat $(FAST_TOP)/logs/gds.log; rm -f $@; exit 1; }
+
+# Sign-off of the grade
+# The grade's frozen tables start from revision B's final databases, so those are built first.
+FAST_CHECKS_ENV = CHECKS=$(BUILD)/checks_fast SIM_CHECKS=$(BUILD)/simchecks_fast SIM_CELLS=$(BUILD)/simchecks/cells \
+    SLVT_SLICE_DB=$(FAST_SLICE)/final.odb SLVT_TOP_DB=$(FAST_TOP)/final.odb \
+    OUTLINE_SLICE_DB=$(FAST_SLICE)/final.odb OUTLINE_SLICE_DEF=$(FAST_SLICE)/final.def OUTLINE_TOP_DB=$(FAST_TOP)/final.odb \
+    IR_SLICE_REPORT=$(BUILD)/signoff/scu_slice_fast/report.json IR_TOP_REPORT=$(BUILD)/signoff/scu_top_fast/report.json \
+    FLAT_TOP_NETLIST=$(FAST_TOP)/final.v FLAT_SLICE_NETLIST=$(FAST_SLICE)/final.v \
+    FLAT_TOP_SPEF=$(FAST_TOP)/final.spef FLAT_SLICE_SPEF=$(FAST_SLICE)/final.spef FLAT_SDC_STEM=constraints/scu_top_fast \
+    SLICE_NETLIST=$(FAST_SLICE)/final.v SLICE_CHAIN_LIST=$(FAST_SLICE)/scan_chains.txt \
+    TOP_NETLIST=$(FAST_TOP)/final.v TOP_CHAIN_LIST=$(FAST_TOP)/scan_chains.txt \
+    SIM_CHECK_RTL="$(REVB_RTL_FILES)"
+
+.PHONY: signoff-fast fast-checks
+signoff-fast: fast-slice-final fast-top-final revb-slice-final revb-top-final
+	signoff run signoff/scu_slice_fast.toml
+	signoff run signoff/scu_top_fast.toml
+	$(MAKE) --no-print-directory fast-checks
+
+fast-checks: $(REVB)/patched.done
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(FAST_CHECKS_ENV)
