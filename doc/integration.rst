@@ -75,12 +75,12 @@ Hand-off views
      - the parent's flat timing with the block's netlist
    * - SDC per mode
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - the block's own constraints in functional and scan shift mode
+     - the block's constraints in functional and scan shift mode, each port budget against a named register clock pin
    * - routed database
      - ``LEVEL.odb``, ``LEVEL.def``
      - ECOs on the routed block
 
-Each corner's Liberty model and SPEF come from a session of their own with only that corner's cell libraries loaded, because a session with several corners gives every model the slow corner's clock-to-output. The top's model at each corner is timed with the slice's model of the same corner and revision. The models are timed from the functional SDC without its ``set_driving_cell`` line, so that no input driver is counted into the arcs. Note that a timing model leaves out path exceptions that name ``-to`` or ``-through`` points, so the top's arcs between geo_clk and fab_clk are modelled without the 909 ps bounds of the register bridge and may read tighter than the block's own timing. The mode SDCs take their port budgets from the block's mean clock arrival through the sign-off helper that they source, so the parent must load that helper with them.
+Each corner's Liberty model and SPEF come from a session of their own with only that corner's cell libraries loaded, because a session with several corners gives every model the slow corner's clock-to-output. The top's model at each corner is timed with the slice's model of the same corner and revision. The models are timed from the functional SDC without its ``set_driving_cell`` line, so that no input driver is counted into the arcs. Note that a timing model leaves out path exceptions that name ``-to`` or ``-through`` points, so the top's arcs between geo_clk and fab_clk are modelled without the 909 ps bounds of the register bridge and may read tighter than the block's own timing.
 
 The PDK has one set of extraction rules, so the three SPEF files of a level hold the same extraction, and the corners differ in the Liberty models alone. The files are not byte for byte equal, though. In the hand-off run at commit 5a047ee, every net's total capacitance was the same in the three files and the same as in the final stage's SPEF, while up to 252 of the 1.1 to 1.7 million lines of a file came out with other node numbers or a different last digit between the sessions.
 
@@ -115,6 +115,69 @@ These figures include the geo_clk insertion delay inside the block, which the po
 The top's LEF has a pin for every port of its netlist (783, with VDD and VSS besides), and the slice's for every port of its own (392). Each abstract blocks every layer that its level uses over the whole outline, except for slots around the pins. The slice's are on M5 along its pin edge. The top's are on M4 along the west and east edges (653 pins) and on M5 along the south edge (130 pins), each cut back to the pins' depth and opened by 72 nm on both sides of a pin, so that a wire onto a pin keeps the layer's spacing to the blockage. The top's slots have been read back by the router (hand-off run at commit 07c9518) but not yet routed to from a parent.
 
 ``build/handoff/MANIFEST.txt`` lists one line per file: revision, level, view, size in bytes, SHA-256 and path. ``make handoff`` fails and writes no manifest when any of the 52 files is missing or empty. ``make handoff-check-bad`` runs the same check on a copy with ``revb/scu_top/scu_top_ff.lib`` removed, and succeeds only when the check fails and names that file.
+
+Hand-off SDC
+~~~~~~~~~~~~
+
+The constraints in ``constraints/`` count every port budget from the mean clock arrival at the level's registers, which the sign-off SDC procedures (``/opt/signoff/sdc.tcl``) work out in the session that reads them. The parent has neither those procedures nor our session, so ``make handoff`` writes each mode's SDC out again from the level's final database. A router session loads the database with propagated clocks and reads the mode's constraints ahead of the parasitics, as the final stage does, and ``write_sdc`` writes them out. In the written file every port delay counts from the clock pin of one named register (``-reference_pin``), the register whose clock arrives nearest the mean at SS and FF, and no line sources a file. The stage fails if the file still calls the sign-off procedures or holds a port delay without a reference pin.
+
+A parent reads ``LEVEL.func.sdc`` for functional timing and ``LEVEL.shift.sdc`` for scan shift, with ``LEVEL.v``, the SPEF and the Liberty of each corner, and at the top also the slice's models of the same corner. With the databases built at commit fd514b3 the reference registers are ``u_writer.word_map[106]`` in the slice and ``u_front.bx_box[10]`` (geo_clk) and ``u_ahb_slave.hrdata[0]`` (fab_clk) at the top. The ECOs leave the clock tree as it is, so revision B's files are byte for byte revision A's.
+
+Each written file is then read back in a second session that has no database and no sign-off procedures, only the netlist, the SPEF, the kit's SS and FF libraries and the file itself. Its worst setup and hold slack and the worst slack of every path group (``in2reg``, ``reg2out``, the SRAM groups, each clock and the bridge's ``path delay``) must agree with the block's own report within 0.1 ps, or ``make handoff`` stops. ``make handoff-sdc`` writes and reads back the eight files alone. The functional file is held to the final report (``logs/finish.log``, or ``logs/eco.log`` for revision B). The final stage times the functional mode alone, so the shift file is held to the writing session's report with the original constraints. We ran ``make handoff-sdc`` at commit d3d99e1 on those databases of both revisions. Every figure of both revisions agreed with its report within 0.005 ps, and revision A's read as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - worst setup (ps)
+     - worst hold (ps)
+     - report (ps)
+   * - ``scu_slice``
+     - func
+     - +12.024
+     - +11.960
+     - +12.0, +12.0
+   * - ``scu_slice``
+     - shift
+     - +6601.269
+     - +11.960
+     - +6601.3, +12.0
+   * - ``scu_top``
+     - func
+     - +20.310
+     - +11.016
+     - +20.3, +11.0
+   * - ``scu_top``
+     - shift
+     - +283.347
+     - +6.064
+     - +283.3, +6.1
+
+``make check-handoff-sdc-bad`` shows that the read-back fails on the slice's functional file with the budget of ``rp_idx[1]`` raised from 450 to 550 ps, where only ``reg2out`` setup moves and the worst slack stays at +12.0 ps, and on ``constraints/scu_slice.func.sdc``, which sources the sign-off procedures.
+
+Note that other timers may count the reference pin differently. The router counts it as the capture clock of an output, at its early arrival for setup and its late arrival for hold, with pessimism removal against the launch. OpenSTA 3.1.0 takes the late arrival for setup and the early one for hold, without pessimism removal. Read into OpenSTA with revision A's files, the other path groups came within 1.2 ps (slice) and 7 ps (top) of the router's figures, since the delay calculation differs as well, but the outputs read far looser:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``reg2out`` setup, router (ps)
+     - OpenSTA (ps)
+     - ``reg2out`` hold, router (ps)
+     - OpenSTA (ps)
+   * - ``scu_slice``
+     - +132.79
+     - +166.69
+     - +51.22
+     - +65.82
+   * - ``scu_top``
+     - +31.46
+     - +111.50
+     - +24.69
+     - +56.52
+
+A parent that times the block in OpenSTA should therefore take the output figures from the block's own report.
 
 Revision B views
 ~~~~~~~~~~~~~~~~
