@@ -10,7 +10,7 @@ FAST_TOP ?= $(FAST)/scu_top
 FAST_SLICE_SDC = constraints/scu_slice_fast.func.sdc
 FAST_SLICE_GRADE = flow/scu_slice_fast/settings.tcl
 FAST_SLICE_SETUP = $(SLICE_SETUP) $(FAST_SLICE_GRADE)
-FAST_SLICE_SCRIPTS = $(SLICE_SCRIPTS) $(FAST_SLICE_GRADE)
+FAST_SLICE_SCRIPTS = $(filter-out flow/scu_slice/floorplan.tcl,$(SLICE_SCRIPTS)) flow/scu_slice_fast/floorplan.tcl $(FAST_SLICE_GRADE)
 FAST_SLICE_ENV = BUILD_DIR=$(FAST_SLICE) VTS="$(SLICE_VTS)" GRADE_SETUP=$(FAST_SLICE_GRADE)
 FAST_SLICE_VIEWS = $(FAST_SLICE)/scu_slice.lef $(FAST_SLICE)/scu_slice_ss.lib $(FAST_SLICE)/scu_slice_tt.lib \
     $(FAST_SLICE)/scu_slice_ff.lib
@@ -37,7 +37,7 @@ $(FAST_SLICE)/floorplan.hash: $(FAST_SLICE)/synth.v content-always
 	$(call content_stamp,$@,$(FAST_SLICE)/synth.v $(FAST_SLICE_SDC) $(FAST_SLICE_SCRIPTS),$(PNR_RUN) $(SLICE_VTS))
 
 $(FAST_SLICE)/floorplan.odb: $(FAST_SLICE)/floorplan.hash
-	$(FAST_SLICE_ENV) NETLIST=$(FAST_SLICE)/synth.v $(PNR_RUN) flow/scu_slice/floorplan.tcl \
+	$(FAST_SLICE_ENV) NETLIST=$(FAST_SLICE)/synth.v $(PNR_RUN) flow/scu_slice_fast/floorplan.tcl \
 	    > $(FAST_SLICE)/logs/floorplan.log 2>&1 || { tail -20 $(FAST_SLICE)/logs/floorplan.log; exit 1; }
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_SLICE)/logs/floorplan.log
 
@@ -58,19 +58,19 @@ $(FAST_SLICE)/cts.odb: $(FAST_SLICE)/cts.hash
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_SLICE)/logs/cts.log
 
 $(FAST_SLICE)/routed.hash: $(FAST_SLICE)/cts.odb content-always
-	$(call content_stamp,$@,$(FAST_SLICE)/cts.odb $(FAST_SLICE_SDC) $(FAST_SLICE_SETUP) flow/scu_slice/route.tcl $(PNR_HOOKS),$(PNR_RUN) $(SLICE_VTS))
+	$(call content_stamp,$@,$(FAST_SLICE)/cts.odb $(FAST_SLICE_SDC) $(FAST_SLICE_SETUP) flow/scu_slice/route.tcl $(PNR_HOOKS),$(PNR_RUN) $(SLICE_VTS) GRADE_SLVT)
 
 $(FAST_SLICE)/routed.odb: $(FAST_SLICE)/routed.hash
-	$(FAST_SLICE_ENV) $(PNR_RUN) flow/scu_slice/route.tcl > $(FAST_SLICE)/logs/route.log 2>&1 \
+	$(FAST_SLICE_ENV) GRADE_SLVT=1 $(PNR_RUN) flow/scu_slice/route.tcl > $(FAST_SLICE)/logs/route.log 2>&1 \
 	    || { tail -20 $(FAST_SLICE)/logs/route.log; exit 1; }
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_SLICE)/logs/route.log
 
 # Timing ECO on the routed slice, timed with extracted wires
 $(FAST_SLICE)/eco.hash: $(FAST_SLICE)/routed.odb content-always
-	$(call content_stamp,$@,$(FAST_SLICE)/routed.odb $(FAST_SLICE_SDC) $(FAST_SLICE_SETUP) flow/scu_slice_fast/eco.tcl $(PNR_HOOKS),$(PNR_RUN) $(SLICE_VTS))
+	$(call content_stamp,$@,$(FAST_SLICE)/routed.odb $(FAST_SLICE_SDC) $(FAST_SLICE_SETUP) flow/scu_slice_fast/eco.tcl $(PNR_HOOKS),$(PNR_RUN) $(SLICE_VTS) GRADE_SLVT)
 
 $(FAST_SLICE)/eco.odb: $(FAST_SLICE)/eco.hash
-	$(FAST_SLICE_ENV) $(PNR_RUN) flow/scu_slice_fast/eco.tcl > $(FAST_SLICE)/logs/eco.log 2>&1 \
+	$(FAST_SLICE_ENV) GRADE_SLVT=1 $(PNR_RUN) flow/scu_slice_fast/eco.tcl > $(FAST_SLICE)/logs/eco.log 2>&1 \
 	    || { tail -20 $(FAST_SLICE)/logs/eco.log; exit 1; }
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_SLICE)/logs/eco.log
 

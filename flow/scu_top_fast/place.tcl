@@ -18,8 +18,8 @@ stitch_scan_chains {{geo_clk 16 3} {fab_clk 19 1}} $build_dir/scan_chains.txt
 buffer_ports -inputs -outputs
 
 # Scan port buffers
-# Each scan port's buffer is held in a region over the nearest row that spans its pin, within 10 um
-# of the pin in x, before the zones adopt the new buffers. Revision A's top left the buffers of the
+# Each scan port's buffer is held in a region over the nearest free row under or over its pin,
+# within 10 um of the pin in x, before the zones adopt the new buffers. Revision A's top left the buffers of the
 # gap east of the third column, which has no rows, to the placer, which put one 120 um away, so its
 # route stage moves them into the corridor. Pins whose nearest row lies inside a zone stay with the
 # zone, which is already beside them.
@@ -30,10 +30,22 @@ set fences {}
 foreach region [$block getRegions] {
     foreach box [$region getBoundaries] { lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
 }
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} {
+        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+        lappend macros [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+            [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+    }
+}
 set scan_buffers {}
 set windows [dict create]
 foreach bterm [$block getBTerms] {
-    if {![string match scan_* [$bterm getName]]} continue
+    if {![regexp {^scan_(in|out)\[} [$bterm getName]]} continue
     set pin [$bterm getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
@@ -44,7 +56,15 @@ foreach bterm [$block getBTerms] {
     set nearest ""
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {$x - $reach < [$box xMin] || $x + $reach > [$box xMax]} continue
+        if {$x < [$box xMin] || $x > [$box xMax]} continue
+        set x0 [expr {max($x - $reach, [$box xMin])}]
+        set x1 [expr {min($x + $reach, [$box xMax])}]
+        set covered 0
+        foreach macro $macros {
+            lassign $macro mx0 my0 mx1 my1
+            if {$x0 < $mx1 && $x1 > $mx0 && [$box yMin] < $my1 && [$box yMax] > $my0} { set covered 1 }
+        }
+        if {$covered} continue
         set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
         if {$nearest eq "" || $distance < $best} { set nearest $row; set best $distance }
     }
@@ -57,7 +77,8 @@ foreach bterm [$block getBTerms] {
         if {$x >= $fx0 && $x < $fx1 && $row_y >= $fy0 && $row_y < $fy1} { set zoned 1 }
     }
     if {$zoned} continue
-    dict lappend windows [$nearest getName] [list [expr {$x - $reach}] [expr {$x + $reach}] [$box yMin] [$box yMax] $buffer]
+    dict lappend windows [$nearest getName] [list [expr {max($x - $reach, [$box xMin])}] [expr {min($x + $reach, [$box xMax])}] \
+        [$box yMin] [$box yMax] $buffer]
 }
 set count 0
 dict for {row spans} $windows {
