@@ -1,29 +1,29 @@
 {
   "top": "scu_top",
   "files": [
-    "build/revb/rtl/scu_pkg.sv",
-    "build/revb/rtl/scu_clock_gate.sv",
-    "build/revb/rtl/scu_sram_256x64.sv",
-    "build/revb/rtl/scu_range_test.sv",
-    "build/revb/rtl/scu_texel_mul.sv",
-    "build/revb/rtl/scu_sample_test.sv",
-    "build/revb/rtl/scu_slice_cull.sv",
-    "build/revb/rtl/scu_slice_regs.sv",
-    "build/revb/rtl/scu_bitmask_writer.sv",
-    "build/revb/rtl/scu_replay_reader.sv",
-    "build/revb/rtl/scu_slice.sv",
-    "build/revb/rtl/scu_sync.sv",
-    "build/revb/rtl/scu_float_to_fixed.sv",
-    "build/revb/rtl/scu_front.sv",
-    "build/revb/rtl/scu_spine.sv",
-    "build/revb/rtl/scu_vis_assembler.sv",
-    "build/revb/rtl/scu_batch_ctrl.sv",
-    "build/revb/rtl/scu_replay_seq.sv",
-    "build/revb/rtl/scu_ahb_slave.sv",
-    "build/revb/rtl/scu_reg_bridge.sv",
-    "build/revb/rtl/scu_top_regs.sv",
-    "build/revb/rtl/scu_reset_pipe.sv",
-    "build/revb/rtl/scu_top.sv"
+    "build/fast/rtl/scu_pkg.sv",
+    "build/fast/rtl/scu_clock_gate.sv",
+    "build/fast/rtl/scu_sram_256x64.sv",
+    "build/fast/rtl/scu_range_test.sv",
+    "build/fast/rtl/scu_texel_mul.sv",
+    "build/fast/rtl/scu_sample_test.sv",
+    "build/fast/rtl/scu_slice_cull.sv",
+    "build/fast/rtl/scu_slice_regs.sv",
+    "build/fast/rtl/scu_bitmask_writer.sv",
+    "build/fast/rtl/scu_replay_reader.sv",
+    "build/fast/rtl/scu_slice.sv",
+    "build/fast/rtl/scu_sync.sv",
+    "build/fast/rtl/scu_float_to_fixed.sv",
+    "build/fast/rtl/scu_front.sv",
+    "build/fast/rtl/scu_spine.sv",
+    "build/fast/rtl/scu_vis_assembler.sv",
+    "build/fast/rtl/scu_batch_ctrl.sv",
+    "build/fast/rtl/scu_replay_seq.sv",
+    "build/fast/rtl/scu_ahb_slave.sv",
+    "build/fast/rtl/scu_reg_bridge.sv",
+    "build/fast/rtl/scu_top_regs.sv",
+    "build/fast/rtl/scu_reset_pipe.sv",
+    "build/fast/rtl/scu_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -53,13 +53,13 @@
   "bench": {
     "top": "scu_tb",
     "files": [
-      "build/revb/tb/scu_ref_model.sv",
-      "build/revb/tb/scu_tb_common.sv",
-      "build/revb/tb/scu_tb_stimulus.sv",
-      "build/revb/tb/scu_tb_ahb_master.sv",
-      "build/revb/tb/scu_tb_credit_rx.sv",
-      "build/revb/tb/scu_tb_scoreboard.sv",
-      "build/revb/tb/scu_tb.sv"
+      "build/fast/tb/scu_ref_model.sv",
+      "build/fast/tb/scu_tb_common.sv",
+      "build/fast/tb/scu_tb_stimulus.sv",
+      "build/fast/tb/scu_tb_ahb_master.sv",
+      "build/fast/tb/scu_tb_credit_rx.sv",
+      "build/fast/tb/scu_tb_scoreboard.sv",
+      "build/fast/tb/scu_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -80,7 +80,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/revb/tb/scu_ref_model.sv",
+  "model": "build/fast/tb/scu_ref_model.sv",
   "macros": [
     "fakeram_256x64",
     "scu_slice"

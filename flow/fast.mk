@@ -6,6 +6,35 @@ FAST ?= $(BUILD)/fast
 FAST_SLICE ?= $(FAST)/scu_slice
 FAST_TOP ?= $(FAST)/scu_top
 
+# The grade's RTL
+# Revision B's patched copy with the grade's own patch on top, which forms the credit counter's
+# sums ahead of the e_rep_credit pins (runs 23 and 24). The slice's files are not touched by it.
+FAST_PATCHES = eco/grade_credit.patch
+FAST_RTL_FILES = $(patsubst rtl/%,$(FAST)/rtl/%,$(RTL_FILES))
+
+.PHONY: fast-rtl fast-bench
+fast-rtl: $(FAST)/patched.done
+
+$(FAST)/sources.hash: $(REVB)/patched.done content-always
+	$(call content_stamp,$@,$(REVB_RTL_FILES) $(REVB_BENCH_FILES) $(FAST_PATCHES) eco/apply_patch.sh,patch -p0 --fuzz=0)
+
+$(FAST)/patched.done: $(FAST)/sources.hash
+	rm -rf $(FAST)/rtl $(FAST)/tb $(FAST)/patch_logs
+	mkdir -p $(FAST)/patch_logs
+	cp -r $(REVB)/rtl $(REVB)/tb $(FAST)/
+	for patch_file in $(FAST_PATCHES); do \
+	    sh eco/apply_patch.sh $(FAST) $$patch_file $(FAST)/patch_logs/$$(basename $$patch_file .patch).log || exit 1; \
+	done
+	touch $@
+
+# The locked testbench on the grade's RTL, one run per test as for revision B
+$(FAST)/bench/obj/V$(BENCH_TOP): $(FAST)/patched.done tb/revb.mk
+	$(call revb_bench_build,$(FAST)/bench,$(FAST_RTL_FILES))
+
+fast-bench: $(FAST)/bench/obj/V$(BENCH_TOP)
+	@$(call revb_bench_run,$(FAST)/bench,$(REVB_BENCH_TESTS)); \
+	test ! -s $(FAST)/bench/failed
+
 # scu_slice
 FAST_SLICE_SDC = constraints/scu_slice_fast.func.sdc
 FAST_SLICE_GRADE = flow/scu_slice_fast/settings.tcl
@@ -108,6 +137,7 @@ $(FAST_SLICE_VIEWS) &: $(FAST_SLICE)/abstract.hash
 
 # scu_top, with the grade's slice views
 FAST_TOP_SDC = constraints/scu_top_fast.func.sdc
+FAST_TOP_SYNTH_SDC = constraints/scu_top_fast.synth.sdc
 FAST_TOP_GRADE = flow/scu_top_fast/settings.tcl
 FAST_TOP_SCRIPTS = $(filter-out flow/scu_top/place.tcl,$(TOP_SCRIPTS)) flow/scu_top_fast/place.tcl $(FAST_TOP_GRADE)
 FAST_TOP_BUILT_SETUP = $(TOP_BUILT_SETUP) $(FAST_TOP_GRADE)
@@ -123,13 +153,13 @@ fast-top-route: $(FAST_TOP)/routed.odb
 fast-top-eco: $(FAST_TOP)/eco.odb
 fast-top-final: $(FAST_TOP)/final.odb $(FAST_TOP)/final.gds
 
-$(FAST_TOP)/synth.hash: $(REVB)/patched.done $(FAST_SLICE_VIEWS) content-always
-	$(call content_stamp,$@,$(REVB_RTL_FILES) $(FAST_TOP_SDC) tools/synth.tcl $(FAST_SLICE)/scu_slice_ss.lib,$(SYNTH_RUN) $(TOP_VTS))
+$(FAST_TOP)/synth.hash: $(FAST)/patched.done $(FAST_SLICE_VIEWS) content-always
+	$(call content_stamp,$@,$(FAST_RTL_FILES) $(FAST_TOP_SDC) $(FAST_TOP_SYNTH_SDC) tools/synth.tcl $(FAST_SLICE)/scu_slice_ss.lib,$(SYNTH_RUN) $(TOP_VTS))
 
 $(FAST_TOP)/synth.v: $(FAST_TOP)/synth.hash
 	@mkdir -p $(FAST_TOP)/logs
-	$(SYNTH_RUN) -top scu_top -out $(FAST_TOP) -sdc $(FAST_TOP_SDC) -vt "$(TOP_VTS)" \
-	    -blackbox scu_slice -lib $(FAST_SLICE)/scu_slice_ss.lib $(REVB_RTL_FILES) \
+	$(SYNTH_RUN) -top scu_top -out $(FAST_TOP) -sdc $(FAST_TOP_SYNTH_SDC) -vt "$(TOP_VTS)" \
+	    -blackbox scu_slice -lib $(FAST_SLICE)/scu_slice_ss.lib $(FAST_RTL_FILES) \
 	    > $(FAST_TOP)/logs/synth.log 2>&1 || { tail -20 $(FAST_TOP)/logs/synth.log; exit 1; }
 	$(CHECK_LOG) $(SYNTH_LOG_FAULTS) $(FAST_TOP)/logs/synth.log
 
@@ -158,26 +188,26 @@ $(FAST_TOP)/groute.odb: $(FAST_TOP)/groute.hash
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_TOP)/logs/groute.log
 
 $(FAST_TOP)/cts.hash: $(FAST_TOP)/placed.odb content-always
-	$(call content_stamp,$@,$(FAST_TOP)/placed.odb $(FAST_SLICE_VIEWS) $(FAST_TOP_SDC) $(FAST_TOP_BUILT_SETUP) flow/scu_top/cts.tcl,$(PNR_RUN) $(TOP_VTS))
+	$(call content_stamp,$@,$(FAST_TOP)/placed.odb $(FAST_SLICE_VIEWS) $(FAST_TOP_SDC) $(FAST_TOP_BUILT_SETUP) flow/scu_top_fast/cts.tcl,$(PNR_RUN) $(TOP_VTS))
 
 $(FAST_TOP)/cts.odb: $(FAST_TOP)/cts.hash
-	$(FAST_TOP_ENV) $(PNR_RUN) flow/scu_top/cts.tcl > $(FAST_TOP)/logs/cts.log 2>&1 \
+	$(FAST_TOP_ENV) $(PNR_RUN) flow/scu_top_fast/cts.tcl > $(FAST_TOP)/logs/cts.log 2>&1 \
 	    || { tail -20 $(FAST_TOP)/logs/cts.log; exit 1; }
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_TOP)/logs/cts.log
 
 $(FAST_TOP)/routed.hash: $(FAST_TOP)/cts.odb content-always
-	$(call content_stamp,$@,$(FAST_TOP)/cts.odb $(FAST_SLICE_VIEWS) $(FAST_TOP_SDC) $(FAST_TOP_BUILT_SETUP) flow/scu_top/margins.tcl flow/scu_top/route.tcl,$(PNR_RUN) $(TOP_VTS))
+	$(call content_stamp,$@,$(FAST_TOP)/cts.odb $(FAST_SLICE_VIEWS) $(FAST_TOP_SDC) $(FAST_TOP_BUILT_SETUP) flow/scu_top/margins.tcl flow/scu_top_fast/route.tcl,$(PNR_RUN) $(TOP_VTS) GRADE_SLVT)
 
 $(FAST_TOP)/routed.odb: $(FAST_TOP)/routed.hash
-	$(FAST_TOP_ENV) $(PNR_RUN) flow/scu_top/route.tcl > $(FAST_TOP)/logs/route.log 2>&1 \
+	$(FAST_TOP_ENV) GRADE_SLVT=1 $(PNR_RUN) flow/scu_top_fast/route.tcl > $(FAST_TOP)/logs/route.log 2>&1 \
 	    || { tail -20 $(FAST_TOP)/logs/route.log; exit 1; }
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_TOP)/logs/route.log
 
 $(FAST_TOP)/eco.hash: $(FAST_TOP)/routed.odb content-always
-	$(call content_stamp,$@,$(FAST_TOP)/routed.odb $(FAST_SLICE_VIEWS) $(FAST_TOP_SDC) $(FAST_TOP_BUILT_SETUP) flow/scu_top/margins.tcl flow/scu_top/eco.tcl,$(PNR_RUN) $(TOP_VTS))
+	$(call content_stamp,$@,$(FAST_TOP)/routed.odb $(FAST_SLICE_VIEWS) $(FAST_TOP_SDC) $(FAST_TOP_BUILT_SETUP) flow/scu_top/margins.tcl flow/scu_top/port_clocks.tcl flow/scu_top_fast/eco.tcl,$(PNR_RUN) $(TOP_VTS) GRADE_SLVT)
 
 $(FAST_TOP)/eco.odb: $(FAST_TOP)/eco.hash
-	$(FAST_TOP_ENV) $(PNR_RUN) flow/scu_top/eco.tcl > $(FAST_TOP)/logs/eco.log 2>&1 \
+	$(FAST_TOP_ENV) GRADE_SLVT=1 $(PNR_RUN) flow/scu_top_fast/eco.tcl > $(FAST_TOP)/logs/eco.log 2>&1 \
 	    || { tail -20 $(FAST_TOP)/logs/eco.log; exit 1; }
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_TOP)/logs/eco.log
 
@@ -206,7 +236,7 @@ FAST_CHECKS_ENV = CHECKS=$(BUILD)/checks_fast SIM_CHECKS=$(BUILD)/simchecks_fast
     FLAT_TOP_SPEF=$(FAST_TOP)/final.spef FLAT_SLICE_SPEF=$(FAST_SLICE)/final.spef FLAT_SDC_STEM=constraints/scu_top_fast \
     SLICE_NETLIST=$(FAST_SLICE)/final.v SLICE_CHAIN_LIST=$(FAST_SLICE)/scan_chains.txt \
     TOP_NETLIST=$(FAST_TOP)/final.v TOP_CHAIN_LIST=$(FAST_TOP)/scan_chains.txt \
-    SIM_CHECK_RTL="$(REVB_RTL_FILES)"
+    SIM_CHECK_RTL="$(FAST_RTL_FILES)"
 
 .PHONY: signoff-fast fast-checks
 signoff-fast: fast-slice-final fast-top-final revb-slice-final revb-top-final
@@ -214,5 +244,5 @@ signoff-fast: fast-slice-final fast-top-final revb-slice-final revb-top-final
 	signoff run signoff/scu_top_fast.toml
 	$(MAKE) --no-print-directory fast-checks
 
-fast-checks: $(REVB)/patched.done
+fast-checks: $(FAST)/patched.done
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(FAST_CHECKS_ENV)
