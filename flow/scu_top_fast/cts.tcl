@@ -1,0 +1,133 @@
+# scu_top, 1.20 GHz grade: clock trees as the top's, with the east zone on a branch of its own
+source flow/scu_top/setup.tcl
+source flow/scu_top/corners.tcl
+source flow/scu_top/zones.tcl
+source flow/scu_top/port_clocks.tcl
+
+# East zone branch
+# On the grade's placement the builder reached the east zone's registers 140 ps after the west
+# zone's (586 against 725 ps at SS, run 23), beyond what the port levelling can take up. The east
+# zone's flops and clock gates leave the main tree, whose leaves that drive nothing any more go with
+# them, and join a branch of their own from the root, which the builder balances over the zone
+# alone. Delay buffers in front of its root then bring the zone's port registers to the mean of the
+# west zone's.
+proc build_east_clock_branch {root_net buffer_cell delay_cell} {
+    set block [ord::get_db_block]
+    set group [$block findGroup zone_east]
+    if {$group eq "NULL"} { stop_flow "no east zone" }
+    set pins {}
+    foreach inst [$group getInsts] {
+        if {![regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} continue
+        set pin [$inst findITerm CLK]
+        set net [$pin getNet]
+        if {$net eq "NULL" || ![string match clknet_* [$net getName]]} continue
+        lappend pins $pin
+    }
+    foreach pin $pins { $pin disconnect }
+    set removed 0
+    for {set changed 1} {$changed} {} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_* [$inst getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            incr removed
+            set changed 1
+        }
+    }
+    set net [odb::dbNet_create $block east_clock]
+    $net setSigType CLOCK
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] east_clock_root]
+    [$root findITerm A] connect [$block findNet $root_net]
+    [$root findITerm Y] connect $net
+    lassign [[[$block findNet $root_net] getFirstOutput] getAvgXY] found x y
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+    foreach pin $pins { $pin connect $net }
+    clock_tree_synthesis -clk_nets east_clock -max_skew 20 -apply_ndr half -no_timing
+    set_propagated_clock [all_clocks]
+
+    # The branch's buffers are legalized before the zone is levelled, since legalizing them first
+    # took the zone another 40 ps later than the west zone (run 23).
+    adopt_zone_cells
+    detailed_placement
+    estimate_parasitics -placement
+    set west {}
+    set east {}
+    foreach name [port_registers] {
+        if {[string match u_ahb_slave.* $name]} continue
+        if {[[$block findInst $name] getGroup] eq $group} { lappend east $name } else { lappend west $name }
+    }
+    set west_mean [expr {[::tcl::mathop::+ {*}[lmap name $west { clock_arrival $name }]] / double([llength $west])}]
+    for {set round 0} {$round < 30} {incr round} {
+        set east_mean [expr {[::tcl::mathop::+ {*}[lmap name $east { clock_arrival $name }]] / double([llength $east])}]
+        if {$west_mean - $east_mean < 8.0} break
+        insert_buffer -buffer_cell $delay_cell -load_pins [list [sta::find_pin "[$root getName]/A"]] \
+            -buffer_name east_clock_delay -net_name east_clock_early
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts [format "east clock branch: %d sinks, %d main-tree buffers removed, east port registers %.1f ps against west %.1f ps, %d delay buffers" \
+        [llength $pins] $removed $east_mean $west_mean $round]
+}
+read_corners $vts {SS FF}
+load_stage placed
+clock_wire_rc
+
+# Trees
+# Each slice's clock pin is a sink that carries the insertion delay of its timing view (about
+# 280 ps at SS), so it must be reached that much earlier than the top's own flops for the slices'
+# registers to land level with them. fab_clk gets a small tree of its own for the bridge.
+# The tree is built without looking at the data paths. Left to spend skew on timing, it clocked
+# the west zone about 80 ps ahead of the east zone, and the port registers on both edges must sit
+# within 45 ps of their mean arrival. With the midpoint registers in the column gap and the
+# builder's own clusters, one branch reached them by way of the east zone, 140 ps after the west
+# zone. Clusters of at most 20 sinks within 40 um and a buffer at least every 60 um brought the
+# west zone, the midpoint and the east zone within 5 ps of each other on two placements, where
+# clusters limited by their span alone did so on one and missed by 120 ps on the other.
+clock_tree_synthesis -max_skew 20 -apply_ndr half -no_timing -sink_clustering_max_diameter 40 \
+    -sink_clustering_size 20 -distance_between_buffers 60
+repair_clock_tree -no_timing -max_skew 20 -rounds 4
+set_propagated_clock [all_clocks]
+build_east_clock_branch clknet_0_geo_clk BUFx12f_ASAP7_75t_R BUFx2_ASAP7_75t_R
+build_slice_clock_branch $::env(SLICE_VIEWS)/scu_slice_ss.lib clknet_0_geo_clk BUFx12f_ASAP7_75t_R BUFx2_ASAP7_75t_R
+
+# Constraints behind the tree
+set ::clock_tree_built 1
+read_block_sdc
+set_propagated_clock [all_clocks]
+clock_wire_rc
+estimate_parasitics -placement
+level_port_clocks BUFx6f_ASAP7_75t_R 15
+read_block_sdc
+set_propagated_clock [all_clocks]
+clock_wire_rc
+adopt_zone_cells
+detailed_placement
+estimate_parasitics -placement
+report_slice_clocks
+
+# Setup and hold repair
+# Hold gets 5 ps on top of its uncertainty for the change from estimated to extracted wires.
+puts "before repair"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+source $::env(PNR_HOOKS)
+before_setup_repair
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+adopt_zone_cells
+detailed_placement
+check_placement -verbose
+check_macros {R0 MX}
+
+# Clock tree timing, SS and FF
+estimate_parasitics -placement
+check_constraints
+source flow/common/report.tcl
+report_stage cts
+report_slice_clocks
+save_stage cts
