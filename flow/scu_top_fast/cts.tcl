@@ -8,8 +8,7 @@ source flow/scu_top/port_clocks.tcl
 # On the grade's placement the builder reached the east zone's registers 140 ps after the west
 # zone's (586 against 725 ps at SS, run 23), beyond what the port levelling can take up. The east
 # zone's flops and clock gates leave the main tree, whose leaves that drive nothing any more go with
-# them, and join a branch of their own from the root, which the builder balances over the zone
-# alone. Delay buffers in front of its root then bring the zone's port registers to the mean of the
+# them, and join a branch of their own, which the builder balances over the zone alone. Delay buffers in front of its root then bring the zone's port registers to the mean of the
 # west zone's.
 proc build_east_clock_branch {root_net buffer_cell delay_cell} {
     set block [ord::get_db_block]
@@ -37,13 +36,44 @@ proc build_east_clock_branch {root_net buffer_cell delay_cell} {
             set changed 1
         }
     }
+    # Tap of the main tree nearest the zone
+    # Fed from the root, the branch's trunk was a wire of 500 um, which the fast corner slows less
+    # than the cells of the rest of the tree, so at FF the zone came 95 ps after the reference
+    # register and the credit input could not hold (run 26). The branch now taps the main tree
+    # at its buffer nearest the zone that is early enough for the branch's own levels.
+    estimate_parasitics -placement
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set zone_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set zone_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set west {}
+    foreach name [port_registers] {
+        if {[string match u_ahb_slave.* $name] || [[$block findInst $name] getGroup] eq $group} continue
+        lappend west $name
+    }
+    set west_mean [expr {[::tcl::mathop::+ {*}[lmap name $west { clock_arrival $name }]] / double([llength $west])}]
+    set tap [$block findNet $root_net]
+    set tap_distance 1e12
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_*_geo_clk [$inst getName]]} continue
+        set output [$inst findITerm Y]
+        if {[$output getNet] eq "NULL"} continue
+        set arrival [get_property [sta::find_pin "[$inst getName]/Y"] arrival_max_rise]
+        if {$arrival > $west_mean - 250.0} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $zone_x) + abs($y - $zone_y)}]
+        if {$distance < $tap_distance} {
+            set tap [$output getNet]
+            set tap_distance $distance
+        }
+    }
     set net [odb::dbNet_create $block east_clock]
     $net setSigType CLOCK
     set root [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] east_clock_root]
-    [$root findITerm A] connect [$block findNet $root_net]
+    [$root findITerm A] connect $tap
     [$root findITerm Y] connect $net
-    lassign [[[$block findNet $root_net] getFirstOutput] getAvgXY] found x y
+    lassign [[$tap getFirstOutput] getAvgXY] found x y
     $root setLocation $x $y
+    puts [format "east clock branch taps %s, %.1f um from the zone" [$tap getName] [expr {$tap_distance / 1000.0}]]
     $root setPlacementStatus PLACED
     foreach pin $pins { $pin connect $net }
     clock_tree_synthesis -clk_nets east_clock -max_skew 20 -apply_ndr half -no_timing

@@ -58,6 +58,11 @@ puts [format "east clock branch: port registers %.1f ps, then %.1f ps, against w
 # As on global routes, the repair keeps margin for the flat reading of the port paths.
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 3
+
+# The hold buffers on the credit input took the setup repair's last picoseconds back (run 27:
+# -2.9 ps on credits[3], -4.4 ps on scan_out[14]), so setup is repaired once more without the margin
+# that hold needs at FF.
+repair_timing -setup -setup_margin 5
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
