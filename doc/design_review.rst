@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of the cull unit was reviewed before design work by working concrete cases through it. A second reading of the plan added the cases SR-1 to SR-4, and the narrower register bus and the midpoint registers' move into a column gap, both from the layout's first full pass, were worked through in the same way (RB-1 to RB-3, FP-1 and FP-2). Revision B's two changes, the conservative small test in the slice and the early bank release at the top, were read against the requirements and the specification, and the cases EB-1 to EB-4 came from that reading. Each row gives the failing case, the fix that is now in the specification or the interface, and the test or run that covers it. Test names are the testbench's runs (``+test=NAME``) and the protocol models run by ``make model``.
+The plan of the cull unit was reviewed before design work by working concrete cases through it. A second reading of the plan added the cases SR-1 to SR-4, and the narrower register bus and the midpoint registers' move into a column gap, both from the layout's first full pass, were worked through in the same way (RB-1 to RB-3, FP-1 and FP-2). Revision B's two changes, the conservative small test in the slice and the early bank release at the top, were read against the requirements and the specification, and the cases EB-1 to EB-4 came from that reading. The plan of the 1.20 GHz grade was read the same way (GR-1 to GR-5), and the grade's one RTL patch was reviewed once by an engineer who had no part in it (GC-1). Each row gives the failing case, the fix that is now in the specification or the interface, and the test or run that covers it. Test names are the testbench's runs (``+test=NAME``) and the protocol models run by ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +142,34 @@ The plan of the cull unit was reviewed before design work by working concrete ca
      - Registers in the gap sit off the corridor's clock trunk. The tree builder's own clusters reached them by way of the east zone, 140 ps after the west zone, and clocked the slices' pins up to 55 ps off the top's registers.
      - Smaller sink clusters for the top's tree, and a branch of its own from the root for the slices' clock pins, delayed to the top's port registers.
      - run 10 (port registers within 4 ps after the tree, port skew and the clock-tree report across the levels at sign-off)
+   * - GR-1
+     - medium
+     - Port budgets scaled to 45% and 40% of the 833 ps cycle (376 ps and 333 ps) assume that the neighbours' paths get shorter with the faster clock. If the primitive assembler keeps its 1.10 GHz output timing it uses 410 ps, so our ``w_*`` inputs, closed to 457 ps, would have 423 ps, and the ``w_ready`` loop would need 867 ps of an 833 ps cycle. ``e_*`` would be 30 ps short in the same way.
+     - The grade's limits keep the budgets in picoseconds (410 ps on ``w_*``, 365 ps on ``e_*``, 1.25 ns on AHB-Lite), so our side of every port path gives up the whole 75.8 ps (specification, Speed grade at 1.20 GHz).
+     - the grade's constraints and the top's sign-off run of the grade (runs 25 and 26), which time every port with these budgets
+   * - GR-2
+     - medium
+     - A [frozen] table that keeps outline, pins and pin order skips the supply terminals, so a grade top that re-pitched its M9 straps would pass every check while the parent's bumps, placed on revision B's straps, land on none.
+     - The grade's top [frozen] table also holds the layers that carry only the grid (V7, M8, V8, M9) against revision B's final top, and the grid is not changed.
+     - the frozen check of the grade's top sign-off run (run 26)
+   * - GR-3
+     - low
+     - With the scaled catch-all budget, ``fab_rst_n``, a fab_clk input, would have been held to 376 ps instead of revision B's 410 ps.
+     - Removed with GR-1: the catch-all is 410 ps again.
+     - the grade's constraints (``fab_rst_n`` at 410 ps against fab_clk)
+   * - GR-4
+     - low
+     - The plan quoted revision A's top (+21.1 ps) for the grade's shortfall, while revision B's top closed at +19.3 ps, and it gave the flow's ``w_ready`` figure as if it were sign-off's.
+     - The Speed grade section quotes revision B's sign-off figures (+17.7 ps slice, +19.3 ps top) and marks the router's figures as such.
+     - run 20 and the specification (Speed grade at 1.20 GHz)
+   * - GR-5
+     - low
+     - The locked testbench drives fab_clk at a fixed 2,500 ps. At 833 ps three geo_clk cycles are 2,499 ps, so the phase between the clocks moves 1 ps per fab_clk cycle instead of 682 ps, and a short bridge or reset test sees nearly one phase.
+     - Listed as a weakness of the grade's runs, with the runs that do cross the bridge at 833 ps, in the README's open items. The testbench is locked for the grade.
+     - text only; the bridge and reset runs of ``make fast-bench`` and of the grade's sign-off cross the bridge at 833 ps with the drift stated
+   * - GC-1
+     - medium
+     - The grade's credit patch first selected among the three sums with a ``case`` on ``e_rep_credit``, whose default branch counted an unknown or floating pin as one returned credit, while revision B's adder turned ``credits`` unknown and tripped the counter's assertion. Its comment defended a routine line. The reading also confirmed the patch equal to revision B's expression for every credit count, send and credit pattern (512 cases, and a proof of the whole module with two-state logic).
+     - The select is written as nested conditionals, so an unknown pin makes the bits unknown in which the candidate sums differ, the names and comment were reworded, and the patch applies after revision B's.
+     - ``make fast-bench`` on the patched RTL and the equivalence checks of the grade's top sign-off run (run 26). The partial rather than full spread of an unknown pin is text only, since the four-state check ties ``e_rep_credit`` to 0.
+

@@ -472,3 +472,70 @@ Decisions
 - The requirements speak of one new control bit. We give each slice its own ``CONSERVATIVE``, next to ``FINER_ENABLE``, so that the mode can be chosen per cascade. Software that wants one switch for the whole block writes the same value into every slice before an apply.
 - The requirements reopen a bank once every slice has read its last word. A slice that is disabled or has no survivors is never started and never reports, so we count it as read from the pop, as the revision A status already does and as the protocol models require.
 - ``STATUS`` [9:8] keeps its revision A definition. Under the early release the bank leaves the replaying state one edge after its read status turns to 1, so software will seldom see the bit set. Bits [3:0] show the bank free at the same edge, while bit 6 still shows the replay busy until its end-of-batch transfer has left.
+
+Speed grade at 1.20 GHz
+-----------------------
+
+The 1.20 GHz grade serves a desktop part whose shader clock runs at 2.4 GHz, with geo_clk at half of it (833 ps). It implements revision B's function again from synthesis at both levels, in revision B's outline, pins, pin order, floorplan, SRAM placement and power grid, so that it drops into the same parent floorplan. Every cycle of revision B stays as it is, so the testbench, the latency of 11 cycles and the throughput figures hold unchanged. Revisions A and B are not touched by it.
+
+The grade's limits are revision B's with the shorter cycle. The port budgets stay the same in picoseconds (410 ps on ``w_*``, 365 ps on ``e_*``, 1.25 ns on AHB-Lite), because the primitive assembler's output path and the shadow setup unit's capture path do not get shorter with our clock. Our side of every port path therefore gives up the whole 75.8 ps, while a register path inside a level gives up 75.8 ps of a cycle it uses in full. Hold is checked at SS and FF with 8 ps, setup at SS with 27 ps and 5% OCV, as before.
+
+Where the cycle goes
+~~~~~~~~~~~~~~~~~~~~
+
+We timed revision B's final layouts under the grade's constraints before any layout of the grade (run 20). Revision B's sign-off left +17.7 ps in the slice and +19.3 ps at the top, so a register path that used its cycle in full was expected near -58 ps and -57 ps, and every port path 75.8 ps worse than its slack at 909 ps. The table gives each class, its worst slack in revision B's layouts at 833 ps by the router's timer, and the lever taken for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - level
+     - revision B at 833 ps
+     - lever
+   * - multiply to compare (texel registers of the four range tests, 174 endpoints)
+     - slice
+     - -64.0 ps
+     - synthesis at 833 ps, the SRAM clock pins behind their own buffers, SLVT in the repairs on global routes
+   * - register read mux, lanes' configuration registers
+     - slice
+     - -61.6 ps, -45.6 ps
+     - synthesis at 833 ps
+   * - SRAM read and write
+     - slice
+     - met
+     - none
+   * - spine inputs into the slice's clock gates (registered reset)
+     - slice
+     - -22.9 ps with a 450 ps budget
+     - the spine input budget re-derived from the top's wire (see below)
+   * - ``e_rep_credit`` into the credit counter
+     - top
+     - -56.3 ps
+     - the three sums formed ahead of the pins (an RTL patch of the grade), SLVT, the east zone's clock levelled on routed wires
+   * - ``w_*`` inputs and ``w_ready``'s release term
+     - top
+     - -50.7 ps, -26.3 ps (router's timer; sign-off read +48.9 ps at 909 ps)
+     - synthesis at 833 ps with larger port budgets
+   * - scan ports in the functional mode
+     - top
+     - -46.6 ps
+     - the scan ports' buffers placed beside their pins
+   * - front conversion
+     - top
+     - -38.1 ps
+     - synthesis at 833 ps
+   * - spine, replay sequencer, visibility assembler, paths across the slice boundary
+     - top
+     - met (flat: +59.4 ps into, +118.9 ps out of the slices)
+     - none
+   * - clock tree
+     - top
+     - about 86 ps of each port path
+     - see below
+
+The clock tree is the largest single term at the top. A port budget counts from the mean register clock arrival, which the sign-off SDC procedures express as a reference register. A port path starts on that register's late clock and ends on its own register's early clock, and the timer credits no common part of the two, so with about 570 ps of insertion at SS the 5% derate on both sides and the spread between the two registers cost about 86 ps of every port path. The same term tightens the hold side, where the minimum budget of 0 ps asks for hold buffers on the short branches of each input. At 909 ps the port paths had that much room, at 833 ps they do not. A shorter top-level tree is the lever that would help every port at once. It was not taken in this job, because the tree is balanced to the slices' own insertion delay and its depth follows from the floorplan, which the grade keeps.
+
+Spine budgets of the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the top's floorplan, so the wire from the spine to a slice's pins stays as long as in revision B. In revision B's layouts at 833 ps the top's part of the worst paths into a slice was 359 ps on the box bus and 365 ps on the registered reset into the slice's clock gates, and of the worst path out of a slice 388 ps, each counted against the slice's mean clock arrival with the derates (flat timing against the slice's own timing, run 20). The slice's inputs get 400 ps, which leaves the top 35 ps beyond its measured wire, and its outputs keep 450 ps. The flat timing check reads the two levels together and confirms the split.
