@@ -1,4 +1,4 @@
-# Hand-off views of both levels of both revisions, collected under build/handoff
+# Hand-off views of both levels of both revisions and of the 1.20 GHz grade, collected under build/handoff
 
 HANDOFF = $(BUILD)/handoff
 VIEW_CORNERS = ss tt ff
@@ -23,9 +23,9 @@ $(foreach corner,$(VIEW_CORNERS),$(1)/scu_slice_$(corner).spef) &: $(1)/spef.has
 endef
 
 # Top views, each corner with the slice views of the same corner and revision
-# $(call top_view_rules,BUILD_DIR,SLICE_DIR)
+# $(call top_view_rules,BUILD_DIR,SLICE_DIR[,SDC])
 define top_view_rules
-$(1)/views.sdc: $(TOP_SDC)
+$(1)/views.sdc: $(or $(3),$(TOP_SDC))
 	grep -v '^set_driving_cell' $$< > $$@
 
 $(1)/abstract.hash: $(1)/final.odb $(1)/views.sdc content-always
@@ -99,11 +99,15 @@ $(call handoff_sdc_rules,scu_slice,$(SLICE),constraints/scu_slice,$(SLICE)/logs/
 $(call handoff_sdc_rules,scu_top,$(TOP),constraints/scu_top,$(TOP)/logs/finish.log,$(SLICE))
 $(call handoff_sdc_rules,scu_slice,$(REVB_SLICE),constraints/scu_slice,$(REVB_SLICE)/logs/eco.log)
 $(call handoff_sdc_rules,scu_top,$(REVB_TOP),constraints/scu_top,$(REVB_TOP)/logs/eco.log,$(REVB_SLICE))
+$(call handoff_sdc_rules,scu_slice,$(FAST_SLICE),constraints/scu_slice_fast,$(FAST_SLICE)/logs/finish.log,,$(FAST_SLICE_GRADE))
+$(call handoff_sdc_rules,scu_top,$(FAST_TOP),constraints/scu_top_fast,$(FAST_TOP)/logs/finish.log,$(FAST_SLICE),$(FAST_TOP_GRADE))
 
 $(eval $(call slice_spef_rules,$(SLICE)))
 $(eval $(call slice_spef_rules,$(REVB_SLICE)))
 $(eval $(call top_view_rules,$(TOP),$(SLICE)))
 $(eval $(call top_view_rules,$(REVB_TOP),$(REVB_SLICE)))
+$(eval $(call slice_spef_rules,$(FAST_SLICE)))
+$(eval $(call top_view_rules,$(FAST_TOP),$(FAST_SLICE),$(FAST_TOP_SDC)))
 
 # Copies into the hand-off folder, one rule a file
 # $(call handoff_copy,DESTINATION,SOURCE)
@@ -129,12 +133,14 @@ $(call handoff_level,reva,scu_slice,$(SLICE))
 $(call handoff_level,reva,scu_top,$(TOP))
 $(call handoff_level,revb,scu_slice,$(REVB_SLICE))
 $(call handoff_level,revb,scu_top,$(REVB_TOP))
+$(call handoff_level,fast,scu_slice,$(FAST_SLICE))
+$(call handoff_level,fast,scu_top,$(FAST_TOP))
 
 # Every view present and not empty, then the manifest
 HANDOFF_CHECK = tclsh flow/handoff/manifest.tcl
 
 .PHONY: handoff handoff-check-bad handoff-sdc
-handoff: slice-final top-final revb-slice-final revb-top-final $(HANDOFF_FILES)
+handoff: slice-final top-final revb-slice-final revb-top-final fast-slice-final fast-top-final $(HANDOFF_FILES)
 	$(HANDOFF_CHECK) $(HANDOFF)
 
 handoff-sdc: $(HANDOFF_SDC_READBACKS)
