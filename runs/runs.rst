@@ -208,3 +208,93 @@ The RTL is frozen at commit 5bd77b5 (run 09). A later change to ``rtl/`` needs a
      - 0
      - as run 18
      - 5440e0a
+   * - 20
+     - both, revision B at 833 ps
+     - revision B's final layouts timed under the grade's constraints, by class (no layout run)
+     - -64.0 (slice), -56.3 (top)
+     - -
+     - -
+     - -
+     - -
+     - as run 18
+     - fad6c07
+   * - 21
+     - grade slice
+     - three passes: revision B's flow at 833 ps, SRAM clock pins behind buffers, SLVT in every repair; routed in the last, which failed sign-off's frozen outline (die sized from the netlist)
+     - -40.9, -18.4 (global route), +17.2 (routed)
+     - -
+     - +12.9
+     - 0
+     - 0
+     - die 10,648 um2
+     - 363066f
+   * - 22
+     - grade slice
+     - in revision B's outline, SLVT only on global routes and in the ECO: routed, ECO, sign-off FAIL on record alone
+     - +16.1
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 10,420 um2 die, 50.3% routed, SLVT 18.23%
+     - 56f9474
+   * - 23
+     - grade top
+     - placement with scan port regions, clock tree stopped on the east zone 140 ps late; east branch from the root, global route
+     - +0.6 (placed), -186.1 (global route)
+     - -4,877.8
+     - -118.5
+     - -
+     - -
+     - -
+     - 56f9474
+   * - 24
+     - grade top
+     - port budgets 90 ps larger in synthesis, SLVT on global routes; stopped before detailed routing
+     - -76.7 (global route)
+     - -411.9
+     - -16.0
+     - -
+     - -
+     - -
+     - 9e93c57
+   * - 25
+     - grade top
+     - credit sums ahead of the pins (the patch's first form): routed, ECO
+     - -37.6
+     - -186.0
+     - +3.7
+     - 0
+     - 0
+     - -
+     - 9e93c57 with the first patch
+   * - 26
+     - grade top
+     - the reviewed patch, east branch levelled on routed wires in the ECO; stopped on hold before detailed routing
+     - -55.0 (global route)
+     - -
+     - -135.1
+     - -
+     - -
+     - -
+     - 9e93c57
+   * - 27
+     - grade top
+     - east branch taps the main tree beside the zone: routed with the stated miss, ECO
+     - -4.4
+     - -7.4
+     - +10.0
+     - 0
+     - 0
+     - -
+     - ed01162
+   * - 28
+     - grade top
+     - a second setup repair in the ECO; sign-off run of this database
+     - -4.4 (router), sign-off below
+     - -
+     - +6.5
+     - 0
+     - 0
+     - -
+     - ed01162
