@@ -35,10 +35,3 @@ set_input_delay {*}$outside -max 400 $slice_inputs
 set_input_delay {*}$outside -min 0 $slice_inputs
 set_output_delay {*}$outside -max 450 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
-
-# Scan ports
-# In the functional mode the scan ports pass straight through the top from its own scan pins, which
-# have 410 ps of the cycle, and the top's wire and buffers between the two pins took up to 70 ps in
-# run 27. The slice gets the rest: 480 ps outside for scan_in and 470 ps for scan_out.
-set_input_delay {*}$outside -max 480 [get_ports scan_in*]
-set_output_delay {*}$outside -max 470 [get_ports scan_out*]
