@@ -298,3 +298,23 @@ The RTL is frozen at commit 5bd77b5 (run 09). A later change to ``rtl/`` needs a
      - 0
      - -
      - ed01162
+   * - 29
+     - grade slice, top
+     - scan ports of the slice given the top's pin budget plus its wire (480 / 470 ps): slice +23.2 ps; the top's clock stage stopped on the east zone 185 ps late; budgets put back
+     - +23.2 (slice)
+     - -
+     - -
+     - -
+     - -
+     - SLVT 21.84%
+     - ad59332
+   * - 30
+     - both, both revisions
+     - make signoff from a clean checkout of fd514b3 (the grade's hooks in the level setups): the four final DEFs equal run 18's by SHA-256; three of four sign-off runs PASS before the run was stopped; revision A's own checks pass
+     - +17.7 / +21.1 (A), +17.7 (B slice)
+     - 0
+     - +11.9 / +3.5 (A), +9.2 (B slice)
+     - as run 18
+     - 0
+     - as run 18
+     - fd514b3
