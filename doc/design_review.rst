@@ -166,7 +166,7 @@ The plan of the cull unit was reviewed before design work by working concrete ca
      - low
      - The locked testbench drives fab_clk at a fixed 2,500 ps. At 833 ps three geo_clk cycles are 2,499 ps, so the phase between the clocks moves 1 ps per fab_clk cycle instead of 682 ps, and a short bridge or reset test sees nearly one phase.
      - Listed as a weakness of the grade's runs, with the runs that do cross the bridge at 833 ps, in the README's open items. The testbench is locked for the grade.
-     - text only; the bridge and reset runs of ``make fast-bench`` and of the grade's sign-off cross the bridge at 833 ps with the drift stated
+     - text only; the ``registers`` and ``resets`` runs of ``make fast-bench`` cross the bridge at 833 ps with the drift stated
    * - GC-1
      - medium
      - The grade's credit patch first selected among the three sums with a ``case`` on ``e_rep_credit``, whose default branch counted an unknown or floating pin as one returned credit, while revision B's adder turned ``credits`` unknown and tripped the counter's assertion. Its comment defended a routine line. The reading also confirmed the patch equal to revision B's expression for every credit count, send and credit pattern (512 cases, and a proof of the whole module with two-state logic).

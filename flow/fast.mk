@@ -27,10 +27,11 @@ $(FAST)/patched.done: $(FAST)/sources.hash
 	done
 	touch $@
 
-# The locked testbench on the grade's RTL, one run per test as for revision B
+# The locked testbench on the grade's RTL at the grade's geo_clk, one run per test as for revision B
 $(FAST)/bench/obj/V$(BENCH_TOP): $(FAST)/patched.done tb/revb.mk
 	$(call revb_bench_build,$(FAST)/bench,$(FAST_RTL_FILES))
 
+fast-bench: BENCH_PERIOD := 0.833
 fast-bench: $(FAST)/bench/obj/V$(BENCH_TOP)
 	@$(call revb_bench_run,$(FAST)/bench,$(REVB_BENCH_TESTS)); \
 	test ! -s $(FAST)/bench/failed
