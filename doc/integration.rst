@@ -187,3 +187,15 @@ Revision B changes no port and no pin, so the parent can take its views in place
 - ``CONTROL`` [1] (``CONSERVATIVE``) and ``ACTIVE_CONTROL`` [1] are new in each slice. At 0 the cascade judges every lane as in revision A.
 - ``STATUS`` [3:0] shows a bank as free while its batch may still be sending, [5:4] can read 2, and [9:8] is 1 only in the cycle before the bank becomes free.
 - ``w_ready`` rises earlier after a stall, because a bank is freed once every replayed cascade has read its last word instead of when the end-of-batch transfer leaves. Beats after a stall are taken, and their outputs appear, earlier than in revision A.
+
+1.20 GHz grade views
+--------------------
+
+The grade's views stand under ``build/handoff/fast`` with the same file names as revision B's. The
+grade has revision B's outline, pins, pin order and M8 and M9 straps, so the parent's floorplan, pin
+access and bumps stay as they are for it, and only its timing views, netlist and parasitics
+change. Its Liberty views are timed against geo_clk at 833 ps, and its hand-off SDC carries the
+grade's period with the same port budgets in picoseconds as revision B's (410 ps on ``w_*``, 365 ps
+on ``e_*``). Its functional behaviour is revision B's in every cycle, and its credit counter's
+``e_rep_credit`` inputs reach the counter's registers through two levels of select logic instead of
+an adder, which the parent sees only as a shorter pin-to-register arc in the top's view.
