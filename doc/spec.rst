@@ -539,3 +539,15 @@ Spine budgets of the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade keeps the top's floorplan, so the wire from the spine to a slice's pins stays as long as in revision B. In revision B's layouts at 833 ps the top's part of the worst paths into a slice was 359 ps on the box bus and 365 ps on the registered reset into the slice's clock gates, and of the worst path out of a slice 388 ps, each counted against the slice's mean clock arrival with the derates (flat timing against the slice's own timing, run 20). The slice's inputs get 400 ps, which leaves the top 35 ps beyond its measured wire, and its outputs keep 450 ps. The flat timing check reads the two levels together and confirms the split.
+
+What the grade took
+~~~~~~~~~~~~~~~~~~~
+
+In the slice the multiply paths closed with the SRAM clock pins behind buffers of their own, which
+took the skew that the SRAM's 25 fF put on its leaves out of the lanes' paths, and with SLVT in the
+repairs on global routes, which took 18% of the slice's cells (runs 21 and 22). At the top the
+credit input closed only with the RTL patch that forms the three possible sums ahead of the pins,
+and the east zone's registers needed a clock branch of their own, fed from the main tree beside the
+zone so that it scales with the rest of the tree from SS to FF (runs 23 to 28). What is left at the
+top is the scan feedthroughs in the functional mode, where a scan pin's 410 ps, the top's wire and
+the slice's scan ports add up to more than the cycle by the flat reading (-24.5 ps).
