@@ -239,21 +239,17 @@ FAST_CHECKS_ENV = CHECKS=$(BUILD)/checks_fast SIM_CHECKS=$(BUILD)/simchecks_fast
     TOP_NETLIST=$(FAST_TOP)/final.v TOP_CHAIN_LIST=$(FAST_TOP)/scan_chains.txt \
     SIM_CHECK_RTL="$(FAST_RTL_FILES)"
 
-# The two sign-off runs are independent, so they run side by side, each with its own output. The
-# grade's first run from a clean checkout takes FAST_SIGNOFF=--record, since the record check
-# needs a row of the grade's final figures in runs/signoff.csv.
+# The slice's sign-off run comes first: the top's levels check needs the slice's own run to have
+# judged its GDS, and the top's power counts each slice with that run's figure (run 31). The grade's
+# first run from a clean checkout takes FAST_SIGNOFF=--record, since the record check needs a row
+# of the grade's final figures in runs/signoff.csv.
 FAST_SIGNOFF ?=
 
 .PHONY: signoff-fast fast-checks
 signoff-fast: fast-slice-final fast-top-final revb-slice-final revb-top-final
-	@mkdir -p $(BUILD)/signoff
-	status=0; \
-	signoff run signoff/scu_slice_fast.toml $(FAST_SIGNOFF) > $(BUILD)/signoff/scu_slice_fast.log 2>&1 & slice=$$!; \
-	signoff run signoff/scu_top_fast.toml $(FAST_SIGNOFF) > $(BUILD)/signoff/scu_top_fast.log 2>&1 & top=$$!; \
-	wait $$slice || status=1; wait $$top || status=1; \
-	tail -n 1 $(BUILD)/signoff/scu_slice_fast.log $(BUILD)/signoff/scu_top_fast.log; \
-	$(MAKE) --no-print-directory fast-checks || status=1; \
-	exit $$status
+	signoff run signoff/scu_slice_fast.toml $(FAST_SIGNOFF)
+	signoff run signoff/scu_top_fast.toml $(FAST_SIGNOFF)
+	$(MAKE) --no-print-directory fast-checks
 
 fast-checks: $(FAST)/patched.done
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(FAST_CHECKS_ENV)

@@ -14,6 +14,23 @@ scu_slice,setup_slack_ns,0.017715
 scu_slice,synth_cells,23269
 scu_slice,timed_endpoints,11628
 scu_slice,wire_length_um,159671
+scu_slice_fast,bench_rep_per_cycle,1.987
+scu_slice_fast,bench_tris_per_cycle,2
+scu_slice_fast,bench_vis_latency_cycles,11
+scu_slice_fast,bench_withheld_tris_per_cycle,1.896
+scu_slice_fast,bench_withheld_tris_per_cycle_end_of_batch_release,1.397
+scu_slice_fast,cell_area_um2,3799.45
+scu_slice_fast,core_area_um2,10420.3
+scu_slice_fast,die_area_um2,10420.3
+scu_slice_fast,excepted_endpoints,0
+scu_slice_fast,exceptions,2
+scu_slice_fast,hold_slack_ns,0.00916
+scu_slice_fast,period_ns,0.833
+scu_slice_fast,power_mw,18.2266
+scu_slice_fast,setup_slack_ns,0.023208
+scu_slice_fast,synth_cells,23971
+scu_slice_fast,timed_endpoints,11644
+scu_slice_fast,wire_length_um,161552
 scu_slice_revb,bench_rep_per_cycle,1.987
 scu_slice_revb,bench_tris_per_cycle,2
 scu_slice_revb,bench_vis_latency_cycles,11
