@@ -318,3 +318,13 @@ The RTL is frozen at commit 5bd77b5 (run 09). A later change to ``rtl/`` needs a
      - 0
      - as run 18
      - fd514b3
+   * - 31
+     - grade, both levels
+     - make signoff-fast from a clean checkout of a372bb4 with --record: the layouts of runs 22 and 28 again, A and B DEFs equal run 18's; slice SIGNOFF PASS; top SIGNOFF FAIL on port skew at TT and FF and, from the side-by-side runs, on levels; flat timing fails func SS
+     - +23.2 / +3.5 (sign-off)
+     - 0
+     - +9.2 / +3.8
+     - slice 0, top 1 edge
+     - 0
+     - top cell area 3,435 um2
+     - a372bb4
