@@ -66,7 +66,7 @@ was made again on the same build once the slice's had ended.
      - 17.10
      - 18.23
      - 152.4
-     - see below
+     - 162.2
 
 The port skew at TT and FF is the one timing miss that sign-off finds. The east zone's clock branch
 was levelled with the west zone at SS, where it passes, and its 75 port registers come 49 ps (TT) and
@@ -85,3 +85,22 @@ was levelled with the west zone at SS, where it passes, and its 75 port register
 
 The IR sum of this run read the top's first report, whose power left out the slices, so its figure
 (1.412% on VDD) is not the grade's and is not quoted.
+
+The top's sign-off run on the same build, after the slice's (``signoff run signoff/scu_top_fast.toml
+--record``, with the port skew row in ``signoff/pending``):
+
+.. code-block:: text
+
+   OPEN  clocks       14 of 16 items passed, 1191 s
+   SIGNOFF OPEN scu_top_fast (not signed off): 29 passed; open: clocks; not applicable: antenna, rebuilt, faults, record
+
+The own clock tree check, with the grade's period, passed at SS and failed at FF, and the scan shift
+check passed at both levels. The four-state check had not ended when this record was written.
+
+.. code-block:: text
+
+   PASS clock_tree SS: slices and top ports spread 32.0 ps around their mean of 561.3 ps (at most 41.65 ps)
+   FAIL clock_tree FF: slices and top ports spread 61.0 ps around their mean of 322.1 ps (at most 41.65 ps)
+
+The make run took 1 h 33 min 50 s on eight threads, on a machine shared with a CI run, and its
+largest process held 9.1 GB.
