@@ -189,7 +189,7 @@ $(FAST_TOP)/groute.odb: $(FAST_TOP)/groute.hash
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_TOP)/logs/groute.log
 
 $(FAST_TOP)/cts.hash: $(FAST_TOP)/placed.odb content-always
-	$(call content_stamp,$@,$(FAST_TOP)/placed.odb $(FAST_SLICE_VIEWS) $(FAST_TOP_SDC) $(FAST_TOP_BUILT_SETUP) flow/scu_top_fast/cts.tcl,$(PNR_RUN) $(TOP_VTS))
+	$(call content_stamp,$@,$(FAST_TOP)/placed.odb $(FAST_SLICE_VIEWS) $(FAST_TOP_SDC) $(FAST_TOP_BUILT_SETUP) flow/scu_top_fast/east_clock.tcl flow/scu_top_fast/cts.tcl,$(PNR_RUN) $(TOP_VTS))
 
 $(FAST_TOP)/cts.odb: $(FAST_TOP)/cts.hash
 	$(FAST_TOP_ENV) $(PNR_RUN) flow/scu_top_fast/cts.tcl > $(FAST_TOP)/logs/cts.log 2>&1 \
@@ -205,7 +205,7 @@ $(FAST_TOP)/routed.odb: $(FAST_TOP)/routed.hash
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_TOP)/logs/route.log
 
 $(FAST_TOP)/eco.hash: $(FAST_TOP)/routed.odb content-always
-	$(call content_stamp,$@,$(FAST_TOP)/routed.odb $(FAST_SLICE_VIEWS) $(FAST_TOP_SDC) $(FAST_TOP_BUILT_SETUP) flow/scu_top/margins.tcl flow/scu_top/port_clocks.tcl flow/scu_top_fast/eco.tcl,$(PNR_RUN) $(TOP_VTS) GRADE_SLVT)
+	$(call content_stamp,$@,$(FAST_TOP)/routed.odb $(FAST_SLICE_VIEWS) $(FAST_TOP_SDC) $(FAST_TOP_BUILT_SETUP) flow/scu_top/margins.tcl flow/scu_top/port_clocks.tcl flow/scu_top_fast/east_clock.tcl flow/scu_top_fast/eco.tcl,$(PNR_RUN) $(TOP_VTS) GRADE_SLVT)
 
 $(FAST_TOP)/eco.odb: $(FAST_TOP)/eco.hash
 	$(FAST_TOP_ENV) GRADE_SLVT=1 $(PNR_RUN) flow/scu_top_fast/eco.tcl > $(FAST_TOP)/logs/eco.log 2>&1 \

@@ -3,6 +3,7 @@ source flow/scu_top/setup.tcl
 source flow/scu_top/corners.tcl
 source flow/scu_top/zones.tcl
 source flow/scu_top/port_clocks.tcl
+source flow/scu_top_fast/east_clock.tcl
 
 # East zone branch
 # On the grade's placement the builder reached the east zone's registers 140 ps after the west
@@ -76,8 +77,14 @@ proc build_east_clock_branch {root_net buffer_cell delay_cell} {
     puts [format "east clock branch taps %s, %.1f um from the zone" [$tap getName] [expr {$tap_distance / 1000.0}]]
     $root setPlacementStatus PLACED
     foreach pin $pins { $pin connect $net }
-    clock_tree_synthesis -clk_nets east_clock -max_skew 20 -apply_ndr half -no_timing
+    # The branch is built from the main tree's RVT buffers: left to pick its cells, the builder took
+    # LVT ones, which the fast corner speeds up less (run 32).
+    clock_tree_synthesis -clk_nets east_clock -max_skew 20 -apply_ndr half -no_timing \
+        -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
+        -root_buf BUFx12f_ASAP7_75t_R
     set_propagated_clock [all_clocks]
+    # The branch's trunk, from the tap to the zone, gets repeaters as the main tree's long wires do.
+    repeat_long_clock_wires *east_clock BUFx12f_ASAP7_75t_R 80
 
     # The branch's buffers are legalized before the zone is levelled, since legalizing them first
     # took the zone another 40 ps later than the west zone (run 23).
@@ -102,6 +109,44 @@ proc build_east_clock_branch {root_net buffer_cell delay_cell} {
     puts [format "east clock branch: %d sinks, %d main-tree buffers removed, east port registers %.1f ps against west %.1f ps, %d delay buffers" \
         [llength $pins] $removed $east_mean $west_mean $round]
 }
+
+# Long wires of the main tree
+# The main tree crossed 233 um from its third level, next to the clock pin, to the buffer that
+# feeds the east half of the die, on one wire. A wire is no faster at FF than at SS, so that one
+# stage came 30 ps later at FF than the west zone's scaling, and with it the east zone's clock
+# (run 32). Every main-tree wire between two of its cells longer than the span gets RVT repeaters
+# along it, which the fast corner speeds up as it does the rest of the tree.
+proc repeat_long_clock_wires {pattern buffer_cell span_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach net [$block getNets] {
+        if {![string match $pattern [$net getName]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] found x0 y0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![regexp {^(clkbuf_|clock_repeater)} [[$iterm getInst] getName]]} continue
+            lassign [$iterm getAvgXY] found x1 y1
+            set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+            if {$distance <= $span_um} continue
+            set repeaters [expr {int(ceil($distance / $span_um)) - 1}]
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            for {set i $repeaters} {$i >= 1} {incr i -1} {
+                set x [expr {($x0 + ($x1 - $x0) * $i / ($repeaters + 1.0)) / $dbu}]
+                set y [expr {($y0 + ($y1 - $y0) * $i / ($repeaters + 1.0)) / $dbu}]
+                set repeater [insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -location [list $x $y] \
+                    -buffer_name clock_repeater -net_name clock_repeat]
+                set pin [sta::find_pin "[get_full_name $repeater]/A"]
+                incr count
+            }
+            puts [format "clock wire of %.1f um from %s to %s: %d repeaters" $distance [[$driver getInst] getName] \
+                [[$iterm getInst] getName] $repeaters]
+        }
+    }
+    puts "clock repeaters on $pattern: $count"
+}
+
 read_corners $vts {SS FF}
 load_stage placed
 clock_wire_rc
@@ -119,6 +164,7 @@ clock_wire_rc
 # clusters limited by their span alone did so on one and missed by 120 ps on the other.
 clock_tree_synthesis -max_skew 20 -apply_ndr half -no_timing -sink_clustering_max_diameter 40 \
     -sink_clustering_size 20 -distance_between_buffers 60
+repeat_long_clock_wires clknet_*geo_clk BUFx12f_ASAP7_75t_R 80
 repair_clock_tree -no_timing -max_skew 20 -rounds 4
 set_propagated_clock [all_clocks]
 build_east_clock_branch clknet_0_geo_clk BUFx12f_ASAP7_75t_R BUFx2_ASAP7_75t_R
@@ -134,6 +180,22 @@ level_port_clocks BUFx6f_ASAP7_75t_R 15
 read_block_sdc
 set_propagated_clock [all_clocks]
 clock_wire_rc
+adopt_zone_cells
+detailed_placement
+estimate_parasitics -placement
+
+# East zone at both corners
+# The branch was levelled with the west zone at SS, where the port levelling needs it. Its delay
+# buffers are now set for the deviation at both corners.
+set east_group [[ord::get_db_block] findGroup zone_east]
+set east_ports {}
+set geo_ports {}
+foreach name [port_registers] {
+    if {[string match u_ahb_slave.* $name]} continue
+    lappend geo_ports $name
+    if {[[[ord::get_db_block] findInst $name] getGroup] eq $east_group} { lappend east_ports $name }
+}
+balance_east_clock $east_ports $geo_ports east_clock_root BUFx2_ASAP7_75t_R {estimate_parasitics -placement}
 adopt_zone_cells
 detailed_placement
 estimate_parasitics -placement

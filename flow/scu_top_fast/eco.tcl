@@ -4,6 +4,7 @@ source flow/scu_top/corners.tcl
 source flow/scu_top/zones.tcl
 source flow/scu_top/margins.tcl
 source flow/scu_top/port_clocks.tcl
+source flow/scu_top_fast/east_clock.tcl
 read_corners $vts {SS FF}
 load_built_stage routed
 keep_eco_margin
@@ -32,29 +33,19 @@ before_route_repair
 global_route -start_incremental
 
 # East zone clock branch
-# The branch was levelled on estimated wires. Routed, its trunk came out faster than the estimate
-# and clocked the east zone's port registers 60 ps ahead of the reference register (run 25), which
-# the credit input paid at setup. Delay buffers in front of its root bring the zone back to the
-# mean of the west zone's port registers.
+# The branch was set on estimated wires. Routed, its trunk came out faster than the estimate and
+# clocked the east zone's port registers 60 ps ahead of the reference register (run 25), which the
+# credit input paid at setup. Its delay buffers are set again on extracted wires, for the
+# deviation from the port registers' mean at both corners.
 set east_group [$block findGroup zone_east]
-set west_ports {}
 set east_ports {}
+set geo_ports {}
 foreach name [port_registers] {
     if {[string match u_ahb_slave.* $name]} continue
-    if {[[$block findInst $name] getGroup] eq $east_group} { lappend east_ports $name } else { lappend west_ports $name }
+    lappend geo_ports $name
+    if {[[$block findInst $name] getGroup] eq $east_group} { lappend east_ports $name }
 }
-proc mean_arrival {names} {
-    expr {[::tcl::mathop::+ {*}[lmap name $names { clock_arrival $name }]] / double([llength $names])}
-}
-set west_mean [mean_arrival $west_ports]
-set east_before [mean_arrival $east_ports]
-for {set round 0} {$round < 20} {incr round} {
-    if {$west_mean - [mean_arrival $east_ports] < 8.0} break
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list [sta::find_pin east_clock_root/A]] \
-        -buffer_name east_clock_eco_delay -net_name east_clock_eco
-}
-puts [format "east clock branch: port registers %.1f ps, then %.1f ps, against west %.1f ps, %d delay buffers" \
-    $east_before [mean_arrival $east_ports] $west_mean $round]
+balance_east_clock $east_ports $geo_ports east_clock_root BUFx2_ASAP7_75t_R {}
 # As on global routes, the repair keeps margin for the flat reading of the port paths.
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 3

@@ -11,3 +11,9 @@ set eco_margin_ps 0
 if {[info exists ::env(GRADE_SLVT)]} {
     set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
 }
+
+# Early clock arrival at a register, in ps. In the sessions behind the tree, which load SS and FF,
+# the late arrival is SS's and the early one FF's, so the clock branches can be judged at both.
+proc clock_arrival_fast {name} {
+    return [get_property [sta::find_pin $name/CLK] arrival_min_rise]
+}
