@@ -205,7 +205,7 @@ $(FAST_TOP)/routed.odb: $(FAST_TOP)/routed.hash
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_TOP)/logs/route.log
 
 $(FAST_TOP)/eco.hash: $(FAST_TOP)/routed.odb content-always
-	$(call content_stamp,$@,$(FAST_TOP)/routed.odb $(FAST_SLICE_VIEWS) $(FAST_TOP_SDC) $(FAST_TOP_BUILT_SETUP) flow/scu_top/margins.tcl flow/scu_top/port_clocks.tcl flow/scu_top_fast/east_clock.tcl flow/scu_top_fast/eco.tcl,$(PNR_RUN) $(TOP_VTS) GRADE_SLVT)
+	$(call content_stamp,$@,$(FAST_TOP)/routed.odb $(FAST_SLICE_VIEWS) $(FAST_TOP_SDC) $(FAST_TOP_BUILT_SETUP) flow/scu_top/margins.tcl flow/scu_top/port_clocks.tcl flow/scu_top_fast/east_clock.tcl flow/scu_top_fast/eco.tcl constraints/scu_top_fast.shift.sdc,$(PNR_RUN) $(TOP_VTS) GRADE_SLVT)
 
 $(FAST_TOP)/eco.odb: $(FAST_TOP)/eco.hash
 	$(FAST_TOP_ENV) GRADE_SLVT=1 $(PNR_RUN) flow/scu_top_fast/eco.tcl > $(FAST_TOP)/logs/eco.log 2>&1 \

@@ -11,7 +11,17 @@ keep_eco_margin
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Extracted timing
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# The SDC takes each port budget's reference register from the clock arrivals at the time it is
+# read, which was before any parasitics, and that reference stood 24 ps earlier than sign-off's:
+# the flow read +12.8 ps where sign-off read -14.2 ps on w_last (run 35). It is read again once the
+# wires are extracted, and again after the ECO's routes.
+proc read_extracted_sdc {} {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    read_block_sdc
+    set_propagated_clock [all_clocks]
+    keep_eco_margin
+}
+read_extracted_sdc
 puts "routed, extracted"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
@@ -50,6 +60,19 @@ balance_east_clock $east_ports $geo_ports east_clock_root BUFx2_ASAP7_75t_R {}
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 3
 
+# Hold in the shift mode
+# The shift mode counts the AHB-Lite inputs from its own fab_clk reference register, and sign-off
+# found one of them 0.4 ps short of hold at FF there (run 35). Hold is repaired in that mode too.
+set func_sdc $::sdc_file
+set ::sdc_file constraints/scu_top_fast.shift.sdc
+read_block_sdc
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin 3
+set ::sdc_file $func_sdc
+read_block_sdc
+set_propagated_clock [all_clocks]
+keep_eco_margin
+
 # The hold buffers on the credit input took the setup repair's last picoseconds back (run 27:
 # -2.9 ps on credits[3], -4.4 ps on scan_out[14]), so setup is repaired once more without the margin
 # that hold needs at FF.
@@ -83,7 +106,7 @@ if {$wiring} { stop_flow "$wiring wiring faults" }
 if {$markers} { stop_flow "$markers router markers left" }
 
 # Timing after the ECO
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_extracted_sdc
 puts "after the ECO, extracted"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
