@@ -547,7 +547,15 @@ In the slice the multiply paths closed with the SRAM clock pins behind buffers o
 took the skew that the SRAM's 25 fF put on its leaves out of the lanes' paths, and with SLVT in the
 repairs on global routes, which took 18% of the slice's cells (runs 21 and 22). At the top the
 credit input closed only with the RTL patch that forms the three possible sums ahead of the pins,
-and the east zone's registers needed a clock branch of their own, fed from the main tree beside the
-zone so that it scales with the rest of the tree from SS to FF (runs 23 to 28). What is left at the
-top is the scan feedthroughs in the functional mode, where a scan pin's 410 ps, the top's wire and
-the slice's scan ports add up to more than the cycle by the flat reading (-24.5 ps).
+and the east zone's registers needed a clock branch of their own (runs 23 to 28). Levelled at SS,
+that branch came 45 ps (TT) and 60 ps (FF) after the west zone, since the way from the clock pin
+at the die's west edge to the east zone ran over a single wire of 233 um and through LVT buffers,
+which the fast corner speeds up less than the RVT buffers of the rest of the tree (run 32). RVT
+repeaters on every tree wire over 80 um, the branch built from RVT buffers, and its delay buffers
+set for the larger of the SS and FF deviations brought the port registers within 25.5, 18.5 and
+29.3 ps of their mean at SS, TT and FF (runs 33 and 34). The ECO's setup figure then depended on
+reading the port budgets' reference register on extracted wires, as sign-off does (run 37). What
+is left at the top is the scan feedthroughs in the functional mode, where a scan pin's 410 ps, the
+top's wire and the slice's scan ports, each level padded for hold against its own budget, add up
+to more than the cycle by the flat reading (-21.0 ps in run 34), while the slice's timing view
+shows the top +177.5 ps on the same path (run 36).

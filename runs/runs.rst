@@ -328,3 +328,73 @@ The RTL is frozen at commit 5bd77b5 (run 09). A later change to ``rtl/`` needs a
      - 0
      - top cell area 3,435 um2
      - a372bb4
+   * - 32
+     - grade top
+     - per-corner timing of run 31's top: the east zone +9.2 / +45.2 / +60.4 ps from the west at SS / TT / FF, from a 233 um wire and LVT branch cells; RVT branch and two-corner balance: skew within the bar by the flow's estimate, setup -11.0 ps after the ECO
+     - -11.0 (flow)
+     - -56.7
+     - +9.1
+     - top 4 edges
+     - 0
+     - -
+     - b209469 and working-tree edits
+   * - 33
+     - grade top
+     - repeaters on the main tree's wires over 80 um (3): FF lag of the east zone 32.4 ps before balancing; setup -17.2 ps after the ECO
+     - -17.2 (flow)
+     - -85.7
+     - +7.5
+     - top 6 edges
+     - 0
+     - -
+     - b209469 and working-tree edits
+   * - 34
+     - grade top
+     - repeaters on the east branch's trunk too (2): the zone +0.3 ps at SS and +23.3 ps at FF on extracted wires; own per-corner reading of the port skew 25.5 / 18.5 / 29.3 ps
+     - +0.6 (flow)
+     - 0
+     - +8.9
+     - top 2 edges
+     - 0
+     - -
+     - 677d868
+   * - 35
+     - grade, both levels
+     - make signoff-fast from a clean checkout of 677d868: slice SIGNOFF PASS; top SIGNOFF FAIL on slack alone (setup -14.2 ps on w_last, shift hold -0.4 ps at FF), port skew passed at every corner; 1 h 0 min 42 s, 9.1 GB
+     - +23.2 / -14.2 (sign-off)
+     - -92.3 (top)
+     - +9.2 / -0.4
+     - top 2 edges
+     - 0
+     - -
+     - 677d868
+   * - 36
+     - grade slice, top
+     - the slice's scan budgets of run 29 again (480 / 470 ps): slice +23.2 ps; the top's tap rule stopped the clock stage (east zone 154 ps late); a tap rule that prices the trunk passed it, setup -6.1 ps and the east zone 39.4 ps from the mean at FF; budgets and rule put back
+     - +23.2 (slice), -6.1 (top, flow)
+     - -7.2
+     - +7.2
+     - -
+     - 0
+     - -
+     - 677d868 and working-tree edits
+   * - 37
+     - grade top
+     - the ECO reads the port budgets' reference on extracted wires, and repairs hold in the shift mode: sign-off's slack check +10.6 ps setup, +2.6 ps hold
+     - +10.6 (sign-off)
+     - 0
+     - +2.6
+     - top 2 edges
+     - 0
+     - -
+     - b28359b
+   * - 38
+     - grade, both levels
+     - make signoff-fast from a clean checkout of b28359b with --record: A and B DEFs equal run 18's; SIGNOFF PASS at both grade configurations, --release PASS at both, make handoff 52 views; port skew 24.3 / 27.9 / 34.0 ps; own SLVT, outline and IR sum pass, flat timing, clock tree, scan shift and four-state checks not ended at the commit
+     - +23.2 / +10.6 (sign-off)
+     - 0
+     - +9.2 / +2.6
+     - slice 0, top 2 edges
+     - 0
+     - top cell area 3,595 um2
+     - b28359b
