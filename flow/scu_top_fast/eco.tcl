@@ -56,6 +56,57 @@ foreach name [port_registers] {
     if {[[$block findInst $name] getGroup] eq $east_group} { lappend east_ports $name }
 }
 balance_east_clock $east_ports $geo_ports east_clock_root BUFx2_ASAP7_75t_R {}
+
+# Slices' clock branch at FF
+# The own clock tree check holds the slices' registers and the top's port registers within 5% of
+# the period of their mean, read flat at SS and at FF. The slices' branch is levelled at SS. Its
+# wires run up to 127 um between buffers and its buffers are LVT, where the top's tree is RVT with
+# repeaters, so it is sped up less by the fast corner: run 38's layouts read 25.0 ps at SS and
+# 44.6 ps at FF, where the top's west port registers stood earliest against the slices' mean.
+# Read flat on run 38's netlist with the branch's delay buffer in other thresholds, RVT gave 25.0
+# and 44.6 ps, LVT 32.2 and 42.2 ps, SLVT 36.4 and 40.8 ps: each moves the slices about three times
+# as far at SS as at FF. The SLVT buffer is the one that meets the bar at both corners.
+set slice_delays {}
+foreach inst [$block getInsts] {
+    if {[string match slice_clock_delay* [$inst getName]]} { lappend slice_delays $inst }
+}
+if {[llength $slice_delays] != 1} { stop_flow "[llength $slice_delays] delay buffers on the slices' clock branch, one expected" }
+foreach inst $slice_delays {
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_R$} $master _ASAP7_75t_SL faster]} { stop_flow "slice clock delay buffer $master is not RVT" }
+    replace_cell [$inst getName] $faster
+    puts "slice clock delay buffer [$inst getName]: $master to $faster"
+}
+
+# Scan feedthroughs
+# That moves the slices' clock about 12 ps earlier at SS, and the scan feedthroughs into the slices
+# had +0.6 ps of setup in the own flat timing check (run 38). Read flat, each of them carries hold
+# buffers at both levels: the top's were put in at the clock tree against the slice's timing view,
+# and on extracted wires the top still reads about +30 ps of hold at FF over them. They come out
+# here, and the hold repair below puts back what the extracted wires need, in both modes.
+proc scan_feedthrough_hold_buffers {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "scu_slice"} continue
+        foreach iterm [$inst getITerms] {
+            if {![string match scan_in* [[$iterm getMTerm] getName]]} continue
+            set net [$iterm getNet]
+            while {$net ne "NULL"} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} break
+                set cell [$driver getInst]
+                if {![string match BUF* [[$cell getMaster] getName]]} break
+                if {[string match hold* [$cell getName]]} { lappend found [$cell getName] }
+                set net [[$cell findITerm A] getNet]
+            }
+        }
+    }
+    return $found
+}
+set surplus [scan_feedthrough_hold_buffers]
+puts "scan feedthrough hold buffers taken out: [llength $surplus]"
+if {[llength $surplus]} { remove_buffers [get_cells $surplus] }
 # As on global routes, the repair keeps margin for the flat reading of the port paths.
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 3
