@@ -555,7 +555,16 @@ repeaters on every tree wire over 80 um, the branch built from RVT buffers, and 
 set for the larger of the SS and FF deviations brought the port registers within 25.5, 18.5 and
 29.3 ps of their mean at SS, TT and FF (runs 33 and 34). The ECO's setup figure then depended on
 reading the port budgets' reference register on extracted wires, as sign-off does (run 37). What
-is left at the top is the scan feedthroughs in the functional mode, where a scan pin's 410 ps, the
-top's wire and the slice's scan ports, each level padded for hold against its own budget, add up
-to more than the cycle by the flat reading (-21.0 ps in run 34), while the slice's timing view
-shows the top +177.5 ps on the same path (run 36).
+was left at the top after that were the scan feedthroughs in the functional mode and the slices'
+clock at FF. On a feedthrough a scan pin's 410 ps, the top's wire and the slice's scan ports add up
+to nearly the cycle, and each level padded it for hold against its own budget: the flat reading
+was -21.0 ps in run 34 and +0.6 ps in run 38, while the slice's timing view showed the top +177.5 ps
+on the same path (run 36). The slices' branch, levelled at SS, runs over wires of up to 127 um
+between LVT buffers, so at FF the slices came 44.6 ps from the mean of the slices' and the top's
+port registers (run 38). The top's ECO now takes its own hold buffers off the feedthroughs, where
+the extracted wires leave at least 30 ps of hold at FF over them, and its hold repair puts back
+what they need; and it swaps the branch's delay buffer to SLVT, which moves the slices 11.7 ps
+earlier at SS and 3.8 ps at FF. The flat timing check then reads +16.1 ps and the clock tree check
+36.4 ps at SS and 40.7 ps at FF, 0.95 ps inside the bar (runs 39 and 40). Repeaters on the
+branch's wires would take the cause away, and were not tried: they change the top's clock tree
+stage and so every later stage.

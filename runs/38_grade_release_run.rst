@@ -70,7 +70,9 @@ The own checks of the grade that had ended when this record was written:
    PASS ir_sum VDD: slice 0.283% + top 2.183% = 2.466% (at most 3%)
    PASS ir_sum VSS: slice 0.377% + top 1.725% = 2.102% (at most 3%)
 
-Its flat timing, clock tree, scan shift and four-state checks had not ended. The last flat timing
+Its flat timing, clock tree, scan shift and four-state checks had not ended when this record was
+first written; their results are in run 39's record (all pass but the clock tree check at FF,
+44.6 ps). The last flat timing
 reading of the grade is run 34's (-21.0 ps in the functional mode at SS on the scan feedthroughs,
 ``signoff/pending``); the top of run 38 differs from run 34's only by its ECO.
 

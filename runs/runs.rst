@@ -398,3 +398,23 @@ The RTL is frozen at commit 5bd77b5 (run 09). A later change to ``rtl/`` needs a
      - 0
      - top cell area 3,595 um2
      - b28359b
+   * - 39
+     - grade top
+     - own checks of run 38 end: all pass but the clock tree at FF (44.6 ps); the ECO swaps the slices' clock delay buffer to SLVT and takes 71 hold buffers off the scan feedthroughs: clock tree 36.4 / 40.7 ps, flat timing +16.1 ps; top sign-off items pass but levels and record (copied slice run)
+     - +10.3 (sign-off)
+     - 0
+     - +2.6
+     - top 2 edges
+     - 0
+     - top cell area 3,584 um2
+     - d02a3b4
+   * - 40
+     - grade, both levels
+     - make signoff-fast from a clean checkout of d02a3b4 with --record: A and B DEFs equal run 18's; SIGNOFF PASS at both grade configurations and every own check passes; --release PASS at both, make handoff 52 views, the grade's top hand-off SDC reads -2.0 ps hold at FF on a scan feedthrough as its final report does (sign-off +3.0 ps)
+     - +23.2 / +10.3 (sign-off)
+     - 0
+     - +9.2 / +2.6
+     - slice 0, top 2 edges
+     - 0
+     - top cell area 3,584 um2
+     - d02a3b4

@@ -70,7 +70,7 @@ scu_top_fast,bench_tris_per_cycle,2
 scu_top_fast,bench_vis_latency_cycles,11
 scu_top_fast,bench_withheld_tris_per_cycle,1.896
 scu_top_fast,bench_withheld_tris_per_cycle_end_of_batch_release,1.397
-scu_top_fast,cell_area_um2,3594.98
+scu_top_fast,cell_area_um2,3584.41
 scu_top_fast,core_area_um2,108269
 scu_top_fast,die_area_um2,108703
 scu_top_fast,excepted_endpoints,472
@@ -78,11 +78,11 @@ scu_top_fast,exceptions,10
 scu_top_fast,hold_slack_ns,0.002648
 scu_top_fast,max_delays_ns,0.833
 scu_top_fast,period_ns,0.833
-scu_top_fast,power_mw,163.112
-scu_top_fast,setup_slack_ns,0.010585
+scu_top_fast,power_mw,163.104
+scu_top_fast,setup_slack_ns,0.010344
 scu_top_fast,synth_cells,15878
 scu_top_fast,timed_endpoints,21978
-scu_top_fast,wire_length_um,352818
+scu_top_fast,wire_length_um,352452
 scu_top_revb,bench_rep_per_cycle,1.987
 scu_top_revb,bench_tris_per_cycle,2
 scu_top_revb,bench_vis_latency_cycles,11
