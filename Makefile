@@ -24,6 +24,9 @@ include flow/revb.mk
 # The 1.20 GHz grade, from synthesis
 include flow/fast.mk
 
+# Revision C: spare cells in the grade's base and the empty-beat fix in metal
+include eco/revc.mk
+
 include flow/handoff.mk
 
 .PHONY: help ci ci-checks signoff signoff-early signoff-early-fast signoff-function
