@@ -137,5 +137,5 @@ The largest process was a whole sign-off run of the top.
      - 17 min 2 s
      - 9.6 GB
 
-The picture at the head of the README (``runs/pictures/18_top_revb_routed.png``) was drawn from
-revision B's top GDS of this run by ``scripts/gds_picture.py``.
+The picture of revision B's routed top (``runs/pictures/18_top_revb_routed.png``, at the head of the
+README until release 1.1) was drawn from revision B's top GDS of this run by ``scripts/gds_picture.py``.

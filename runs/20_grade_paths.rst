@@ -7,13 +7,8 @@ loads a level's final database and parasitics with the grade's functional SDC in
 timer at SS, lists every failing endpoint once with its worst path, and sorts them into classes by
 startpoint and endpoint. The slice was timed with its spine budget of 450 ps, the top with the
 slice's SS view of revision B. The flat reading is the own flat timing check with the grade's top
-SDC on revision B's netlists and parasitics.
-
-.. code-block:: text
-
-   THREADS=4 PLATFORM_DIR=... BUILD_DIR=... VTS="RVT LVT SLVT" LEVEL=scu_slice \
-       DB=build/revb/scu_slice/final.odb SPEF=build/revb/scu_slice/final.spef \
-       laypnr -threads 4 -no_splash -exit runs/20_grade_paths.tcl
+SDC on revision B's netlists and parasitics. The script ran by hand in a session of the router,
+one level at a time on four threads; its command line stands in ``tools/README.rst`` (section Steps).
 
 Slice
 -----

@@ -117,9 +117,10 @@ slice 6 (``gen_slice[6].u_slice/scan_in[2]``), against the slice's timing view, 
 slice's netlist, at least +9.1 ps. Run 38's final report read +10.2 ps there, before the ECO took the
 feedthroughs' hold buffers out; the ECO's hold repair aims 3 ps past its own reading, which stands
 at least 5 ps from the final report's on this path. That reading of the hand-off views is open (README,
-Open).
+section Closed and open).
 
-The picture below is drawn from this run's top GDS by ``scripts/gds_picture.py`` (M2 to M6, the SRAMs
+The picture below, also at the head of the README, is drawn from this run's top GDS by
+``scripts/gds_picture.py`` (M2 to M6, the SRAMs
 as boxes).
 
 .. image:: pictures/40_top_fast_routed.png
