@@ -105,7 +105,7 @@ $(FAST_SLICE)/eco.odb: $(FAST_SLICE)/eco.hash
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_SLICE)/logs/eco.log
 
 $(FAST_SLICE)/final.hash: $(FAST_SLICE)/eco.odb content-always
-	$(call content_stamp,$@,$(FAST_SLICE)/eco.odb $(FAST_SLICE_SDC) $(FAST_SLICE_SETUP) flow/scu_slice_fast/finish.tcl,$(PNR_RUN) $(SLICE_VTS))
+	$(call content_stamp,$@,$(FAST_SLICE)/eco.odb $(FAST_SLICE_SDC) $(FAST_SLICE_SETUP) flow/scu_slice_fast/finish.tcl flow/spares/check_setup.tcl,$(PNR_RUN) $(SLICE_VTS))
 
 $(FAST_SLICE)/final.odb $(FAST_SLICE)/final.def $(FAST_SLICE)/final.v $(FAST_SLICE)/final.spef &: $(FAST_SLICE)/final.hash
 	$(FAST_SLICE_ENV) $(PNR_RUN) flow/scu_slice_fast/finish.tcl > $(FAST_SLICE)/logs/finish.log 2>&1 \
@@ -213,7 +213,7 @@ $(FAST_TOP)/eco.odb: $(FAST_TOP)/eco.hash
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_TOP)/logs/eco.log
 
 $(FAST_TOP)/final.hash: $(FAST_TOP)/eco.odb content-always
-	$(call content_stamp,$@,$(FAST_TOP)/eco.odb $(FAST_SLICE_VIEWS) $(FAST_TOP_SDC) $(FAST_TOP_BUILT_SETUP) flow/scu_top/finish.tcl,$(PNR_RUN) $(TOP_VTS))
+	$(call content_stamp,$@,$(FAST_TOP)/eco.odb $(FAST_SLICE_VIEWS) $(FAST_TOP_SDC) $(FAST_TOP_BUILT_SETUP) flow/scu_top/finish.tcl flow/spares/check_setup.tcl,$(PNR_RUN) $(TOP_VTS))
 
 $(FAST_TOP)/final.odb $(FAST_TOP)/final.def $(FAST_TOP)/final.v $(FAST_TOP)/final.spef &: $(FAST_TOP)/final.hash
 	$(FAST_TOP_ENV) $(PNR_RUN) flow/scu_top/finish.tcl > $(FAST_TOP)/logs/finish.log 2>&1 \

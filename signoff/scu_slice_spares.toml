@@ -9,12 +9,12 @@ def = "build/spares/scu_slice/final.def"
 gds = "build/spares/scu_slice/final.gds"
 
 # The start is release 1.1's final slice. Only the spares, their tie cells and the fillers that
-# made room for them differ, and the only new nets are the tie nets.
+# made room for them differ (sign-off does not count fill), and the only new nets are the tie nets.
 [frozen]
 start = "build/fast/scu_slice/final.def"
 keep = ["netlist", "placement", "clock_tree", "outline", "pins", "pin_order"]
-except = ["spare_*", "FILLER*"]
-reason = "the spare stage adds the spare cells (spare_*, their tie cells spare_tie_*, and the tie nets) and takes out the fillers on their sites before filling again"
+except = ["spare_*"]
+reason = "the spare stage adds the spare cells, their tie cells (spare_tie_*) and the tie nets (spare_low_*); the spare flops are new registers whose clock pins are tied, so no cell of the tree changes"
 
 [[mode]]
 name = "func"

@@ -16,8 +16,8 @@ gds = "build/spares/scu_top/final.gds"
 start = "build/fast/scu_top/final.def"
 keep = ["netlist", "placement", "clock_tree", "outline", "pins", "pin_order"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["spare_*", "FILLER*"]
-reason = "the spare stage adds the spare cells (spare_*, their tie cells spare_tie_*, and the tie nets) and takes out the fillers on their sites before filling again"
+except = ["spare_*"]
+reason = "the spare stage adds the spare cells, their tie cells (spare_tie_*) and the tie nets (spare_low_*); the spare flops are new registers whose clock pins are tied, so no cell of the tree changes"
 
 [[mode]]
 name = "func"

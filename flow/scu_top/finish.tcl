@@ -2,7 +2,12 @@
 source flow/scu_top/setup.tcl
 source flow/scu_top/corners.tcl
 read_corners $vts {SS FF}
-load_built_stage eco
+# The stage before it is the ECO, or the stage that FINISH_FROM names (the spare cells)
+if {[info exists ::env(FINISH_FROM)]} {
+    load_built_stage $::env(FINISH_FROM)
+} else {
+    load_built_stage eco
+}
 
 # Power straps
 # The platform gives the M8 and M9 straps no resistance, so they take the values of the
@@ -19,6 +24,7 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/final.v
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
+source flow/spares/check_setup.tcl
 check_constraints
 source flow/common/report.tcl
 report_stage final
