@@ -6,6 +6,10 @@ FAST ?= $(BUILD)/fast
 FAST_SLICE ?= $(FAST)/scu_slice
 FAST_TOP ?= $(FAST)/scu_top
 
+# The final reports and hand-off SDCs of the grade read the port budgets on extracted wires, as
+# sign-off does (flow/final/parasitics.tcl).
+FAST_BUDGETS = BUDGETS_ON_WIRES=1
+
 # The grade's RTL
 # Revision B's patched copy with the grade's own patch on top, which forms the credit counter's
 # sums ahead of the e_rep_credit pins (runs 23 and 24). The slice's files are not touched by it.
@@ -105,10 +109,10 @@ $(FAST_SLICE)/eco.odb: $(FAST_SLICE)/eco.hash
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_SLICE)/logs/eco.log
 
 $(FAST_SLICE)/final.hash: $(FAST_SLICE)/eco.odb content-always
-	$(call content_stamp,$@,$(FAST_SLICE)/eco.odb $(FAST_SLICE_SDC) $(FAST_SLICE_SETUP) flow/scu_slice_fast/finish.tcl flow/spares/check_setup.tcl,$(PNR_RUN) $(SLICE_VTS))
+	$(call content_stamp,$@,$(FAST_SLICE)/eco.odb $(FAST_SLICE_SDC) $(FAST_SLICE_SETUP) flow/scu_slice_fast/finish.tcl flow/final/parasitics.tcl flow/spares/check_setup.tcl,$(PNR_RUN) $(SLICE_VTS) $(FAST_BUDGETS))
 
 $(FAST_SLICE)/final.odb $(FAST_SLICE)/final.def $(FAST_SLICE)/final.v $(FAST_SLICE)/final.spef &: $(FAST_SLICE)/final.hash
-	$(FAST_SLICE_ENV) $(PNR_RUN) flow/scu_slice_fast/finish.tcl > $(FAST_SLICE)/logs/finish.log 2>&1 \
+	$(FAST_SLICE_ENV) $(FAST_BUDGETS) $(PNR_RUN) flow/scu_slice_fast/finish.tcl > $(FAST_SLICE)/logs/finish.log 2>&1 \
 	    || { tail -20 $(FAST_SLICE)/logs/finish.log; exit 1; }
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_SLICE)/logs/finish.log
 
@@ -213,10 +217,10 @@ $(FAST_TOP)/eco.odb: $(FAST_TOP)/eco.hash
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_TOP)/logs/eco.log
 
 $(FAST_TOP)/final.hash: $(FAST_TOP)/eco.odb content-always
-	$(call content_stamp,$@,$(FAST_TOP)/eco.odb $(FAST_SLICE_VIEWS) $(FAST_TOP_SDC) $(FAST_TOP_BUILT_SETUP) flow/scu_top/finish.tcl flow/spares/check_setup.tcl,$(PNR_RUN) $(TOP_VTS))
+	$(call content_stamp,$@,$(FAST_TOP)/eco.odb $(FAST_SLICE_VIEWS) $(FAST_TOP_SDC) $(FAST_TOP_BUILT_SETUP) flow/scu_top/finish.tcl flow/final/parasitics.tcl flow/spares/check_setup.tcl,$(PNR_RUN) $(TOP_VTS) $(FAST_BUDGETS))
 
 $(FAST_TOP)/final.odb $(FAST_TOP)/final.def $(FAST_TOP)/final.v $(FAST_TOP)/final.spef &: $(FAST_TOP)/final.hash
-	$(FAST_TOP_ENV) $(PNR_RUN) flow/scu_top/finish.tcl > $(FAST_TOP)/logs/finish.log 2>&1 \
+	$(FAST_TOP_ENV) $(FAST_BUDGETS) $(PNR_RUN) flow/scu_top/finish.tcl > $(FAST_TOP)/logs/finish.log 2>&1 \
 	    || { tail -20 $(FAST_TOP)/logs/finish.log; exit 1; }
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(FAST_TOP)/logs/finish.log
 
@@ -253,3 +257,45 @@ signoff-fast: fast-slice-final fast-top-final revb-slice-final revb-top-final
 
 fast-checks: $(FAST)/patched.done
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(FAST_CHECKS_ENV)
+
+# Final timing of the grade one mode and corner a session, as sign-off times it, against sign-off's figures
+FAST_TIMING_SESSIONS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)_$(corner)))
+FAST_TIMING_LOGS = $(foreach level,$(FAST_SLICE) $(FAST_TOP),$(foreach session,$(FAST_TIMING_SESSIONS),$(level)/logs/final_timing_$(session).log))
+
+$(FAST_SLICE)/logs/final_timing_%.log: $(FAST_SLICE)/final.odb $(FAST_SLICE)/final.spef flow/final/timing.tcl
+	session=$*; $(FAST_SLICE_ENV) LEVEL=scu_slice MODE=$${session%_*} CORNER=$${session#*_} \
+	    SDC=constraints/scu_slice_fast.$${session%_*}.sdc $(PNR_RUN) flow/final/timing.tcl > $@.new 2>&1 \
+	    || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+
+$(FAST_TOP)/logs/final_timing_%.log: $(FAST_TOP)/final.odb $(FAST_TOP)/final.spef $(FAST_SLICE_VIEWS) flow/final/timing.tcl
+	session=$*; $(FAST_TOP_ENV) LEVEL=scu_top MODE=$${session%_*} CORNER=$${session#*_} \
+	    SDC=constraints/scu_top_fast.$${session%_*}.sdc $(PNR_RUN) flow/final/timing.tcl > $@.new 2>&1 \
+	    || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+
+CORRELATION = python3 scripts/correlation_table.py
+
+.PHONY: fast-correlation fast-correlation-bad
+fast-correlation: $(FAST_TIMING_LOGS)
+	@mkdir -p $(BUILD)/checks_fast
+	@status=0; \
+	$(CORRELATION) --level scu_slice --logs $(FAST_SLICE)/logs --signoff $(BUILD)/signoff/scu_slice_fast/report.json \
+	    > $(BUILD)/checks_fast/correlation_slice.txt || status=1; \
+	$(CORRELATION) --level scu_top --logs $(FAST_TOP)/logs --signoff $(BUILD)/signoff/scu_top_fast/report.json \
+	    > $(BUILD)/checks_fast/correlation_top.txt || status=1; \
+	cat $(BUILD)/checks_fast/correlation_slice.txt $(BUILD)/checks_fast/correlation_top.txt; \
+	exit $$status
+
+# Logs with an unparsed and a missing figure and a missing session, and sign-off figures without one hold figure
+fast-correlation-bad:
+	@mkdir -p $(BUILD)/checks_fast
+	@if $(CORRELATION) --level bad --logs tests/cases/correlation_bad --signoff tests/cases/correlation_bad/report.json \
+	    > $(BUILD)/checks_fast/correlation_bad.txt 2>&1; then \
+	    echo "correlation_table passed logs with missing figures"; exit 1; fi
+	@for fault in 'unparsed line in .*final_timing_func_FF.log' 'no worst min slack in .*final_timing_func_FF.log' \
+	    'missing .*final_timing_shift_TT.log' 'no figure hold_slack_shift_SS_ns'; do \
+	    grep -q "^FAIL correlation bad: $$fault" $(BUILD)/checks_fast/correlation_bad.txt \
+	        || { echo "correlation_table missed: $$fault"; cat $(BUILD)/checks_fast/correlation_bad.txt; exit 1; }; done
+	@grep '^FAIL' $(BUILD)/checks_fast/correlation_bad.txt
+	@echo "correlation_table rejects the spoiled inputs as expected"

@@ -236,7 +236,7 @@ $(TOP)/eco.odb: $(TOP)/eco.hash
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(TOP)/logs/eco.log
 
 $(TOP)/final.hash: $(TOP)/eco.odb content-always
-	$(call content_stamp,$@,$(TOP)/eco.odb $(SLICE_VIEWS) $(TOP_SDC) $(TOP_BUILT_SETUP) flow/scu_top/finish.tcl flow/spares/check_setup.tcl,$(PNR_RUN) $(TOP_VTS))
+	$(call content_stamp,$@,$(TOP)/eco.odb $(SLICE_VIEWS) $(TOP_SDC) $(TOP_BUILT_SETUP) flow/scu_top/finish.tcl flow/final/parasitics.tcl flow/spares/check_setup.tcl,$(PNR_RUN) $(TOP_VTS))
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.hash
 	$(TOP_ENV) $(PNR_RUN) flow/scu_top/finish.tcl > $(TOP)/logs/finish.log 2>&1 \

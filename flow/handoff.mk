@@ -53,7 +53,7 @@ handoff_sdc_rules = $(foreach mode,func shift,$(eval $(call handoff_sdc_mode,$(1
 
 # $(call handoff_sdc_env,BUILD_DIR,SLICE_DIR,SETTINGS) and $(call handoff_sdc_inputs,LEVEL,SLICE_DIR,SETTINGS)
 handoff_sdc_env = BUILD_DIR=$(1) VTS="$(if $(2),$(TOP_VTS),$(SLICE_VTS))" \
-    $(if $(2),SLICE_LEF=$(2)/scu_slice.lef SLICE_LIB=$(2)/scu_slice_ss.lib SLICE_VIEWS=$(2)) $(if $(3),GRADE_SETUP=$(3))
+    $(if $(2),SLICE_LEF=$(2)/scu_slice.lef SLICE_LIB=$(2)/scu_slice_ss.lib SLICE_VIEWS=$(2)) $(if $(3),GRADE_SETUP=$(3) $(FAST_BUDGETS))
 handoff_sdc_inputs = $(FLOW_COMMON) flow/$(1)/setup.tcl $(3) \
     $(if $(2),flow/scu_top/corners.tcl $(2)/scu_slice.lef $(2)/scu_slice_ss.lib $(2)/scu_slice_ff.lib)
 
@@ -67,7 +67,7 @@ handoff_sdc_heading = $(if $(filter func,$(1)),final,handoff $(1))
 define handoff_sdc_mode
 $(2)/sdc_$(7).hash: $(2)/final.odb $(2)/final.spef content-always
 	$$(call content_stamp,$$@,$(2)/final.odb $(2)/final.spef $(3).$(7).sdc \
-	    $(call handoff_sdc_inputs,$(1),$(5),$(6)) flow/handoff/sdc.tcl flow/handoff/signoff_traces.tcl,$(VIEW_SETTINGS))
+	    $(call handoff_sdc_inputs,$(1),$(5),$(6)) flow/handoff/sdc.tcl flow/handoff/signoff_traces.tcl flow/final/parasitics.tcl,$(VIEW_SETTINGS) $(if $(6),$(FAST_BUDGETS)))
 
 $(2)/$(1).$(7).sdc: $(2)/sdc_$(7).hash
 	@mkdir -p $(2)/logs
@@ -79,7 +79,7 @@ $(2)/$(1).$(7).sdc: $(2)/sdc_$(7).hash
 $(2)/readback_$(7).hash: $(2)/$(1).$(7).sdc $(2)/final.v $(2)/final.spef content-always
 	$$(call content_stamp,$$@,$(2)/$(1).$(7).sdc $(2)/final.v $(2)/final.spef \
 	    $(call handoff_sdc_reference,$(2),$(4),$(7)) $(call handoff_sdc_inputs,$(1),$(5),$(6)) \
-	    scripts/check_handoff_sdc.tcl flow/handoff/signoff_traces.tcl,$(VIEW_SETTINGS))
+	    scripts/check_handoff_sdc.tcl flow/handoff/signoff_traces.tcl,$(VIEW_SETTINGS) $(if $(6),$(FAST_BUDGETS)))
 
 $(2)/$(1).$(7).readback: $(2)/readback_$(7).hash
 	@$(call handoff_sdc_env,$(2),$(5),$(6)) LEVEL=$(1) MODE=$(7) NETLIST=$(2)/final.v SPEF=$(2)/final.spef \

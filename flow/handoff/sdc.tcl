@@ -5,11 +5,14 @@ source flow/$level/setup.tcl
 if {$level eq "scu_top"} { source flow/scu_top/corners.tcl }
 
 # Constraints as the final stage reads them
-# The SDC goes in ahead of the parasitics, as in the final stage, so that the sign-off procedures
-# pick the same reference register for the port budgets as the block's own final report did.
+# The SDC is read where the final stage reads it, before the parasitics or again after them, so
+# that the sign-off procedures pick the same reference register for the port budgets as the
+# block's own final report did.
 set sdc_file $::env(SDC)
 read_corners $vts {SS FF}
 load_built_stage final
+source flow/final/parasitics.tcl
+read_final_parasitics $build_dir/final.spef
 write_sdc $::env(OUT_SDC)
 
 # Nothing of sign-off left
@@ -34,6 +37,5 @@ if {!$delays} { stop_flow "$::env(OUT_SDC) has no port delay" }
 puts "port delays written: $delays, each against a reference pin"
 
 # Timing of the mode with the final parasitics
-read_spef $build_dir/final.spef
 source flow/common/report.tcl
 report_stage "handoff $mode"

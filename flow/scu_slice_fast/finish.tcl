@@ -16,7 +16,8 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/final.v
 # Routed timing
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+source flow/final/parasitics.tcl
+read_final_parasitics $build_dir/final.spef
 source flow/spares/check_setup.tcl
 check_constraints
 source flow/common/report.tcl
