@@ -35,10 +35,10 @@ $(SPARES_SLICE)/spares.odb: $(SPARES_SLICE)/spares.hash
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(SPARES_SLICE)/logs/spares.log
 
 $(SPARES_SLICE)/final.hash: $(SPARES_SLICE)/spares.odb content-always
-	$(call content_stamp,$@,$(SPARES_SLICE)/spares.odb $(FAST_SLICE_SDC) $(FAST_SLICE_SETUP) flow/scu_slice_fast/finish.tcl flow/spares/check_setup.tcl,$(PNR_RUN) $(SLICE_VTS))
+	$(call content_stamp,$@,$(SPARES_SLICE)/spares.odb $(FAST_SLICE_SDC) $(FAST_SLICE_SETUP) flow/scu_slice_fast/finish.tcl flow/final/parasitics.tcl flow/spares/check_setup.tcl,$(PNR_RUN) $(SLICE_VTS) $(FAST_BUDGETS))
 
 $(SPARES_SLICE)/final.odb $(SPARES_SLICE)/final.def $(SPARES_SLICE)/final.v $(SPARES_SLICE)/final.spef &: $(SPARES_SLICE)/final.hash
-	$(SPARES_SLICE_ENV) FINISH_FROM=spares $(PNR_RUN) flow/scu_slice_fast/finish.tcl > $(SPARES_SLICE)/logs/finish.log 2>&1 \
+	$(SPARES_SLICE_ENV) FINISH_FROM=spares $(FAST_BUDGETS) $(PNR_RUN) flow/scu_slice_fast/finish.tcl > $(SPARES_SLICE)/logs/finish.log 2>&1 \
 	    || { tail -20 $(SPARES_SLICE)/logs/finish.log; exit 1; }
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(SPARES_SLICE)/logs/finish.log
 
@@ -78,10 +78,10 @@ $(SPARES_TOP)/spares.odb: $(SPARES_TOP)/spares.hash
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(SPARES_TOP)/logs/spares.log
 
 $(SPARES_TOP)/final.hash: $(SPARES_TOP)/spares.odb content-always
-	$(call content_stamp,$@,$(SPARES_TOP)/spares.odb $(SPARES_SLICE_VIEWS) $(FAST_TOP_SDC) $(FAST_TOP_BUILT_SETUP) flow/scu_top/finish.tcl flow/spares/check_setup.tcl,$(PNR_RUN) $(TOP_VTS))
+	$(call content_stamp,$@,$(SPARES_TOP)/spares.odb $(SPARES_SLICE_VIEWS) $(FAST_TOP_SDC) $(FAST_TOP_BUILT_SETUP) flow/scu_top/finish.tcl flow/final/parasitics.tcl flow/spares/check_setup.tcl,$(PNR_RUN) $(TOP_VTS) $(FAST_BUDGETS))
 
 $(SPARES_TOP)/final.odb $(SPARES_TOP)/final.def $(SPARES_TOP)/final.v $(SPARES_TOP)/final.spef &: $(SPARES_TOP)/final.hash
-	$(SPARES_TOP_ENV) FINISH_FROM=spares $(PNR_RUN) flow/scu_top/finish.tcl > $(SPARES_TOP)/logs/finish.log 2>&1 \
+	$(SPARES_TOP_ENV) FINISH_FROM=spares $(FAST_BUDGETS) $(PNR_RUN) flow/scu_top/finish.tcl > $(SPARES_TOP)/logs/finish.log 2>&1 \
 	    || { tail -20 $(SPARES_TOP)/logs/finish.log; exit 1; }
 	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(SPARES_TOP)/logs/finish.log
 

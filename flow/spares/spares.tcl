@@ -173,7 +173,7 @@ proc sinks_of {inst} {
 }
 
 set used_leaves {}
-foreach {group root_pattern count} $spare_flop_groups {
+foreach {group root_pattern count flop_master} $spare_flop_groups {
     set roots {}
     foreach inst [$block getInsts] {
         if {[string match $root_pattern [$inst getName]]} { lappend roots $inst }
@@ -199,7 +199,7 @@ foreach {group root_pattern count} $spare_flop_groups {
     set box [$leaf getBBox]
     puts "spare flop group $group: [llength $leaves] leaves, beside [$leaf getName] ([sinks_of $leaf] sinks)"
     for {set i 0} {$i < $count} {incr i} {
-        lappend added [add_spare flop_$group $spare_flop_master [$box xMin] [$box yMin]]
+        lappend added [add_spare flop_$group $flop_master [$box xMin] [$box yMin]]
     }
 }
 

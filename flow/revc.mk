@@ -1,0 +1,84 @@
+# Revision C: the empty-beat fix wired from the base's spare cells on its routed slice, in metal
+# only, and the base's top timed and merged with revision C's slices. Included after flow/spares.mk
+# and eco/revc.mk.
+
+REVC_SLICE ?= $(REVC)/scu_slice
+REVC_TOP ?= $(REVC)/scu_top
+
+# scu_slice
+REVC_SLICE_ENV = BUILD_DIR=$(REVC_SLICE) VTS="$(SLICE_VTS)" GRADE_SETUP=$(FAST_SLICE_GRADE)
+REVC_SLICE_VIEWS = $(REVC_SLICE)/scu_slice.lef $(REVC_SLICE)/scu_slice_ss.lib $(REVC_SLICE)/scu_slice_tt.lib \
+    $(REVC_SLICE)/scu_slice_ff.lib
+
+.PHONY: revc-slice-synth revc-slice-eco revc-slice-final revc-top-final
+revc-slice-synth: $(REVC_SLICE)/synth.v
+revc-slice-eco: $(REVC_SLICE)/eco.odb
+revc-slice-final: $(REVC_SLICE)/final.odb $(REVC_SLICE)/final.gds $(REVC_SLICE_VIEWS)
+revc-top-final: $(REVC_TOP)/final.odb $(REVC_TOP)/final.gds
+
+# The patched RTL synthesized as the grade's slice was, for the equivalence proofs and sign-off
+$(REVC_SLICE)/synth.hash: $(REVC)/patched.done content-always
+	$(call content_stamp,$@,$(REVC_SLICE_RTL_FILES) $(FAST_SLICE_SDC) tools/synth.tcl,$(SYNTH_RUN) $(SLICE_VTS))
+
+$(REVC_SLICE)/synth.v: $(REVC_SLICE)/synth.hash
+	@mkdir -p $(REVC_SLICE)/logs
+	$(SYNTH_RUN) -top scu_slice -out $(REVC_SLICE) -sdc $(FAST_SLICE_SDC) -vt "$(SLICE_VTS)" $(REVC_SLICE_RTL_FILES) \
+	    > $(REVC_SLICE)/logs/synth.log 2>&1 || { tail -20 $(REVC_SLICE)/logs/synth.log; exit 1; }
+	$(CHECK_LOG) $(SYNTH_LOG_FAULTS) $(REVC_SLICE)/logs/synth.log
+
+# Metal-only ECO on the base's routed slice
+$(REVC_SLICE)/eco.hash: $(SPARES_SLICE)/final.odb content-always
+	$(call content_stamp,$@,$(SPARES_SLICE)/final.odb $(FAST_SLICE_SDC) $(FAST_SLICE_SETUP) flow/revc/eco_slice.tcl,$(PNR_RUN) $(SLICE_VTS))
+
+$(REVC_SLICE)/eco.odb: $(REVC_SLICE)/eco.hash
+	@mkdir -p $(REVC_SLICE)/logs
+	$(REVC_SLICE_ENV) START_DB=$(SPARES_SLICE)/final.odb $(PNR_RUN) flow/revc/eco_slice.tcl \
+	    > $(REVC_SLICE)/logs/eco.log 2>&1 || { tail -20 $(REVC_SLICE)/logs/eco.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(REVC_SLICE)/logs/eco.log
+
+$(REVC_SLICE)/final.hash: $(REVC_SLICE)/eco.odb content-always
+	$(call content_stamp,$@,$(REVC_SLICE)/eco.odb $(FAST_SLICE_SDC) $(FAST_SLICE_SETUP) flow/scu_slice_fast/finish.tcl flow/final/parasitics.tcl flow/spares/check_setup.tcl,$(PNR_RUN) $(SLICE_VTS) $(FAST_BUDGETS))
+
+$(REVC_SLICE)/final.odb $(REVC_SLICE)/final.def $(REVC_SLICE)/final.v $(REVC_SLICE)/final.spef &: $(REVC_SLICE)/final.hash
+	$(REVC_SLICE_ENV) $(FAST_BUDGETS) $(PNR_RUN) flow/scu_slice_fast/finish.tcl > $(REVC_SLICE)/logs/finish.log 2>&1 \
+	    || { tail -20 $(REVC_SLICE)/logs/finish.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(REVC_SLICE)/logs/finish.log
+
+$(REVC_SLICE)/final.gds: $(REVC_SLICE)/final.def scripts/merge_gds.py
+	$(call merge_gds,$<,$@,$(REVC_SLICE)/logs/gds.log)
+
+$(REVC_SLICE)/views.sdc: $(FAST_SLICE_SDC)
+	@mkdir -p $(REVC_SLICE)
+	grep -v '^set_driving_cell' $< > $@
+
+$(REVC_SLICE)/abstract.hash: $(REVC_SLICE)/final.odb $(REVC_SLICE)/views.sdc content-always
+	$(call content_stamp,$@,$(REVC_SLICE)/final.odb $(REVC_SLICE)/views.sdc $(FAST_SLICE_SETUP) flow/scu_slice/abstract.tcl \
+	    flow/scu_slice/pin_slots.tcl,$(PNR_RUN) $(SLICE_VTS))
+
+$(REVC_SLICE_VIEWS) &: $(REVC_SLICE)/abstract.hash
+	for corner in SS TT FF; do \
+	    $(REVC_SLICE_ENV) VIEW_SDC=$(REVC_SLICE)/views.sdc CORNER=$$corner \
+	        $(PNR_RUN) flow/scu_slice/abstract.tcl > $(REVC_SLICE)/logs/abstract_$$corner.log 2>&1 \
+	        || { tail -20 $(REVC_SLICE)/logs/abstract_$$corner.log; exit 1; }; \
+	    $(CHECK_LOG) $(PNR_LOG_FAULTS) $(REVC_SLICE)/logs/abstract_$$corner.log || exit 1; \
+	done
+
+# scu_top: the base's database, timed with revision C's slice views
+REVC_TOP_ENV = BUILD_DIR=$(REVC_TOP) VTS="$(TOP_VTS)" SLICE_LEF=$(REVC_SLICE)/scu_slice.lef \
+    SLICE_LIB=$(REVC_SLICE)/scu_slice_ss.lib SLICE_VIEWS=$(REVC_SLICE) GRADE_SETUP=$(FAST_TOP_GRADE)
+
+$(REVC_TOP)/base.odb: $(SPARES_TOP)/final.odb
+	@mkdir -p $(REVC_TOP)/logs
+	cp $< $@
+
+$(REVC_TOP)/final.hash: $(REVC_TOP)/base.odb $(REVC_SLICE_VIEWS) content-always
+	$(call content_stamp,$@,$(REVC_TOP)/base.odb $(REVC_SLICE_VIEWS) $(FAST_TOP_SDC) $(FAST_TOP_BUILT_SETUP) flow/scu_top/finish.tcl flow/final/parasitics.tcl flow/spares/check_setup.tcl,$(PNR_RUN) $(TOP_VTS) $(FAST_BUDGETS))
+
+$(REVC_TOP)/final.odb $(REVC_TOP)/final.def $(REVC_TOP)/final.v $(REVC_TOP)/final.spef &: $(REVC_TOP)/final.hash
+	$(REVC_TOP_ENV) FINISH_FROM=base $(FAST_BUDGETS) $(PNR_RUN) flow/scu_top/finish.tcl > $(REVC_TOP)/logs/finish.log 2>&1 \
+	    || { tail -20 $(REVC_TOP)/logs/finish.log; exit 1; }
+	$(CHECK_LOG) $(PNR_LOG_FAULTS) $(REVC_TOP)/logs/finish.log
+
+$(REVC_TOP)/final.gds: $(REVC_TOP)/final.def $(REVC_SLICE)/final.gds $(REVC_SLICE)/scu_slice.lef scripts/merge_gds.py
+	$(call merge_gds,$<,$@,$(REVC_TOP)/logs/gds.log,$(REVC_SLICE)/scu_slice.lef,$(REVC_SLICE)/final.gds)
+include tools/revc_equiv.mk
