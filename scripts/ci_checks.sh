@@ -7,18 +7,18 @@ rm -f "$ci"/*.verdict "$ci"/*.times
 
 # Every step, in the order of the summary
 steps="top-function
-    slice-function revc-slice-function revc-top-function
+    slice-function revc-slice-function
     reset-four-state slvt-check-sees-bad-input slice-place slice-floorplan-check floorplan-check-sees-bad-input
     slice-equivalence slice-early top-synth top-early fast-slice-place fast-slice-early
     revb-sources patch-rule-sees-bad-input fast-sources revc-sources revb-slice-function revb-top-function
-    fast-slice-function fast-top-function"
+    fast-slice-function fast-top-function revc-top-function"
 
-# The threads of the four lanes add up to the machine's 15 cores. Each lane runs its steps one after
-# another and pins every step to its own count, since sign-off and the flow would each take the
-# whole machine otherwise.
+# The lanes' threads add up to the machine's 15 cores, and each lane runs its steps one after another.
+# Two makes in one build folder would rewrite the same content stamps at once, so every make that
+# builds a folder stays in the one lane that owns it.
 top_threads=7
-slice_threads=4
-layout_threads=2
+slice_threads=3
+layout_threads=3
 sources_threads=2
 
 cpu_seconds() {
@@ -75,15 +75,13 @@ top_lane() {
         --out $ci/signoff_top
 }
 
-# Slice: the same, then revision C's function checks
+# Slice: the same, then revision C's slice function check
 slice_lane() {
     local j=$slice_threads
     run slice-function signoff run signoff/scu_slice.toml --only lock,design,bench,mutants,coverage -j $j \
         --out $ci/signoff_slice
     after revc-sources revc-slice-function signoff run signoff/scu_slice_revc.toml --only lock,design,bench -j $j \
         --out $ci/signoff_revc_slice
-    after revc-sources revc-top-function signoff run signoff/scu_top_revc.toml --only lock,design,bench -j $j \
-        --out $ci/signoff_revc_top
 }
 
 # Layout: the own checks, the slice through global placement with its checks, and the constraints
@@ -125,6 +123,8 @@ sources_lane() {
         --out $ci/signoff_fast_slice
     after fast-sources fast-top-function signoff run signoff/scu_top_fast.toml --only lock,design,bench -j $j \
         --out $ci/signoff_fast_top
+    after revc-sources revc-top-function signoff run signoff/scu_top_revc.toml --only lock,design,bench -j $j \
+        --out $ci/signoff_revc_top
 }
 
 started=$SECONDS
