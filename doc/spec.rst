@@ -568,3 +568,159 @@ earlier at SS and 3.8 ps at FF. The flat timing check then reads +16.1 ps and th
 36.4 ps at SS and 40.7 ps at FF, 0.95 ps inside the bar (runs 39 and 40). Repeaters on the
 branch's wires would take the cause away, and were not tried: they change the top's clock tree
 stage and so every later stage.
+
+Spare cells
+-----------
+
+The base that goes to the mask shop is the grade's routed layout of each level with spare cells added, so that a late fix can be made in metal only. A stage of its own adds them after detailed routing (``make spares-slice-final`` and ``make spares-top-final``), which leaves release 1.1's final layouts as they were. Every spare has its own tie cell (``spare_tie_NNN`` on the net ``spare_low_NNN``) that holds all of its inputs low, and its output is left open. The spares are named ``spare_<kind>_NNN``, for example ``spare_nand2_017`` and ``spare_flop_word_228``.
+
+Mix and count
+~~~~~~~~~~~~~
+
+We size the spares from revision B's two ECOs, the only functional changes that this block has had on a routed database. ECO A added 101 cells to the slice and removed 57 (run 16), and ECO B added 6 at the top and removed 80, 18 of them flops (run 17). The table sorts the added cells and the spares by function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - ECO A added (slice)
+     - ECO B added (top)
+     - spares per slice
+     - spares at the top
+   * - AND-OR and OR-AND cells
+     - 56: OA332 18, OA22 18, OA331 8, AO32 4, OA33 4, OA21 2, OA211 1, AO221 1
+     - 4: OAI21 2, OA331 2
+     - 96: AO21, OA21, AO22, OA22, 24 each
+     - 64: 16 each
+   * - AND and OR trees
+     - 28: AND2 6, OR2 6, NOR3 4, OR3 3, AND3 3, AND5 3, AND4 2, OR4 1
+     - 1: OR3 1
+     - 84: NAND2 42, NOR2 42
+     - 56: 28 each
+   * - inverters
+     - 13
+     - 1
+     - 24 INVx1
+     - 16
+   * - buffers
+     - none
+     - none
+     - 12 BUFx2
+     - 8
+   * - XOR
+     - none
+     - none
+     - 8 XOR2x1
+     - 8
+   * - scan flops
+     - 4 SDFHx1
+     - none
+     - 16 SDFHx1, four groups of 4
+     - 8, two groups of 4
+   * - in all
+     - 101
+     - 6
+     - 240
+     - 160
+
+The count is 1% of each level's cells after synthesis, 23,971 in the grade's slice and 15,878 at its top (run 40). We count those rather than the 28,122 and 23,532 standard cells of the final layouts, because the hold, repair and port buffers that the layout adds are never the logic that a functional fix rebuilds.
+
+In metal only a fix can use just the spare kinds, so a wide cell of an ECO has to be rebuilt from several spares. Counted in two-input functions, where an AND, OR, AND-OR or OR-AND cell of n inputs holds n - 1, ECO A's added cells hold 328 (275 in the AND-OR and OR-AND cells, 53 in the trees). The slice's spares hold 324: one in each NAND2 and NOR2, two in each AO21 and OA21 and three in each AO22 and OA22. A slice's spares can therefore rebuild one fix of ECO A's size. NAND2 and NOR2 stand in for AND and OR trees, so the inverters get a larger share than ECO A's 13%. Neither ECO needed a buffer or an XOR, but a fix that loads a routed net or drives a distant spare needs a buffer, and an XOR2 built from NAND2 spares takes four of them. The kit has no 2:1 mux cell, so an AO22 with an INV on its select stands in for one. The top keeps about the slice's proportions at 160, with two groups of flops.
+
+Spare flops
+~~~~~~~~~~~
+
+Spare flops do not follow the logic. They stand in groups of four beside a leaf buffer of a main clock group, the leaf with the most sinks, because a fix that needs a flop must clock it from the group that its function belongs to. A group of four covers a fix of ECO A's size, which added four flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - group
+     - clocked by
+     - cell
+   * - slice
+     - input register
+     - the leaf of the ``valid_s0`` registers (no clock gate)
+     - SDFHx1, SLVT
+   * - slice
+     - word register
+     - ``u_writer.u_word_gate``
+     - SDFHx1, RVT
+   * - slice
+     - replay state
+     - ``u_reader.u_replay_gate``
+     - SDFHx1, RVT
+   * - slice
+     - register block
+     - ``u_regs.u_active_gate``
+     - SDFHx1, RVT
+   * - top
+     - bank state
+     - the leaf of ``u_batch_ctrl.bank_state`` (no clock gate)
+     - SDFHx1, RVT
+   * - top
+     - batch last word
+     - the leaf of ``u_batch_ctrl.batch_last_word`` (no clock gate)
+     - SDFHx1, RVT
+
+A spare flop's clock pin is tied low like its other inputs, so the clock tree stays exactly as built. A fix that uses one joins its clock pin to the leaf net in metal, names that net in its frozen table, and checks skew, hold and scan shift again (design review, RC-4). The input register's group is SLVT like the register's valid and load bits, whose fanout starts the active set's select.
+
+The logic spares are LVT. A fix on a path of the 833 ps clock must be no slower than the logic that it joins, and most of the cells that the grade's setup repair placed are LVT or SLVT.
+
+Reach
+~~~~~
+
+A spare serves a fix only if it stands near the logic that the fix changes, since the wires to it are all that a metal fix can add. The reach of a logic kind is the largest distance from any logic cell to the nearest spare of that kind. Logic cells are all placed standard cells except fill, taps, tie cells, spares and the clock tree. Distances are Manhattan, between the placement points that the DEF gives.
+
+The stage cuts the level's logic cells by recursive bisection, each time across the longer side, into N parts of equal cell count, one for each spare of the kind, and places the spare at the cell nearest each part's centroid. At the mean density a part covers A/N, where A is the area of the level's rows outside the SRAMs or slices and their halos in the grade's floorplan, 8,861 um2 in the slice and 16,872 um2 at the top. An uneven cut (a part of three spares split into one and two) leaves parts of up to 3:1. The far corner of a rectangle of area a and aspect ratio r lies (sqrt(r) + 1/sqrt(r)) / 2 x sqrt(a) from its centre, which is 1.15 sqrt(a) at 3:1. Where the logic is sparser than the mean, the parts grow in proportion. We set the bar at k sqrt(A/N) with k = 2, which covers 3:1 parts in logic down to a third of the mean density, (2 / 1.15)^2 = 3.0, and the legalizer's move of the spare to a free site.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - kinds
+     - N
+     - sqrt(A/N)
+     - reach bar
+   * - slice
+     - NAND2, NOR2
+     - 42
+     - 14.5 um
+     - 29.0 um
+   * - slice
+     - AO21, OA21, AO22, OA22, INV
+     - 24
+     - 19.2 um
+     - 38.4 um
+   * - slice
+     - BUF
+     - 12
+     - 27.2 um
+     - 54.3 um
+   * - slice
+     - XOR2
+     - 8
+     - 33.3 um
+     - 66.5 um
+   * - top
+     - NAND2, NOR2
+     - 28
+     - 24.5 um
+     - 49.1 um
+   * - top
+     - AO21, OA21, AO22, OA22, INV
+     - 16
+     - 32.5 um
+     - 64.9 um
+   * - top
+     - BUF, XOR2
+     - 8
+     - 45.9 um
+     - 91.8 um
+
+The bars are rounded down to 0.1 um, and the mux stand-in's reach is that of its AO22 and its INV. The assumption behind k = 2 holds in the slice, whose logic the grade's placement spreads to one target density. At the top it does not hold between the slices. The corridor and the channels hold 3,844 logic cells on 6,400 um2 of rows (0.44 of the mean, in release 1.1's top layout), in strips about 12 um wide, narrower than sqrt(A/N), so their parts are long strips and their spares stand far apart.
+
+A spare flop's reach is its distance to the nearest leaf buffer of its group, with a bar of 10 um. A flop joined at that distance adds about 1.5 fF of clock wire (0.145 fF/um) and its 0.45 fF clock pin to the leaf, about a picosecond on the leaf's delay against the tree's skew target of 20 ps.
+
+``make check-spare-reach`` measures every kind of both levels in the base's final DEFs against these bars, the counts and cells of the mix and each spare's tie net, all of which it reads from ``scripts/spare_reach.toml``. ``make check-spare-reach-bad`` shows it failing on a copy of the slice whose XOR2 spares, the kind with the widest bar, are all moved into one corner.
