@@ -1,4 +1,5 @@
-# Hand-off views of both levels of both revisions and of the 1.20 GHz grade, collected under build/handoff
+# Hand-off views of both levels of revisions A and B, of the 1.20 GHz grade, of its base with spare
+# cells and of revision C, collected under build/handoff
 
 HANDOFF = $(BUILD)/handoff
 VIEW_CORNERS = ss tt ff
@@ -101,6 +102,10 @@ $(call handoff_sdc_rules,scu_slice,$(REVB_SLICE),constraints/scu_slice,$(REVB_SL
 $(call handoff_sdc_rules,scu_top,$(REVB_TOP),constraints/scu_top,$(REVB_TOP)/logs/eco.log,$(REVB_SLICE))
 $(call handoff_sdc_rules,scu_slice,$(FAST_SLICE),constraints/scu_slice_fast,$(FAST_SLICE)/logs/finish.log,,$(FAST_SLICE_GRADE))
 $(call handoff_sdc_rules,scu_top,$(FAST_TOP),constraints/scu_top_fast,$(FAST_TOP)/logs/finish.log,$(FAST_SLICE),$(FAST_TOP_GRADE))
+$(call handoff_sdc_rules,scu_slice,$(SPARES_SLICE),constraints/scu_slice_fast,$(SPARES_SLICE)/logs/finish.log,,$(FAST_SLICE_GRADE))
+$(call handoff_sdc_rules,scu_top,$(SPARES_TOP),constraints/scu_top_fast,$(SPARES_TOP)/logs/finish.log,$(SPARES_SLICE),$(FAST_TOP_GRADE))
+$(call handoff_sdc_rules,scu_slice,$(REVC_SLICE),constraints/scu_slice_fast,$(REVC_SLICE)/logs/finish.log,,$(FAST_SLICE_GRADE))
+$(call handoff_sdc_rules,scu_top,$(REVC_TOP),constraints/scu_top_fast,$(REVC_TOP)/logs/finish.log,$(REVC_SLICE),$(FAST_TOP_GRADE))
 
 $(eval $(call slice_spef_rules,$(SLICE)))
 $(eval $(call slice_spef_rules,$(REVB_SLICE)))
@@ -108,6 +113,10 @@ $(eval $(call top_view_rules,$(TOP),$(SLICE)))
 $(eval $(call top_view_rules,$(REVB_TOP),$(REVB_SLICE)))
 $(eval $(call slice_spef_rules,$(FAST_SLICE)))
 $(eval $(call top_view_rules,$(FAST_TOP),$(FAST_SLICE),$(FAST_TOP_SDC)))
+$(eval $(call slice_spef_rules,$(SPARES_SLICE)))
+$(eval $(call top_view_rules,$(SPARES_TOP),$(SPARES_SLICE),$(FAST_TOP_SDC)))
+$(eval $(call slice_spef_rules,$(REVC_SLICE)))
+$(eval $(call top_view_rules,$(REVC_TOP),$(REVC_SLICE),$(FAST_TOP_SDC)))
 
 # Copies into the hand-off folder, one rule a file
 # $(call handoff_copy,DESTINATION,SOURCE)
@@ -135,12 +144,17 @@ $(call handoff_level,revb,scu_slice,$(REVB_SLICE))
 $(call handoff_level,revb,scu_top,$(REVB_TOP))
 $(call handoff_level,fast,scu_slice,$(FAST_SLICE))
 $(call handoff_level,fast,scu_top,$(FAST_TOP))
+$(call handoff_level,spares,scu_slice,$(SPARES_SLICE))
+$(call handoff_level,spares,scu_top,$(SPARES_TOP))
+$(call handoff_level,revc,scu_slice,$(REVC_SLICE))
+$(call handoff_level,revc,scu_top,$(REVC_TOP))
 
 # Every view present and not empty, then the manifest
 HANDOFF_CHECK = tclsh flow/handoff/manifest.tcl
 
 .PHONY: handoff handoff-check-bad handoff-sdc
-handoff: slice-final top-final revb-slice-final revb-top-final fast-slice-final fast-top-final $(HANDOFF_FILES)
+handoff: slice-final top-final revb-slice-final revb-top-final fast-slice-final fast-top-final \
+    spares-slice-final spares-top-final revc-slice-final revc-top-final $(HANDOFF_FILES)
 	$(HANDOFF_CHECK) $(HANDOFF)
 
 handoff-sdc: $(HANDOFF_SDC_READBACKS)
@@ -187,3 +201,29 @@ check-handoff-sdc-bad: $(SLICE)/scu_slice.func.readback
 	    || { echo "the read-back failed for another reason:"; tail -n 15 $(HANDOFF_SDC_BAD)/procedures.log; exit 1; }
 	@grep '^FAIL' $(HANDOFF_SDC_BAD)/procedures.log
 	@echo "the read-back rejects $(SLICE_SDC) as expected"
+
+# The read-back must also reject the base's slice with one spare flop renamed in its netlist and
+# parasitics, whose tied clock pin is then an unclocked register pin outside the spares.
+HANDOFF_SPARES_BAD = $(SPARES_SLICE)/handoff_sdc_bad
+HANDOFF_SPARES_BAD_FLOP = spare_flop_input_224
+HANDOFF_SPARES_BAD_NAME = lone_flop_input_224
+
+.PHONY: check-handoff-sdc-spares-bad
+check-handoff-sdc-spares-bad: $(SPARES_SLICE)/scu_slice.func.readback
+	@mkdir -p $(HANDOFF_SPARES_BAD)
+	@for view in v spef; do \
+	    sed 's/\b$(HANDOFF_SPARES_BAD_FLOP)\b/$(HANDOFF_SPARES_BAD_NAME)/g' $(SPARES_SLICE)/final.$$view \
+	        > $(HANDOFF_SPARES_BAD)/final.$$view; \
+	    grep -q '\b$(HANDOFF_SPARES_BAD_NAME)\b' $(HANDOFF_SPARES_BAD)/final.$$view \
+	        || { echo "no $(HANDOFF_SPARES_BAD_FLOP) in $(SPARES_SLICE)/final.$$view"; exit 1; }; \
+	done
+	@if $(call handoff_sdc_env,$(SPARES_SLICE),,$(FAST_SLICE_GRADE)) LEVEL=scu_slice MODE=func \
+	    NETLIST=$(HANDOFF_SPARES_BAD)/final.v SPEF=$(HANDOFF_SPARES_BAD)/final.spef SDC=$(SPARES_SLICE)/scu_slice.func.sdc \
+	    REFERENCE=$(SPARES_SLICE)/logs/finish.log HEADING=final \
+	    $(PNR_RUN) scripts/check_handoff_sdc.tcl > $(HANDOFF_SPARES_BAD)/renamed.log 2>&1; then \
+	    echo "the read-back passed a netlist with $(HANDOFF_SPARES_BAD_NAME) unclocked"; exit 1; fi
+	@grep -q '^FAIL handoff_sdc $(SPARES_SLICE) func: check_setup reports 2 lines' $(HANDOFF_SPARES_BAD)/renamed.log \
+	    && grep -q '^ *$(HANDOFF_SPARES_BAD_NAME)/CLK$$' $(HANDOFF_SPARES_BAD)/renamed.log \
+	    || { echo "the read-back failed for another reason:"; tail -n 15 $(HANDOFF_SPARES_BAD)/renamed.log; exit 1; }
+	@grep '^FAIL' $(HANDOFF_SPARES_BAD)/renamed.log
+	@echo "the read-back rejects the unclocked $(HANDOFF_SPARES_BAD_NAME) as expected"

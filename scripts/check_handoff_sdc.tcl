@@ -82,11 +82,28 @@ if {[catch { read_sdc $::env(SDC) } message]} { stop "read_sdc: $message" }
 # the constraint check, as they do in the flow's stages.
 report_worst_slack -max -digits 3
 with_output_to_variable text { check_setup -verbose }
-set findings [lsearch -all -inline -not -regexp [split $text \n] {^\s*$|^\[INFO }]
+set findings {}
+set spare_pins 0
+foreach line [split $text \n] {
+    if {[regexp {^\s*$|^\[INFO } $line]} continue
+    if {[regexp {^\s+spare_flop_[a-z]+_[0-9]+/CLK$} $line]} {
+        incr spare_pins
+        continue
+    }
+    lappend findings $line
+}
+
+# Spare flops have their clock pins tied, so, as in the final stage, their clock pins are the only
+# unclocked register pins allowed, and only when the count line counts exactly those.
+if {[llength $findings] == 1 && [regexp {There are (\d+) unclocked register/latch pins} [lindex $findings 0] -> count]
+    && $count == $spare_pins} {
+    set findings {}
+}
 if {[llength $findings]} {
     puts $text
     stop "check_setup reports [llength $findings] lines, the first: [lindex $findings 0]"
 }
+if {$spare_pins} { puts "check_setup: clean but for $spare_pins spare flop clock pins" }
 
 # The same report as the block's, then its figures to three places
 source flow/common/report.tcl

@@ -1,4 +1,4 @@
-# Hand-off folder check: every view of both levels and both revisions present and not empty
+# Hand-off folder check: every view of both levels of every configuration present and not empty
 # Usage: tclsh flow/handoff/manifest.tcl HANDOFF_DIR. Writes HANDOFF_DIR/MANIFEST.txt only when
 # nothing is missing.
 
@@ -10,7 +10,7 @@ if {$folder eq "" || ![file isdirectory $folder]} {
 
 # Expected views
 set expected {}
-foreach revision {reva revb} {
+foreach revision {reva revb fast spares revc} {
     foreach level {scu_slice scu_top} {
         set views {}
         foreach suffix {gds lef v odb def func.sdc shift.sdc} {
