@@ -50,7 +50,7 @@ Registers change only at an apply point. Software writes the programmed sets of 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels of both revisions, builds whatever stage of either revision is missing first, and puts one folder per level under ``build/handoff/reva/`` and ``build/handoff/revb/`` (``scu_slice/`` and ``scu_top/``). Every file is named after its level, for example ``build/handoff/revb/scu_top/scu_top_ff.lib``.
+``make handoff`` collects the views of both levels of revisions A and B, of the 1.20 GHz grade, of the grade's base with spare cells and of revision C. It builds whatever stage is missing first and puts one folder per level (``scu_slice/`` and ``scu_top/``) under ``build/handoff/reva/``, ``revb/``, ``fast/``, ``spares/`` and ``revc/``. Every file is named after its level, for example ``build/handoff/revb/scu_top/scu_top_ff.lib``.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +114,7 @@ These figures include the geo_clk insertion delay inside the block, which the po
 
 The top's LEF has a pin for every port of its netlist (783, with VDD and VSS besides), and the slice's for every port of its own (392). Each abstract blocks every layer that its level uses over the whole outline, except for slots around the pins. The slice's are on M5 along its pin edge. The top's are on M4 along the west and east edges (653 pins) and on M5 along the south edge (130 pins), each cut back to the pins' depth and opened by 72 nm on both sides of a pin, so that a wire onto a pin keeps the layer's spacing to the blockage. The top's slots have been read back by the router (hand-off run at commit 07c9518) but not yet routed to from a parent.
 
-``build/handoff/MANIFEST.txt`` lists one line per file: revision, level, view, size in bytes, SHA-256 and path. ``make handoff`` fails and writes no manifest when any of the 52 files is missing or empty. ``make handoff-check-bad`` runs the same check on a copy with ``revb/scu_top/scu_top_ff.lib`` removed, and succeeds only when the check fails and names that file.
+``build/handoff/MANIFEST.txt`` lists one line per file: revision, level, view, size in bytes, SHA-256 and path. ``make handoff`` fails and writes no manifest when any of the 130 files is missing or empty. ``make handoff-check-bad`` runs the same check on a copy with ``revb/scu_top/scu_top_ff.lib`` removed, and succeeds only when the check fails and names that file.
 
 Hand-off SDC
 ~~~~~~~~~~~~
@@ -123,7 +123,7 @@ The constraints in ``constraints/`` count every port budget from the mean clock 
 
 A parent reads ``LEVEL.func.sdc`` for functional timing and ``LEVEL.shift.sdc`` for scan shift, with ``LEVEL.v``, the SPEF and the Liberty of each corner, and at the top also the slice's models of the same corner. With the databases built at commit fd514b3 the reference registers are ``u_writer.word_map[106]`` in the slice and ``u_front.bx_box[10]`` (geo_clk) and ``u_ahb_slave.hrdata[0]`` (fab_clk) at the top. The ECOs leave the clock tree as it is, so revision B's files are byte for byte revision A's.
 
-Each written file is then read back in a second session that has no database and no sign-off procedures, only the netlist, the SPEF, the kit's SS and FF libraries and the file itself. Its worst setup and hold slack and the worst slack of every path group (``in2reg``, ``reg2out``, the SRAM groups, each clock and the bridge's ``path delay``) must agree with the block's own report within 0.1 ps, or ``make handoff`` stops. ``make handoff-sdc`` writes and reads back the eight files alone. The functional file is held to the final report (``logs/finish.log``, or ``logs/eco.log`` for revision B). The final stage times the functional mode alone, so the shift file is held to the writing session's report with the original constraints. We ran ``make handoff-sdc`` at commit d3d99e1 on those databases of both revisions. Every figure of both revisions agreed with its report within 0.005 ps, and revision A's read as follows:
+Each written file is then read back in a second session that has no database and no sign-off procedures, only the netlist, the SPEF, the kit's SS and FF libraries and the file itself. Its worst setup and hold slack and the worst slack of every path group (``in2reg``, ``reg2out``, the SRAM groups, each clock and the bridge's ``path delay``) must agree with the block's own report within 0.1 ps, or ``make handoff`` stops. ``make handoff-sdc`` writes and reads back the twenty files alone. The functional file is held to the final report (``logs/finish.log``, or ``logs/eco.log`` for revision B). The final stage times the functional mode alone, so the shift file is held to the writing session's report with the original constraints. We ran ``make handoff-sdc`` at commit d3d99e1 on those databases of both revisions. Every figure of both revisions agreed with its report within 0.005 ps, and revision A's read as follows:
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +187,13 @@ Revision B changes no port and no pin, so the parent can take its views in place
 - ``CONTROL`` [1] (``CONSERVATIVE``) and ``ACTIVE_CONTROL`` [1] are new in each slice. At 0 the cascade judges every lane as in revision A.
 - ``STATUS`` [3:0] shows a bank as free while its batch may still be sending, [5:4] can read 2, and [9:8] is 1 only in the cycle before the bank becomes free.
 - ``w_ready`` rises earlier after a stall, because a bank is freed once every replayed cascade has read its last word instead of when the end-of-batch transfer leaves. Beats after a stall are taken, and their outputs appear, earlier than in revision A.
+
+Base and revision C views
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's base with spare cells stands under ``build/handoff/spares`` and revision C under ``build/handoff/revc``, with the grade's file names. Both are timed at 833 ps with the grade's constraints and settings (see 1.20 GHz grade views below). The base is the grade's routed layout with spare cells and their tie cells added on free sites. Its LEF files and hand-off SDCs were byte for byte the grade's in the hand-off run at commit 709a2bc. Revision C's slice differs from the base only in metal. Its top is the base's top database timed with revision C's slice views, and in the same run its database, DEF, netlist, SPEF, LEF and SDC files were the base's, while its GDS (which holds revision C's slices) and its Liberty models differ.
+
+The spare flops have their clock pins tied, and the constraint check lists those pins as unclocked. The read-back allows them (``spare_flop_*/CLK``) and nothing else, as the final stage does, and fails when the count of unclocked pins is not exactly theirs. ``make check-handoff-sdc-spares-bad`` shows that it fails on the base's slice with one spare flop renamed in the netlist and SPEF. All eight files of the base and revision C read back within 0.1 ps of their reports in the run at commit 709a2bc.
 
 1.20 GHz grade views
 --------------------
