@@ -41,38 +41,122 @@ proc logic_cells {} {
     return $cells
 }
 
-# Recursive bisection: COUNT parts of equal cell count, cut across the longer side at each step,
-# and the cell nearest each part's centre as its anchor
-proc bisect {cells count} {
-    if {$count <= 1 || [llength $cells] <= 1} {
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach cell $cells {
-            set sum_x [expr {$sum_x + [lindex $cell 0]}]
-            set sum_y [expr {$sum_y + [lindex $cell 1]}]
-        }
-        set mean_x [expr {$sum_x / [llength $cells]}]
-        set mean_y [expr {$sum_y / [llength $cells]}]
-        set best {}
-        set best_distance inf
-        foreach cell $cells {
-            set distance [expr {abs([lindex $cell 0] - $mean_x) + abs([lindex $cell 1] - $mean_y)}]
-            if {$distance < $best_distance} {
-                set best $cell
-                set best_distance $distance
-            }
-        }
-        return [list $best]
+# Farthest-point spread: the first spare at the logic cell nearest the logic's centre, each next
+# one at the logic cell farthest from the spares placed so far, so that the largest distance from
+# any logic cell to a spare of the kind stays small in the slices' channels as in dense logic.
+proc spread {cells count} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach cell $cells {
+        set sum_x [expr {$sum_x + [lindex $cell 0]}]
+        set sum_y [expr {$sum_y + [lindex $cell 1]}]
     }
-    set xs [lsort -integer [lmap cell $cells { lindex $cell 0 }]]
-    set ys [lsort -integer [lmap cell $cells { lindex $cell 1 }]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-    set sorted [lsort -integer -index $axis $cells]
-    set low_count [expr {$count / 2}]
-    set split [expr {int(round([llength $sorted] * double($low_count) / $count))}]
-    set split [expr {max(1, min([llength $sorted] - 1, $split))}]
-    return [concat [bisect [lrange $sorted 0 [expr {$split - 1}]] $low_count] \
-        [bisect [lrange $sorted $split end] [expr {$count - $low_count}]]]
+    set centre_x [expr {$sum_x / [llength $cells]}]
+    set centre_y [expr {$sum_y / [llength $cells]}]
+    set next 0
+    set best inf
+    set index 0
+    foreach cell $cells {
+        set distance [expr {abs([lindex $cell 0] - $centre_x) + abs([lindex $cell 1] - $centre_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set next $index
+        }
+        incr index
+    }
+    set nearest [lrepeat [llength $cells] inf]
+    set anchors {}
+    while {[llength $anchors] < $count} {
+        lassign [lindex $cells $next] anchor_x anchor_y
+        lappend anchors [list $anchor_x $anchor_y]
+        set far -1
+        set index 0
+        foreach cell $cells reach $nearest {
+            set distance [expr {abs([lindex $cell 0] - $anchor_x) + abs([lindex $cell 1] - $anchor_y)}]
+            if {$distance < $reach} {
+                set reach $distance
+                lset nearest $index $distance
+            }
+            if {$reach > $far} {
+                set far $reach
+                set next $index
+            }
+            incr index
+        }
+    }
+    return [refine $cells $anchors]
+}
+
+# The farthest-point spread is within twice the best largest distance. A few rounds bring it
+# closer: each spare moves to the logic cell nearest the Manhattan centre of the cells it serves,
+# and the round is kept if the largest distance fell.
+proc largest_reach {cells anchors} {
+    set largest 0
+    set owners {}
+    foreach cell $cells {
+        lassign $cell x y
+        set best inf
+        set owner 0
+        set index 0
+        foreach anchor $anchors {
+            set distance [expr {abs($x - [lindex $anchor 0]) + abs($y - [lindex $anchor 1])}]
+            if {$distance < $best} {
+                set best $distance
+                set owner $index
+            }
+            incr index
+        }
+        lappend owners $owner
+        if {$best > $largest} { set largest $best }
+    }
+    list $largest $owners
+}
+
+proc refine {cells anchors} {
+    lassign [largest_reach $cells $anchors] largest owners
+    for {set round 0} {$round < 8} {incr round} {
+        set bounds [lrepeat [llength $anchors] {inf -inf inf -inf}]
+        foreach cell $cells owner $owners {
+            lassign $cell x y
+            lassign [lindex $bounds $owner] u_low u_high v_low v_high
+            set u [expr {$x + $y}]
+            set v [expr {$x - $y}]
+            lset bounds $owner [list [expr {min($u_low, $u)}] [expr {max($u_high, $u)}] \
+                [expr {min($v_low, $v)}] [expr {max($v_high, $v)}]]
+        }
+        set moved {}
+        foreach anchor $anchors bound $bounds {
+            lassign $bound u_low u_high v_low v_high
+            if {$u_low == inf} {
+                lappend moved $anchor
+                continue
+            }
+            set u [expr {($u_low + $u_high) / 2.0}]
+            set v [expr {($v_low + $v_high) / 2.0}]
+            lappend moved [list [expr {($u + $v) / 2.0}] [expr {($u - $v) / 2.0}]]
+        }
+        set snapped {}
+        foreach point $moved {
+            lassign $point x y
+            set best inf
+            set nearest $point
+            foreach cell $cells {
+                set distance [expr {abs([lindex $cell 0] - $x) + abs([lindex $cell 1] - $y)}]
+                if {$distance < $best} {
+                    set best $distance
+                    set nearest $cell
+                }
+            }
+            lappend snapped $nearest
+        }
+        lassign [largest_reach $cells $snapped] new_largest new_owners
+        if {$new_largest >= $largest} break
+        set largest $new_largest
+        set owners $new_owners
+        set anchors $snapped
+    }
+    puts [format "spread: %d spares, largest distance %.1f um" [llength $anchors] [expr {$largest / 1000.0}]]
+    return $anchors
 }
 
 # One spare and its tie cell at a point, all inputs on the tie net
@@ -86,9 +170,10 @@ proc add_spare {kind master_name x y} {
     foreach iterm [$tie getITerms] {
         if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} { $iterm connect $net }
     }
+    # Every input is tied, a flop's clock pin among them.
     foreach iterm [$spare getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { $iterm connect $net }
+        if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} { $iterm connect $net }
     }
     $spare setLocation $x $y
     $tie setLocation [expr {$x + [[$spare getMaster] getWidth]}] $y
@@ -126,7 +211,7 @@ puts "logic cells: [llength $cells]"
 # Logic spares spread over the logic
 set added {}
 foreach {kind master_name count} $spare_mix {
-    foreach anchor [bisect $cells $count] {
+    foreach anchor [spread $cells $count] {
         lappend added [add_spare $kind $master_name {*}$anchor]
     }
 }
