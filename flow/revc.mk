@@ -82,3 +82,58 @@ $(REVC_TOP)/final.odb $(REVC_TOP)/final.def $(REVC_TOP)/final.v $(REVC_TOP)/fina
 $(REVC_TOP)/final.gds: $(REVC_TOP)/final.def $(REVC_SLICE)/final.gds $(REVC_SLICE)/scu_slice.lef scripts/merge_gds.py
 	$(call merge_gds,$<,$@,$(REVC_TOP)/logs/gds.log,$(REVC_SLICE)/scu_slice.lef,$(REVC_SLICE)/final.gds)
 include tools/revc_equiv.mk
+
+# Scan chain lists of the base and of revision C, traced from the scan ports
+# $(call chain_list_rule,BUILD_DIR)
+define chain_list_rule
+$(1)/scan_chains.txt: $(1)/final.odb flow/eco/chain_list.tcl
+	DB=$$< CHAIN_LIST=$$@ $$(PNR_RUN) flow/eco/chain_list.tcl > $(1)/logs/chain_list.log 2>&1 \
+	    || { rm -f $$@; tail -20 $(1)/logs/chain_list.log; exit 1; }
+	$$(CHECK_LOG) $$(PNR_LOG_FAULTS) $(1)/logs/chain_list.log
+endef
+$(foreach dir,$(SPARES_SLICE) $(SPARES_TOP) $(REVC_SLICE) $(REVC_TOP),$(eval $(call chain_list_rule,$(dir))))
+
+# The own checks on the base and on revision C, each level with its sign-off run's report
+# $(call level_checks_env,NAME,SLICE_DIR,TOP_DIR,RTL)
+level_checks_env = CHECKS=$(BUILD)/checks_$(1) SIM_CHECKS=$(BUILD)/simchecks_$(1) SIM_CELLS=$(BUILD)/simchecks/cells \
+    SLVT_SLICE_DB=$(2)/final.odb SLVT_TOP_DB=$(3)/final.odb \
+    OUTLINE_SLICE_DB=$(2)/final.odb OUTLINE_SLICE_DEF=$(2)/final.def OUTLINE_TOP_DB=$(3)/final.odb \
+    IR_SLICE_REPORT=$(BUILD)/signoff/scu_slice_$(1)/report.json IR_TOP_REPORT=$(BUILD)/signoff/scu_top_$(1)/report.json \
+    FLAT_TOP_NETLIST=$(3)/final.v FLAT_SLICE_NETLIST=$(2)/final.v \
+    FLAT_TOP_SPEF=$(3)/final.spef FLAT_SLICE_SPEF=$(2)/final.spef FLAT_SDC_STEM=constraints/scu_top_fast \
+    SLICE_NETLIST=$(2)/final.v SLICE_CHAIN_LIST=$(2)/scan_chains.txt \
+    TOP_NETLIST=$(3)/final.v TOP_CHAIN_LIST=$(3)/scan_chains.txt \
+    SIM_CHECK_RTL="$(4)"
+
+SPARES_CHECKS_ENV = $(call level_checks_env,spares,$(SPARES_SLICE),$(SPARES_TOP),$(FAST_RTL_FILES))
+REVC_CHECKS_ENV = $(call level_checks_env,revc,$(REVC_SLICE),$(REVC_TOP),$(REVC_RTL_FILES))
+
+.PHONY: spares-checks revc-checks
+spares-checks: $(FAST)/patched.done $(SPARES_SLICE)/scan_chains.txt $(SPARES_TOP)/scan_chains.txt
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(SPARES_CHECKS_ENV)
+
+revc-checks: $(REVC)/patched.done $(REVC_SLICE)/scan_chains.txt $(REVC_TOP)/scan_chains.txt
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(REVC_CHECKS_ENV)
+
+# Release 1.2: the grade's base with spare cells and revision C at both levels from a clean checkout,
+# the ECO netlist proved equal to the patched RTL's, the four sign-off runs (slices before their
+# tops, the base's and revision C's side by side) and the own checks on both. The first run from a
+# clean checkout takes REVC_SIGNOFF=--record, since the record check needs a row of each
+# configuration's figures in runs/signoff.csv.
+REVC_SIGNOFF ?=
+
+.PHONY: signoff-revc
+signoff-revc: spares-slice-final spares-top-final revc-slice-final revc-top-final
+	$(MAKE) --no-print-directory revc-slice-equiv
+	status=0; \
+	signoff run signoff/scu_slice_spares.toml $(REVC_SIGNOFF) > $(BUILD)/signoff_scu_slice_spares.log 2>&1 & spares=$$!; \
+	signoff run signoff/scu_slice_revc.toml $(REVC_SIGNOFF) > $(BUILD)/signoff_scu_slice_revc.log 2>&1 & revc=$$!; \
+	wait $$spares || status=1; wait $$revc || status=1; \
+	tail -n 3 $(BUILD)/signoff_scu_slice_spares.log $(BUILD)/signoff_scu_slice_revc.log; \
+	signoff run signoff/scu_top_spares.toml $(REVC_SIGNOFF) > $(BUILD)/signoff_scu_top_spares.log 2>&1 & spares=$$!; \
+	signoff run signoff/scu_top_revc.toml $(REVC_SIGNOFF) > $(BUILD)/signoff_scu_top_revc.log 2>&1 & revc=$$!; \
+	wait $$spares || status=1; wait $$revc || status=1; \
+	tail -n 3 $(BUILD)/signoff_scu_top_spares.log $(BUILD)/signoff_scu_top_revc.log; \
+	$(MAKE) --no-print-directory -k spares-checks check-spare-reach || status=1; \
+	$(MAKE) --no-print-directory -k revc-checks || status=1; \
+	exit $$status

@@ -68,18 +68,6 @@ set tag_flops [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 12 15} { find_inst "tag_s0\[$
 set beat_flop [find_inst {beat_s1$_SDFF_PP0_}]
 set beat_gate [[driver_of [pin_net $beat_flop D]] getInst]
 
-# A register's data net ahead of the hold buffers that repair put in front of it
-proc data_source {flop} {
-    set net [pin_net $flop D]
-    while 1 {
-        set driver [driver_of $net]
-        if {$driver eq ""} { return $net }
-        set inst [$driver getInst]
-        if {![string match hold* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} { return $net }
-        set net [pin_net $inst A]
-    }
-}
-
 # The beat pipeline's old term: the input of beat_s1's data gate that is the OR of the two valid
 # bits, read through their inverters. The gate's other input is the synchronous reset, active low.
 set valid_or {}
@@ -101,29 +89,57 @@ foreach iterm [$beat_gate getITerms] {
 if {$valid_or eq "" || $reset_low eq ""} { stop_flow "beat_s1's data gate is not the valid bits' OR and the reset" }
 puts "beat term [$valid_or getName], reset [$reset_low getName]"
 
-# The load terms: AND-ORs of the two valid bits' and the load bit's QN, inverted load terms that
-# every use of the load bit hangs on
-set load_gates {}
-foreach iterm [[lindex $qn_valid 0] getITerms] {
-    set inst [$iterm getInst]
-    if {![string match AO21* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A1"} continue
-    if {[[pin_net $inst A2] getName] eq [[lindex $qn_valid 1] getName] && [[pin_net $inst B] getName] eq [$qn_load getName]} {
-        lappend load_gates $inst
+# Every gate that reads both lanes' valid bits reads the old beat. On the flops' QN the bits are
+# AND-ed in the load terms, AND-ORs with the load bit's QN. Behind the lanes' inverters they are
+# OR-ed in the beat pipeline's OR gate and in the load term of lane 0's datapath, an OR-AND with
+# the load bit.
+proc pin_pairs {nets} {
+    set pairs [dict create]
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            dict lappend pairs [$iterm getInst] $iterm
+        }
     }
+    dict filter $pairs script {inst iterms} { expr {[llength $iterms] == 2} }
 }
-if {![llength $load_gates]} { stop_flow "no load term on the valid bits' QN" }
-puts "load terms: [lmap inst $load_gates { $inst getName }]"
-foreach iterm [[lindex $qn_valid 0] getITerms] {
-    set inst [$iterm getInst]
-    if {$inst in $load_gates || $inst in $valid_flops || [[$iterm getMTerm] getName] eq "SI"} continue
-    if {[string match INV* [[$inst getMaster] getName]]} continue
-    stop_flow "valid bit 0 reaches [$inst getName], which is neither a load term nor its inverter"
+set inverted_valid {}
+foreach net $qn_valid {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+            lappend found [pin_net [$iterm getInst] Y]
+        }
+    }
+    if {[llength $found] != 1} { stop_flow "[$net getName] has [llength $found] inverters" }
+    lappend inverted_valid [lindex $found 0]
 }
+set no_beat_pins {}
+dict for {inst iterms} [pin_pairs $qn_valid] {
+    if {$inst in $valid_flops} continue
+    set pins [lsort [lmap iterm $iterms { [$iterm getMTerm] getName }]]
+    if {![string match AO21* [[$inst getMaster] getName]] || $pins ne {A1 A2} || [[pin_net $inst B] getName] ne [$qn_load getName]} {
+        stop_flow "[$inst getName] reads both valid bits' QN on $pins, which is no load term"
+    }
+    lappend no_beat_pins {*}$iterms
+}
+set beat_pins {}
+dict for {inst iterms} [pin_pairs $inverted_valid] {
+    set master [[$inst getMaster] getName]
+    set pins [lsort [lmap iterm $iterms { [$iterm getMTerm] getName }]]
+    if {[string match OR2* $master] && [[pin_net $inst Y] getName] eq [$valid_or getName]} continue
+    if {![string match OA21* $master] || $pins ne {A1 A2}} {
+        stop_flow "[$inst getName] reads both valid bits on $pins, which is no OR of them"
+    }
+    lappend beat_pins {*}$iterms
+}
+if {![llength $no_beat_pins]} { stop_flow "no load term on the valid bits' QN" }
+puts "old beat read by [llength $no_beat_pins] pins on QN, [llength $beat_pins] pins behind the inverters and [$valid_or getName]"
 
 # Spares
 set free_spares [dict create]
 foreach inst [$block getInsts] {
-    if {[regexp {^spare_(nand2|nor2|inv|oa21|flop_input)_[0-9]+$} [$inst getName] -> kind]} { dict lappend free_spares $kind $inst }
+    if {[regexp {^spare_(nand2|nor2|inv)_[0-9]+$} [$inst getName] -> kind]} { dict lappend free_spares $kind $inst }
 }
 set used {}
 
@@ -189,63 +205,42 @@ proc wire_spare {kind inputs name} {
     return $output
 }
 
-# The beat register's data: the OR of the valid bits' data and the tag's data, whose part is held
-# low in reset as the valid bits' data already is
-set tag_data [lmap flop $tag_flops { data_source $flop }]
+# The beat: OR of the tag terms and the valid bits' OR, two inputs a level. The tag flops have only
+# QN, so the first level is NAND.
+set qn_tags [lmap flop $tag_flops { pin_net $flop QN }]
 set level {}
-foreach {first second} $tag_data {
-    lappend level [wire_spare nor2 [list $first $second] revc_tag_none[llength $level]]
+foreach {first second} $qn_tags {
+    lappend level [wire_spare nand2 [list $first $second] revc_tag_any[llength $level]]
 }
-set any {}
-foreach {first second} [lrange $level 0 5] {
-    lappend any [wire_spare nand2 [list $first $second] revc_tag_any[llength $any]]
+lappend level $valid_or
+set low {}
+foreach {first second} $level {
+    lappend low [wire_spare nor2 [list $first $second] revc_beat_none[llength $low]]
 }
-lappend any [wire_spare inv [list [lindex $level 6]] revc_tag_any3]
-set held {}
-foreach {first second} $any {
-    lappend held [wire_spare oa21 [list $first $second $reset_low] revc_tag_held[llength $held]]
+set high {}
+foreach {first second} $low {
+    lappend high [wire_spare nand2 [list $first $second] revc_beat_any[llength $high]]
 }
-set no_tag [wire_spare nor2 $held revc_no_tag]
-set no_lane [wire_spare nor2 [lmap flop $valid_flops { data_source $flop }] revc_no_lane]
-set beat_data [wire_spare nand2 [list $no_tag $no_lane] revc_beat_data]
-
-# The beat register: a spare flop of the input register's group joins the leaf of the valid bit
-# nearest to it, takes that bit's scan enable, and follows it in its scan chain.
-set beat_register [take_spare flop_input [lmap flop $valid_flops { location [$flop findITerm CLK] }]]
-lassign [$beat_register getLocation] register_x register_y
-set nearest {}
-set nearest_distance inf
-foreach flop $valid_flops {
-    set leaf [[driver_of [pin_net $flop CLK]] getInst]
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $register_x) + abs($leaf_y - $register_y)}]
-    if {$distance < $nearest_distance} {
-        set nearest $flop
-        set nearest_distance $distance
-    }
-}
-set chain_net [pin_net $nearest QN]
-set successor {}
-foreach iterm [$chain_net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} { lappend successor $iterm }
-}
-if {[llength $successor] != 1} { stop_flow "[$nearest getName] has [llength $successor] scan successors" }
-set no_beat [odb::dbNet_create $block revc_no_beat]
-foreach {pin net} [list CLK [pin_net $nearest CLK] SE [pin_net $nearest SE] SI $chain_net D $beat_data] {
-    move_pin [$beat_register findITerm $pin] $net
-}
-[$beat_register findITerm QN] connect $no_beat
-move_pin [lindex $successor 0] $no_beat
-puts "beat register [$beat_register getName] on leaf [[pin_net $nearest CLK] getName] after [$nearest getName]"
-
-# The new beat in place of the valid bits' OR
+set no_beat [wire_spare nor2 $high revc_no_beat]
 set beat [wire_spare inv [list $no_beat] revc_beat]
+
+# The load: the load bit alone. Where the old beat entered a load term, the term takes a constant:
+# low for the AND of the valid bits' QN, high for their OR, from a spare inverter whose input stays
+# on its own tie net.
+set load_pins [concat $no_beat_pins $beat_pins]
 foreach iterm [$valid_or getITerms] {
-    if {[$iterm isInputSignal]} { move_pin $iterm $beat }
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $beat_gate && [$iterm getInst] ni $used} { lappend load_pins $iterm }
 }
-foreach gate $load_gates {
-    foreach pin {A1 A2} { move_pin [$gate findITerm $pin] $no_beat }
+set high_spare [take_spare inv [lmap iterm $load_pins { location $iterm }]]
+set tie_low [pin_net $high_spare A]
+set tie_high [odb::dbNet_create $block revc_load_only]
+[$high_spare findITerm Y] connect $tie_high
+foreach iterm $no_beat_pins { move_pin $iterm $tie_low }
+foreach iterm [lrange $load_pins [llength $no_beat_pins] end] { move_pin $iterm $tie_high }
+foreach iterm [$valid_or getITerms] {
+    if {[$iterm getInst] eq $beat_gate} { move_pin $iterm $beat }
 }
+puts "load terms held: [llength $no_beat_pins] low, [expr {[llength $load_pins] - [llength $no_beat_pins]}] high"
 
 foreach name $touched {
     set net [$block findNet $name]
@@ -290,7 +285,7 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 puts "after the ECO, extracted"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_checks -path_delay max -to [get_pins [$beat_register getName]/D] -format end -digits 1
-report_checks -path_delay max -through [get_pins [[lindex $load_gates 0] getName]/Y] -format end -digits 1
-report_checks -path_delay min -to [get_pins [$beat_register getName]/D] -format end -digits 1
+report_checks -path_delay max -to [get_pins [$beat_flop getName]/D] -format end -digits 1
+report_checks -path_delay max -through [get_pins [[[lindex $no_beat_pins 0] getInst] getName]/Y] -format end -digits 1
+report_checks -path_delay min -to [get_pins [$beat_flop getName]/D] -format end -digits 1
 save_stage eco
