@@ -76,7 +76,13 @@
       "+test=conservative +seed=1",
       "+test=conservative_workload +seed=1",
       "+test=early_release +seed=1",
-      "+test=release_gain +seed=1"
+      "+test=release_gain +seed=1",
+      "+test=empty_word_slots +seed=1",
+      "+test=empty_apply +seed=1",
+      "+test=empty_batch +seed=1",
+      "+test=empty_repeat +seed=1",
+      "+test=empty_after_reset +seed=1",
+      "+test=empty_early +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -134,6 +134,40 @@ signoff-revc: spares-slice-final spares-top-final revc-slice-final revc-top-fina
 	signoff run signoff/scu_top_revc.toml $(REVC_SIGNOFF) > $(BUILD)/signoff_scu_top_revc.log 2>&1 & revc=$$!; \
 	wait $$spares || status=1; wait $$revc || status=1; \
 	tail -n 3 $(BUILD)/signoff_scu_top_spares.log $(BUILD)/signoff_scu_top_revc.log; \
-	$(MAKE) --no-print-directory -k spares-checks check-spare-reach || status=1; \
-	$(MAKE) --no-print-directory -k revc-checks || status=1; \
+	$(MAKE) --no-print-directory -k spares-checks check-spare-reach spares-correlation || status=1; \
+	$(MAKE) --no-print-directory -k revc-checks revc-correlation || status=1; \
 	exit $$status
+
+# Final timing of the base and of revision C one mode and corner a session, against sign-off's
+# figures, as make fast-correlation does for the grade
+# $(call final_timing_rules,BUILD_DIR,ENV,LEVEL,SDC_STEM,MORE_INPUTS)
+define final_timing_rules
+$(1)/logs/final_timing_%.log: $(1)/final.odb $(1)/final.spef $(5) flow/final/timing.tcl
+	session=$$*; $(2) LEVEL=$(3) MODE=$$$${session%_*} CORNER=$$$${session#*_} \
+	    SDC=$(4).$$$${session%_*}.sdc $$(PNR_RUN) flow/final/timing.tcl > $$@.new 2>&1 \
+	    || { tail -20 $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
+$(eval $(call final_timing_rules,$(SPARES_SLICE),$(SPARES_SLICE_ENV),scu_slice,constraints/scu_slice_fast))
+$(eval $(call final_timing_rules,$(SPARES_TOP),$(SPARES_TOP_ENV),scu_top,constraints/scu_top_fast,$(SPARES_SLICE_VIEWS)))
+$(eval $(call final_timing_rules,$(REVC_SLICE),$(REVC_SLICE_ENV),scu_slice,constraints/scu_slice_fast))
+$(eval $(call final_timing_rules,$(REVC_TOP),$(REVC_TOP_ENV),scu_top,constraints/scu_top_fast,$(REVC_SLICE_VIEWS)))
+
+# $(call correlation_recipe,NAME,SLICE_DIR,TOP_DIR)
+define correlation_recipe
+	@mkdir -p $(BUILD)/checks_$(1)
+	@status=0; \
+	$(CORRELATION) --level scu_slice --logs $(2)/logs --signoff $(BUILD)/signoff/scu_slice_$(1)/report.json \
+	    > $(BUILD)/checks_$(1)/correlation_slice.txt || status=1; \
+	$(CORRELATION) --level scu_top --logs $(3)/logs --signoff $(BUILD)/signoff/scu_top_$(1)/report.json \
+	    > $(BUILD)/checks_$(1)/correlation_top.txt || status=1; \
+	cat $(BUILD)/checks_$(1)/correlation_slice.txt $(BUILD)/checks_$(1)/correlation_top.txt; \
+	exit $$status
+endef
+
+.PHONY: spares-correlation revc-correlation
+spares-correlation: $(foreach dir,$(SPARES_SLICE) $(SPARES_TOP),$(foreach session,$(FAST_TIMING_SESSIONS),$(dir)/logs/final_timing_$(session).log))
+	$(call correlation_recipe,spares,$(SPARES_SLICE),$(SPARES_TOP))
+
+revc-correlation: $(foreach dir,$(REVC_SLICE) $(REVC_TOP),$(foreach session,$(FAST_TIMING_SESSIONS),$(dir)/logs/final_timing_$(session).log))
+	$(call correlation_recipe,revc,$(REVC_SLICE),$(REVC_TOP))
