@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of the cull unit was reviewed before design work by working concrete cases through it. A second reading of the plan added the cases SR-1 to SR-4, and the narrower register bus and the midpoint registers' move into a column gap, both from the layout's first full pass, were worked through in the same way (RB-1 to RB-3, FP-1 and FP-2). Revision B's two changes, the conservative small test in the slice and the early bank release at the top, were read against the requirements and the specification, and the cases EB-1 to EB-4 came from that reading. The plan of the 1.20 GHz grade was read the same way (GR-1 to GR-5), and the grade's one RTL patch was reviewed once by an engineer who had no part in it (GC-1). Each row gives the failing case, the fix that is now in the specification or the interface, and the test or run that covers it. Test names are the testbench's runs (``+test=NAME``) and the protocol models run by ``make model``.
+The plan of the cull unit was reviewed before design work by working concrete cases through it. A second reading of the plan added the cases SR-1 to SR-4, and the narrower register bus and the midpoint registers' move into a column gap, both from the layout's first full pass, were worked through in the same way (RB-1 to RB-3, FP-1 and FP-2). Revision B's two changes, the conservative small test in the slice and the early bank release at the top, were read against the requirements and the specification, and the cases EB-1 to EB-4 came from that reading. The plan of the 1.20 GHz grade was read the same way (GR-1 to GR-5), and the grade's one RTL patch was reviewed once by an engineer who had no part in it (GC-1). The plan of revision C, spare cells in the grade's base and a metal-only fix of EB-4, was read the same way (RC-1 to RC-5). Each row gives the failing case, the fix that is now in the specification or the interface, and the test or run that covers it. Test names are the testbench's runs (``+test=NAME``) and the protocol models run by ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -130,8 +130,8 @@ The plan of the cull unit was reviewed before design work by working concrete ca
    * - EB-4
      - medium if ``w_tri_en`` = 00 can occur, else none
      - A revision A gap that the conservative test inherits, since ``CONSERVATIVE`` is applied like ``FINER_ENABLE``. The top takes an apply and closes a batch on any beat, but a slice loads its active set and writes its bitmask only on a beat with a lane present. After ``CONTROL`` = 2 in slice 0, ``ENABLE`` = 3 and ``APPLY``, a first beat with ``w_tri_en`` = 00 leaves ``APPLY`` at 0 and ``ACTIVE_ENABLE`` at 3 but slice 0's ``ACTIVE_CONTROL`` at 0, so the next small triangle is culled. A closing beat with no lane leaves the batch's last word unwritten, and the replay sends that word from the previous batch of the bank. A mutant run found the same gap (a closing beat with no lane leaves the last word unwritten).
-     - The interface (West triangle input) forbids ``w_tri_en`` = 00 while ``w_valid`` is 1 and gives the reason. The slice is frozen and is not changed. A later stepping could make the slice's load and its first and last tags independent of the lane bits.
-     - the testbench's west-input assertion in every bench run of both revisions, and ``make bench-tri-en-bad`` (run ``empty_beat``), which succeeds only when that assertion fails on a beat with no lane. The two cases themselves are not run in the repository's testbench.
+     - In revisions A and B and the grade, whose slices are frozen, the interface (West triangle input) forbids ``w_tri_en`` = 00 while ``w_valid`` is 1 and gives the reason. Revision C fixes the slice in metal (specification, Revision C). A beat counts when a lane is present, its first tag is set or its index is nonzero, and the load bit alone applies the set, so a beat with no lane is legal in revision C (interface, Revision C).
+     - revisions A and B and the grade: the testbench's west-input assertion in every bench run, and ``make bench-tri-en-bad`` (run ``empty_beat``), which succeeds only when that assertion fails on a beat with no lane. Revision C: the two cases are run as ``empty_apply`` and ``empty_batch`` with the other directed runs of RC-1 (run pending).
    * - FP-1
      - high
      - With the midpoint registers placed in the corridor, their region reached 4 um into the front of the third column, where the far box bus meets its first pins, so half of those bits crossed that stretch twice and the corridor's busiest point carried about 580 nets, which the router could not finish.
@@ -172,4 +172,28 @@ The plan of the cull unit was reviewed before design work by working concrete ca
      - The grade's credit patch first selected among the three sums with a ``case`` on ``e_rep_credit``, whose default branch counted an unknown or floating pin as one returned credit, while revision B's adder turned ``credits`` unknown and tripped the counter's assertion. Its comment defended a routine line. The reading also confirmed the patch equal to revision B's expression for every credit count, send and credit pattern (512 cases, and a proof of the whole module with two-state logic).
      - The select is written as nested conditionals, so an unknown pin makes the bits unknown in which the candidate sums differ, the names and comment were reworded, and the patch applies after revision B's.
      - ``make fast-bench`` on the patched RTL and the equivalence checks of the grade's top sign-off run (run 26). The partial rather than full spread of an unknown pin is text only, since the four-state check ties ``e_rep_credit`` to 0.
-
+   * - RC-1
+     - high
+     - In revisions A and B every beat carries a lane, so the new terms of ``beat_s0`` never change it, and a mutant that removes them is the grade's slice itself, which survives a bench that never sends a beat with no lane. A bench that does send one is stopped by the locked model and the west-input assertion.
+     - The locked files stay as they are. Revision C's test and model changes are a patch in ``eco/`` applied to a copy, in which the model counts every taken beat and the west-input assertion is lifted. Directed runs drive beats with no lane in a word's first, last and middle slots, with an apply, as a one-beat batch closed by ``w_last``, right after a passing beat with the same positions, in the first cycle after a reset and while ECO B's early release is pending.
+     - ``empty_word_slots``, ``empty_apply``, ``empty_batch``, ``empty_repeat``, ``empty_after_reset`` and ``empty_early`` in ``make revc-bench`` and in the function checks and mutants of revision C's sign-off, and ``make revc-bench-rc1``, which passes only when each of the six fails on the grade's RTL (run pending)
+   * - RC-2
+     - high (checked: not a fault)
+     - A beat with no lane that repeats a passing beat's positions could set a survivor in lane 0, if a lane's pass bit were not gated by its valid bit.
+     - It is gated: the cull's third stage registers ``valid_s2 && (keep_s2 || (region_s2 && !small_box))`` for each lane. No change beyond saying so in the specification (Revision C).
+     - ``empty_repeat``, with repeats in odd and even slots while every lane passes every cascade, and after kept lanes (run pending)
+   * - RC-3
+     - medium
+     - After detailed routing every free site of release 1.1's final layouts holds a filler, so a stage that only adds spares either overlaps fillers or fails a [frozen] table that allows only added cells.
+     - The spare stage takes the fillers out where a spare or its tie cell goes and fills again after. The base's [frozen] tables let fill differ, which sign-off does not count, and beyond fill allow only the spares, their tie cells and tie nets (``spare_*``).
+     - the [frozen] check and placement check of the base's sign-off, ``scu_slice_spares`` and ``scu_top_spares`` (run pending)
+   * - RC-4
+     - medium
+     - A spare flop with its clock pin tied can be used only by adding a pin to a routed leaf net, which a fully frozen clock tree forbids.
+     - Spare flops stand in groups of four beside the leaf buffers of the main clock groups, with their clock pins tied. A later fix may join one to its leaf and scan chain in metal, with the leaf net named in its [frozen] table and skew, hold and scan shift checked again (specification, Spare flops). Revision C uses no flop.
+     - none for revision C. ``make check-spare-reach`` holds each spare flop within 10 um of its group's leaf buffer and every clock pin on its tie net, and runs in ``make signoff-revc`` (run pending)
+   * - RC-5
+     - low
+     - Revision C's [frozen] tables kept only the base layers, so a moved slice pin or M9 strap would pass while revision C reissues the metal masks.
+     - Revision C's tables keep the base layers, clock tree, pins, pin order and outline, and the top's also V7, M8, V8 and M9.
+     - the [frozen] checks of ``scu_slice_revc`` and ``scu_top_revc`` (run pending)

@@ -48,7 +48,7 @@ West triangle input
    * - ``w_tri_en``
      - in
      - 2
-     - lanes present, bit l for lane l; never 00 while ``w_valid`` is 1 (the assembler sends 01 or 11)
+     - lanes present, bit l for lane l; never 00 while ``w_valid`` is 1 (the assembler sends 01 or 11), except in revision C
    * - ``w_last``
      - in
      - 1
@@ -60,7 +60,7 @@ West triangle input
 
 A beat is taken at a rising edge where ``w_valid`` and ``w_ready`` are both 1. The two lanes of the k-th beat of a batch carry batch indices 2k and 2k+1. Each ``w_tri_en`` bit is honoured alone, so a lane that is absent never passes, is never replayed and has its visibility bits and valid bit at 0, while the beat still takes its two indices. A batch closes on a beat with ``w_last`` or on its 8,192nd beat, whichever comes first, and the next beat starts a new batch at index 0.
 
-A beat must carry at least one lane, so ``w_tri_en`` must not be 00 while ``w_valid`` is 1. The top takes an apply and closes a batch on any beat, but each slice loads its active set and marks the first and last beats of a batch only on a beat with a lane present. A beat with no lane that is the first after an apply therefore leaves the slices on their old sets while ``APPLY`` reads 0, and one that closes a batch leaves the batch's last bitmask word unwritten, so the replay sends whatever that word held from an older batch of the same bank. The testbench flags every beat offered with ``w_tri_en`` at 00.
+A beat must carry at least one lane, so ``w_tri_en`` must not be 00 while ``w_valid`` is 1. The top takes an apply and closes a batch on any beat, but each slice loads its active set and marks the first and last beats of a batch only on a beat with a lane present. A beat with no lane that is the first after an apply therefore leaves the slices on their old sets while ``APPLY`` reads 0, and one that closes a batch leaves the batch's last bitmask word unwritten, so the replay sends whatever that word held from an older batch of the same bank. The testbench flags every beat offered with ``w_tri_en`` at 00. Revision C takes such a beat as a beat of its batch (section Revision C).
 
 The top's logic acts on a registered copy of ``geo_rst_n``, so it enters and leaves reset one edge after the pin. ``w_ready`` is 0 from the second edge at which ``geo_rst_n`` is low and rises at the second edge at which it is high again. It falls only when a beat closes the filling bank while the other bank is not free, and rises again two edges after the one at which that bank's end-of-batch transfer is sent. It never depends combinationally on ``w_valid``. ``w_valid`` may fall without a transfer (the block needs no hold of an offered beat).
 
@@ -455,3 +455,61 @@ Top status in revision B
      - same definition as revision A, which makes it 1 only in the one cycle before bank b becomes free
 
 ``REPLAYED`` still counts end-of-batch transfers, so after the early release it can lag the bank states by the batches whose end-of-batch transfer has not yet been sent.
+
+Revision C
+----------
+
+Revision C is the 1.20 GHz grade with one change in the slice: a beat with no lane (``w_tri_en`` = 00) is taken as a full member of its batch. The grade's ports and registers are revision B's, with geo_clk at 1.20 GHz (833 ps), and all of this document holds for revision C as for the grade except the rule on ``w_tri_en`` and the slice ports listed below. The function behind the change is in the specification (section Revision C). For a stream in which every beat carries a lane, revision C gives the same outputs as the grade in the same cycles.
+
+Beats with no lane
+~~~~~~~~~~~~~~~~~~
+
+``w_tri_en`` may be 00 while ``w_valid`` is 1. Such a beat is taken under the same handshake as any other, and takes its place k in the batch and the batch indices 2k and 2k + 1. Neither index passes a cascade or is replayed. The table sets what it does in revision C beside what the same beat did in the grade, where it was not allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - the beat with no lane
+     - revision C
+     - revisions A, B and the grade
+   * - on ``e_vis_*``, 11 cycles after it was taken
+     - ``e_vis_valid`` 00 with ``e_vis`` and ``e_vis_idx`` 0, the same as a cycle without a beat
+     - the same
+   * - first beat of a batch after an apply
+     - every slice loads its active set, the top takes ``ENABLE`` as the batch's mask, and ``APPLY`` reads 0
+     - the top takes the mask and ``APPLY`` reads 0, but the slices keep their old sets
+   * - closes the batch (``w_last``, or its 8,192nd beat)
+     - the batch closes and every slice writes its last word, with 0 in the beat's two bits
+     - the batch closes, but the last word is not written and the replay sends what an older batch of the bank left there
+   * - first slot of a bitmask word (k mod 32 = 0)
+     - the word starts empty
+     - the word keeps the bits of the word before it, which are written again under the new word's address
+   * - last slot of a bitmask word (k mod 32 = 31)
+     - the word is written
+     - the word is not written
+   * - in any other slot
+     - its two bits are 0
+     - the same
+
+A batch whose beats all have no lane has no survivors and is replayed as its end-of-batch transfer alone. ``BATCHES`` counts it, and ``w_ready`` falls and rises for it as for any batch.
+
+Slice ports in revision C
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - revision C
+     - revisions A, B and the grade
+   * - ``bx_valid``, ``bx_first``, ``bx_beat``
+     - a beat is a cycle in which ``bx_valid`` is not 00, ``bx_first`` is 1 or ``bx_beat`` is not 0. In a cycle without a beat the top must drive all three, ``bx_last`` and ``bx_load`` to 0, and within a batch only the first beat has ``bx_beat`` = 0
+     - a beat is a cycle in which ``bx_valid`` is not 00, and the other tags are ignored without one
+   * - ``bx_load``
+     - loads the active set by itself, so the top raises it only together with a taken beat's ``bx_first``
+     - loads only together with a lane in ``bx_valid``
+   * - ``ps_pass``
+     - 00 for a beat with ``bx_valid`` 00
+     - the same
+
+The widths, register stages and timing of every slice port are the grade's.

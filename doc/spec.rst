@@ -673,7 +673,7 @@ Reach
 
 A spare serves a fix only if it stands near the logic that the fix changes, since the wires to it are all that a metal fix can add. The reach of a logic kind is the largest distance from any logic cell to the nearest spare of that kind. Logic cells are all placed standard cells except fill, taps, tie cells, spares and the clock tree. Distances are Manhattan, between the placement points that the DEF gives.
 
-The stage cuts the level's logic cells by recursive bisection, each time across the longer side, into N parts of equal cell count, one for each spare of the kind, and places the spare at the cell nearest each part's centroid. At the mean density a part covers A/N, where A is the area of the level's rows outside the SRAMs or slices and their halos in the grade's floorplan, 8,861 um2 in the slice and 16,872 um2 at the top. An uneven cut (a part of three spares split into one and two) leaves parts of up to 3:1. The far corner of a rectangle of area a and aspect ratio r lies (sqrt(r) + 1/sqrt(r)) / 2 x sqrt(a) from its centre, which is 1.15 sqrt(a) at 3:1. Where the logic is sparser than the mean, the parts grow in proportion. We set the bar at k sqrt(A/N) with k = 2, which covers 3:1 parts in logic down to a third of the mean density, (2 / 1.15)^2 = 3.0, and the legalizer's move of the spare to a free site.
+The stage spreads the N spares of a kind by farthest point. The first stands at the logic cell nearest the centre of the level's logic, and each next one at the logic cell farthest from the spares of the kind placed so far. A few rounds then move each spare to the logic cell nearest the Manhattan centre of the cells that it serves, and a round is kept only if the largest distance fell. A spare's part is the logic nearer to it than to any other spare of its kind. At the mean density a part covers A/N, where A is the area of the level's rows outside the SRAMs or slices and their halos in the grade's floorplan, 8,861 um2 in the slice and 16,872 um2 at the top. The parts need not be square, and we allow for parts of up to 3:1. The far corner of a rectangle of area a and aspect ratio r lies (sqrt(r) + 1/sqrt(r)) / 2 x sqrt(a) from its centre, which is 1.15 sqrt(a) at 3:1. Where the logic is sparser than the mean, the parts grow in proportion. We set the bar at k sqrt(A/N) with k = 2, which covers 3:1 parts in logic down to a third of the mean density, (2 / 1.15)^2 = 3.0, and the legalizer's move of the spare to a free site.
 
 .. list-table::
    :header-rows: 1
@@ -719,8 +719,149 @@ The stage cuts the level's logic cells by recursive bisection, each time across 
      - 45.9 um
      - 91.8 um
 
-The bars are rounded down to 0.1 um, and the mux stand-in's reach is that of its AO22 and its INV. The assumption behind k = 2 holds in the slice, whose logic the grade's placement spreads to one target density. At the top it does not hold between the slices. The corridor and the channels hold 3,844 logic cells on 6,400 um2 of rows (0.44 of the mean, in release 1.1's top layout), in strips about 12 um wide, narrower than sqrt(A/N), so their parts are long strips and their spares stand far apart.
+The bars are rounded down to 0.1 um, and the mux stand-in's reach is that of its AO22 and its INV. The assumption behind k = 2 holds in the slice, whose logic the grade's placement spreads to one target density. At the top it does not hold between the slices. The corridor and the channels hold 3,844 logic cells on 6,400 um2 of rows (0.44 of the mean, in release 1.1's top layout), in strips about 12 um wide, narrower than sqrt(A/N). The stage's first form cut the logic by recursive bisection into parts of equal cell count, which became long strips there and left the top's channels up to 163 um from a spare (``make check-spare-reach`` before commit ab7289a). The farthest-point spread places a spare wherever the logic is farthest from one, in the channels as in the dense zones.
 
 A spare flop's reach is its distance to the nearest leaf buffer of its group, with a bar of 10 um. A flop joined at that distance adds about 1.5 fF of clock wire (0.145 fF/um) and its 0.45 fF clock pin to the leaf, about a picosecond on the leaf's delay against the tree's skew target of 20 ps.
 
 ``make check-spare-reach`` measures every kind of both levels in the base's final DEFs against these bars, the counts and cells of the mix and each spare's tie net, all of which it reads from ``scripts/spare_reach.toml``. ``make check-spare-reach-bad`` shows it failing on a copy of the slice whose XOR2 spares, the kind with the widest bar, are all moved into one corner.
+
+Revision C
+----------
+
+Revision C is the grade's base with spare cells (section Spare cells) and one fix, made in metal only on the base's routed slice. A slice now counts a beat that carries no lane, which closes design review EB-4. Its RTL is the grade's, with revision B's patches and the grade's credit patch, and one more patch on the slice, all applied to a copy by ``make revc-rtl``. The top's RTL and layout are the base's, timed and merged again with revision C's slice views. Revisions A and B, the grade and the base stay as they are. What changes at the ports is in `Interface`, section Revision C.
+
+The beat without a lane
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the grade a slice counts a beat only when a lane is present (``beat_s0 = |valid_s0``). The top takes a beat with ``w_tri_en`` = 00 like any other, so such a beat can carry an apply or close a batch, and the slices then keep their old sets, leave the batch's last word unwritten, or carry the bits of one word into the next. The top already tags every taken beat with its index and its first, last and load bits, and the front and the spine send zeros in cycles without a beat. Index 0 belongs only to the first beat of a batch. A slice therefore sees a taken beat as a lane present, a first tag or a nonzero index::
+
+    beat_s0 = |valid_s0 || tag_s0.first || |tag_s0.index
+
+A beat without a lane then takes its beat index, and its close (``w_last``) and its word slot take effect. In the first slot of a word it starts the word register empty, in the last slot or as the closing beat it writes the word to its bank, and as the first beat of a batch it clears the bank's map of non-empty words. Its two bitmask bits stay 0, because each lane's pass bit includes its own valid bit in the cull's third stage, ``valid_s2 && (keep_s2 || (region_s2 && !small_box))``. A beat without a lane that repeats the positions of a passing beat before it therefore sets no survivor (design review RC-2).
+
+For example, take a batch of 40 beats whose beat 31 has no lane. Beat 31 is the last slot of word 0. In the grade word 0 is never written, so the replay reads for indices 0 to 63 whatever an older batch of the same bank left there. In revision C word 0 is written at beat 31, with bits 62 and 63 at 0.
+
+The load bit
+~~~~~~~~~~~~
+
+The register block loads the active set on the load bit alone (``load_s0``), where the grade gated it with the beat (``beat_s0 && load_s0``). The top raises ``bx_load`` only on a taken beat, the first of a batch after an apply, so the load bit marks an apply by itself, beats without a lane included.
+
+We keep the new beat off the load because of timing. Synthesis shares the mux between the programmed and the active set, so the active set's select is also the select of the set that the datapath sees, and in the base's slice that path had 48 ps of setup at SS at 833 ps. The tag flops' QN arrive about 75 ps after the valid bits' QN, and the tag terms need four gate levels, so a load gated with the new beat would have missed by well over 100 ps. The new beat goes only to the beat pipeline, which has more room.
+
+Two other forms were tried on the layout and dropped. A select of its own for the datapath, which would have left the beat on the active set's enable alone, cannot be made in metal, because the datapath and the active set share the mux cells. A beat bit registered from the slice's inputs in a spare flop of the input register's group met the slice's own timing (+23 ps), but it needs ``bx_beat`` earlier than the top's spine delivers it to slice 5, and the top's final report read -39.6 ps.
+
+The ECO
+~~~~~~~
+
+``make revc-slice-eco`` wires the fix from the base's spares on its routed slice. The tag flops have only QN, so the first level is seven NAND2 on pairs of the 14 tag QN (the 13 index bits and the first tag), each the OR of two tag bits. Four NOR2, two NAND2, one NOR2 and an inverter then form the beat from those seven terms and the valid bits' existing OR, two inputs a level, and drive the beat pipeline. The old beat entered the load terms on 11 pins. Its 4 pins on the valid bits' QN are tied low, and its 7 pins behind the valid bits' inverters are held high by a spare inverter whose input stays on its own tie cell, so each of those terms reduces to the load bit.
+
+.. list-table:: Spares used by revision C in each slice
+   :header-rows: 1
+
+   * - spare (LVT)
+     - used
+     - in the base
+     - use
+   * - NAND2x1
+     - 9
+     - 42
+     - 7 on pairs of tag QN, 2 in the third level of the beat
+   * - NOR2x1
+     - 5
+     - 42
+     - 4 in the second level of the beat and 1 in the fourth
+   * - INVx1
+     - 2
+     - 24
+     - the beat's output, and the constant high of the load terms
+   * - in all
+     - 16
+     - 240
+     -
+
+No cell of the base is added, moved or removed, and 58 nets are routed again. Both equivalence proofs pass (``make revc-slice-equiv``), the ECO netlist against the patched RTL's synthesized netlist and against the patched RTL. The ECO stage's own timing on the extracted slice reads as follows. These are the flow's figures, and sign-off's are still to come.
+
+.. list-table:: Slice timing after the ECO, by the flow (``make revc-slice-eco`` at commit c9b74df)
+   :header-rows: 1
+
+   * - path
+     - slack
+   * - worst setup, SS
+     - +15.9 ps
+   * - worst hold, SS and FF
+     - +6.7 ps
+   * - into the beat pipeline's register, SS
+     - +94.0 ps
+   * - active set's select, shared with the datapath, SS
+     - +60.1 ps (+48 ps with the grade's load term)
+
+What revision C keeps
+~~~~~~~~~~~~~~~~~~~~~
+
+For a stream in which every beat carries a lane, revision C behaves in every cycle as the grade does. The latency stays exactly 11 cycles, and the throughput must stay the grade's: 2.000 triangles per cycle, 1.987 survivors per cycle in dense replay and 1.896 triangles per cycle with credit withheld (``make fast-bench``, run 40). Revision C's bench is to show the same figures on revision C's RTL, and none is recorded yet. The slice keeps the base's cells, placement, clock tree, pins, pin order and outline. The top keeps the base's database, its grid-only layers V7 to M9 included, and is timed with revision C's slice views and merged with their GDS.
+
+Verification
+~~~~~~~~~~~~
+
+The testbench and the reference model stay locked. Revision C's test and model changes are a patch in ``eco/`` that ``make revc-rtl`` applies to the same copy as the RTL patch. In that copy the model counts every taken beat, the west-input assertion against beats without a lane is lifted, and six directed tests drive such beats. ``make revc-bench`` runs them at 833 ps with every earlier test, and ``make revc-bench-rc1`` runs the six on the grade's RTL, where each must fail (design review RC-1). Sign-off's function checks of revision C run them as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - beats without a lane
+     - revision C
+     - grade's RTL (must fail)
+   * - ``empty_word_slots``
+     - in the first, last and middle slots of words, closing batches of 33, 48, 64 and 96 beats, and a whole batch of two
+     - run pending
+     - run pending
+   * - ``empty_apply``
+     - as the first beat of a batch that takes an apply, at rest and while beats flow
+     - run pending
+     - run pending
+   * - ``empty_batch``
+     - as the single beat of one-beat batches closed by ``w_last``, back to back, between batches with survivors and with an apply
+     - run pending
+     - run pending
+   * - ``empty_repeat``
+     - right after a passing beat and with its positions, in odd and even slots and after kept (NaN) lanes
+     - run pending
+     - run pending
+   * - ``empty_after_reset``
+     - as the first beat taken after a geo_clk reset in mid-traffic, at the first edge that ``w_ready`` allows
+     - run pending
+     - run pending
+   * - ``empty_early``
+     - as the first beat of a batch taken while ECO B's early release is pending, and in the last and first slots of its words and as its closing beat
+     - run pending
+     - run pending
+
+Sign-off
+~~~~~~~~
+
+The base and revision C are signed off to the grade's limits at 833 ps, each level as a configuration of its own with a [frozen] table. ``make signoff-revc`` runs the four, after the equivalence proofs, with the own checks of both. No verdict is recorded yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - [frozen] against
+     - kept
+     - own goals
+   * - ``scu_slice_spares``
+     - release 1.1's final slice
+     - netlist, placement, clock tree, outline, pins and pin order, except ``spare_*``
+     - none
+   * - ``scu_top_spares``
+     - release 1.1's final top
+     - the same, and the layers V7, M8, V8 and M9
+     - none
+   * - ``scu_slice_revc``
+     - the base's final slice
+     - base layers, clock tree, outline, pins and pin order
+     - no cell added, moved or removed
+   * - ``scu_top_revc``
+     - the base's final top
+     - the same, and the layers V7, M8, V8 and M9
+     - no cell added, moved or removed
