@@ -27,6 +27,7 @@ include flow/fast.mk
 # Revision C: spare cells in the grade's base and the empty-beat fix in metal
 include flow/spares.mk
 include eco/revc.mk
+include tb/revc.mk
 include flow/revc.mk
 
 include flow/handoff.mk
