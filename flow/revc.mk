@@ -134,8 +134,11 @@ signoff-revc: spares-slice-final spares-top-final revc-slice-final revc-top-fina
 	signoff run signoff/scu_top_revc.toml $(REVC_SIGNOFF) > $(BUILD)/signoff_scu_top_revc.log 2>&1 & revc=$$!; \
 	wait $$spares || status=1; wait $$revc || status=1; \
 	tail -n 3 $(BUILD)/signoff_scu_top_spares.log $(BUILD)/signoff_scu_top_revc.log; \
-	$(MAKE) --no-print-directory -k spares-checks check-spare-reach spares-correlation || status=1; \
-	$(MAKE) --no-print-directory -k revc-checks revc-correlation || status=1; \
+	$(MAKE) --no-print-directory $(BUILD)/simchecks/cells/models.stamp SIM_CELLS=$(BUILD)/simchecks/cells || status=1; \
+	$(MAKE) --no-print-directory -k spares-checks check-spare-reach spares-correlation > $(BUILD)/checks_spares.log 2>&1 & spares=$$!; \
+	$(MAKE) --no-print-directory -k revc-checks revc-correlation > $(BUILD)/checks_revc.log 2>&1 & revc=$$!; \
+	wait $$spares || status=1; wait $$revc || status=1; \
+	grep -h '^\(PASS\|FAIL\) ' $(BUILD)/checks_spares.log $(BUILD)/checks_revc.log; \
 	exit $$status
 
 # Final timing of the base and of revision C one mode and corner a session, against sign-off's
