@@ -41,10 +41,12 @@ help:
 	@echo "make model            protocol model checks (outside CI)"
 	@echo "make slice-place      slice through global placement"
 	@echo "make top-groute       top through global route"
-	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF, SDC and databases of both revisions"
+	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF, SDC and databases of every configuration"
 	@echo "make signoff-early    sign-off's constraint checks at both levels"
 	@echo "make signoff          both levels to GDS, a whole sign-off run of each, and the own checks"
 	@echo "make signoff-fast     the 1.20 GHz grade at both levels, its sign-off runs and the own checks"
+	@echo "make signoff-revc     the grade's base with spare cells and revision C, their sign-off runs and own checks"
+	@echo "make revc-bench       revision C's testbench on its RTL at 833 ps"
 	@echo "make ci               what CI runs"
 
 # Sign-off's function and constraint checks
