@@ -131,7 +131,7 @@ The plan of the cull unit was reviewed before design work by working concrete ca
      - medium if ``w_tri_en`` = 00 can occur, else none
      - A revision A gap that the conservative test inherits, since ``CONSERVATIVE`` is applied like ``FINER_ENABLE``. The top takes an apply and closes a batch on any beat, but a slice loads its active set and writes its bitmask only on a beat with a lane present. After ``CONTROL`` = 2 in slice 0, ``ENABLE`` = 3 and ``APPLY``, a first beat with ``w_tri_en`` = 00 leaves ``APPLY`` at 0 and ``ACTIVE_ENABLE`` at 3 but slice 0's ``ACTIVE_CONTROL`` at 0, so the next small triangle is culled. A closing beat with no lane leaves the batch's last word unwritten, and the replay sends that word from the previous batch of the bank. A mutant run found the same gap (a closing beat with no lane leaves the last word unwritten).
      - In revisions A and B and the grade, whose slices are frozen, the interface (West triangle input) forbids ``w_tri_en`` = 00 while ``w_valid`` is 1 and gives the reason. Revision C fixes the slice in metal (specification, Revision C). A beat counts when a lane is present, its first tag is set or its index is nonzero, and the load bit alone applies the set, so a beat with no lane is legal in revision C (interface, Revision C).
-     - revisions A and B and the grade: the testbench's west-input assertion in every bench run, and ``make bench-tri-en-bad`` (run ``empty_beat``), which succeeds only when that assertion fails on a beat with no lane. Revision C: the two cases are run as ``empty_apply`` and ``empty_batch`` with the other directed runs of RC-1 (run pending).
+     - revisions A and B and the grade: the testbench's west-input assertion in every bench run, and ``make bench-tri-en-bad`` (run ``empty_beat``), which succeeds only when that assertion fails on a beat with no lane. Revision C: the two cases are run as ``empty_apply`` and ``empty_batch`` with the other directed runs of RC-1, and both pass on revision C's RTL (commit 97b3a11).
    * - FP-1
      - high
      - With the midpoint registers placed in the corridor, their region reached 4 um into the front of the third column, where the far box bus meets its first pins, so half of those bits crossed that stretch twice and the corridor's busiest point carried about 580 nets, which the router could not finish.
@@ -176,12 +176,12 @@ The plan of the cull unit was reviewed before design work by working concrete ca
      - high
      - In revisions A and B every beat carries a lane, so the new terms of ``beat_s0`` never change it, and a mutant that removes them is the grade's slice itself, which survives a bench that never sends a beat with no lane. A bench that does send one is stopped by the locked model and the west-input assertion.
      - The locked files stay as they are. Revision C's test and model changes are a patch in ``eco/`` applied to a copy, in which the model counts every taken beat and the west-input assertion is lifted. Directed runs drive beats with no lane in a word's first, last and middle slots, with an apply, as a one-beat batch closed by ``w_last``, right after a passing beat with the same positions, in the first cycle after a reset and while ECO B's early release is pending.
-     - ``empty_word_slots``, ``empty_apply``, ``empty_batch``, ``empty_repeat``, ``empty_after_reset`` and ``empty_early`` in ``make revc-bench`` and in the function checks and mutants of revision C's sign-off, and ``make revc-bench-rc1``, which passes only when each of the six fails on the grade's RTL (run pending)
+     - ``empty_word_slots``, ``empty_apply``, ``empty_batch``, ``empty_repeat``, ``empty_after_reset`` and ``empty_early`` in ``make revc-bench`` and in the function checks and mutants of revision C's sign-off, and ``make revc-bench-rc1``, which passes only when each of the six fails on the grade's RTL (all pass on revision C and all fail on the grade's RTL at commit 97b3a11)
    * - RC-2
      - high (checked: not a fault)
      - A beat with no lane that repeats a passing beat's positions could set a survivor in lane 0, if a lane's pass bit were not gated by its valid bit.
      - It is gated: the cull's third stage registers ``valid_s2 && (keep_s2 || (region_s2 && !small_box))`` for each lane. No change beyond saying so in the specification (Revision C).
-     - ``empty_repeat``, with repeats in odd and even slots while every lane passes every cascade, and after kept lanes (run pending)
+     - ``empty_repeat``, with repeats in odd and even slots while every lane passes every cascade, and after kept lanes (passes at commit 97b3a11)
    * - RC-3
      - medium
      - After detailed routing every free site of release 1.1's final layouts holds a filler, so a stage that only adds spares either overlaps fillers or fails a [frozen] table that allows only added cells.

@@ -798,12 +798,12 @@ No cell of the base is added, moved or removed, and 58 nets are routed again. Bo
 What revision C keeps
 ~~~~~~~~~~~~~~~~~~~~~
 
-For a stream in which every beat carries a lane, revision C behaves in every cycle as the grade does. The latency stays exactly 11 cycles, and the throughput must stay the grade's: 2.000 triangles per cycle, 1.987 survivors per cycle in dense replay and 1.896 triangles per cycle with credit withheld (``make fast-bench``, run 40). Revision C's bench is to show the same figures on revision C's RTL, and none is recorded yet. The slice keeps the base's cells, placement, clock tree, pins, pin order and outline. The top keeps the base's database, its grid-only layers V7 to M9 included, and is timed with revision C's slice views and merged with their GDS.
+For a stream in which every beat carries a lane, revision C behaves in every cycle as the grade does. The latency stays exactly 11 cycles, and the throughput must stay the grade's: 2.000 triangles per cycle, 1.987 survivors per cycle in dense replay and 1.896 triangles per cycle with credit withheld (``make fast-bench``, run 40). Revision C's bench shows the same three figures on revision C's RTL (the runs of ``make revc-bench`` at commit 97b3a11). The slice keeps the base's cells, placement, clock tree, pins, pin order and outline. The top keeps the base's database, its grid-only layers V7 to M9 included, and is timed with revision C's slice views and merged with their GDS.
 
 Verification
 ~~~~~~~~~~~~
 
-The testbench and the reference model stay locked. Revision C's test and model changes are a patch in ``eco/`` that ``make revc-rtl`` applies to the same copy as the RTL patch. In that copy the model counts every taken beat, the west-input assertion against beats without a lane is lifted, and six directed tests drive such beats. ``make revc-bench`` runs them at 833 ps with every earlier test, and ``make revc-bench-rc1`` runs the six on the grade's RTL, where each must fail (design review RC-1). Sign-off's function checks of revision C run them as well.
+The testbench and the reference model stay locked. Revision C's test and model changes are a patch in ``eco/`` that ``make revc-rtl`` applies to the same copy as the RTL patch. In that copy the model counts every taken beat, the west-input assertion against beats without a lane is lifted, and six directed tests drive such beats. ``make revc-bench`` runs them at 833 ps with every earlier test, and ``make revc-bench-rc1`` runs the six on the grade's RTL, where each must fail (design review RC-1). At commit 97b3a11 all 18 runs pass on revision C's RTL and each of the six fails on the grade's, as the table shows with the first error of each failing run. Sign-off's function checks of revision C run them as well.
 
 .. list-table::
    :header-rows: 1
@@ -814,28 +814,28 @@ The testbench and the reference model stay locked. Revision C's test and model c
      - grade's RTL (must fail)
    * - ``empty_word_slots``
      - in the first, last and middle slots of words, closing batches of 33, 48, 64 and 96 beats, and a whole batch of two
-     - run pending
-     - run pending
+     - pass, 102 beats without a lane
+     - fails, lanes judged with the sets before the apply on a first beat without a lane
    * - ``empty_apply``
      - as the first beat of a batch that takes an apply, at rest and while beats flow
-     - run pending
-     - run pending
+     - pass, 147 beats without a lane, 7 applies
+     - fails, lanes judged with the sets before the apply
    * - ``empty_batch``
      - as the single beat of one-beat batches closed by ``w_last``, back to back, between batches with survivors and with an apply
-     - run pending
-     - run pending
+     - pass, 17 beats without a lane
+     - fails, lanes judged with the sets before the apply
    * - ``empty_repeat``
      - right after a passing beat and with its positions, in odd and even slots and after kept (NaN) lanes
-     - run pending
-     - run pending
+     - pass, 118 beats without a lane
+     - fails, the first batch replays none of its 512 survivors
    * - ``empty_after_reset``
      - as the first beat taken after a geo_clk reset in mid-traffic, at the first edge that ``w_ready`` allows
-     - run pending
-     - run pending
+     - pass, 330 beats without a lane
+     - fails, lanes judged with the sets before the apply
    * - ``empty_early``
      - as the first beat of a batch taken while ECO B's early release is pending, and in the last and first slots of its words and as its closing beat
-     - run pending
-     - run pending
+     - pass, 6 beats without a lane
+     - fails, stale survivors replayed at the indices of a beat without a lane
 
 Sign-off
 ~~~~~~~~
