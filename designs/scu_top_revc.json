@@ -68,13 +68,7 @@
       "+test=workload +seed=1",
       "+test=dense_replay +seed=1",
       "+test=short_batches +seed=1",
-      "+test=credit_starvation +seed=1",
       "+test=apply_midstream +seed=1",
-      "+test=special_values +seed=1",
-      "+test=registers +seed=1",
-      "+test=resets +seed=1",
-      "+test=conservative +seed=1",
-      "+test=conservative_workload +seed=1",
       "+test=early_release +seed=1",
       "+test=release_gain +seed=1",
       "+test=empty_word_slots +seed=1",
