@@ -418,6 +418,36 @@ The RTL is frozen at commit 5bd77b5 (run 09). A later change to ``rtl/`` needs a
      - 0
      - top cell area 3,584 um2
      - d02a3b4
+   * - 41
+     - grade top, final reports
+     - the finish stage and the hand-off SDC read the port budgets before the wires and with SS and FF together, and the router's extraction gives the slices' clock branch 7% less capacitance: -2.0 ps against sign-off's +3.0 ps on the scan feedthrough into slice 6; read on extracted wires, +10.2 ps; 21 of 24 figures within 5 ps of sign-off
+     - +4.3 (flow)
+     - 0
+     - +10.2
+     - -
+     - -
+     - -
+     - 0e271e8
+   * - 42
+     - base, both levels
+     - spare stage: 240 spares in the slice and 160 at the top with their tie cells; recursive bisection left the top's channels up to 163 um from a spare, farthest point 89.7 um at most (bars 49.1 to 91.8 um); the spare flops' clock pins were left open and are tied; slice sign-off PASS in the working build
+     - +23.2 (sign-off, slice)
+     - 0
+     - +9.2
+     - -
+     - 0
+     - -
+     - ab7289a
+   * - 43
+     - revision C slice
+     - four forms of the empty-beat fix: the load gated by the new beat (>100 ps short on the set select), a separate datapath select (shared mux cells), a spare flop holding the beat (top -39.6 ps into slice 5), and the load bit alone, which stands: 16 of 240 spares, no cell added, moved or removed, both equivalence proofs pass
+     - +15.9 (flow)
+     - 0
+     - +6.7
+     - -
+     - 0
+     - -
+     - c9b74df
 
 Release 1.0
 -----------
