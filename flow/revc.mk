@@ -178,15 +178,18 @@ revc-correlation: $(foreach dir,$(REVC_SLICE) $(REVC_TOP),$(foreach session,$(FA
 # Revision C's top is the base's database: its final DEF, netlist and parasitics must equal the
 # base's byte for byte. It stands in for sign-off's frozen check, which refuses a start equal to
 # the final layout. The bad input is the grade's top without spares, which must differ.
+REVC_TOP_BASE ?= $(SPARES_TOP)
+
 .PHONY: check-revc-top-base check-revc-top-base-bad
-check-revc-top-base: $(REVC_TOP)/final.def $(SPARES_TOP)/final.def
+check-revc-top-base:
 	@status=0; for file in final.def final.v final.spef; do \
-	    if cmp -s $(REVC_TOP)/$$file $(SPARES_TOP)/$$file; then echo "PASS revc_top_base: $$file equals the base's"; \
+	    if [ ! -s $(REVC_TOP)/$$file ] || [ ! -s $(REVC_TOP_BASE)/$$file ]; then echo "FAIL revc_top_base: $$file is missing"; status=1; \
+	    elif cmp -s $(REVC_TOP)/$$file $(REVC_TOP_BASE)/$$file; then echo "PASS revc_top_base: $$file equals the base's"; \
 	    else echo "FAIL revc_top_base: $$file differs from the base's"; status=1; fi; \
 	done; exit $$status
 
-check-revc-top-base-bad: $(FAST_TOP)/final.def
-	@if $(MAKE) --no-print-directory check-revc-top-base SPARES_TOP=$(FAST_TOP) > $(BUILD)/revc_top_base_bad.log 2>&1; then \
+check-revc-top-base-bad:
+	@if $(MAKE) --no-print-directory check-revc-top-base REVC_TOP_BASE=$(FAST_TOP) > $(BUILD)/revc_top_base_bad.log 2>&1; then \
 	    echo "check-revc-top-base passed the grade's top without spares"; exit 1; fi
 	@grep -q '^FAIL revc_top_base: final.def differs' $(BUILD)/revc_top_base_bad.log \
 	    || { cat $(BUILD)/revc_top_base_bad.log; echo "check-revc-top-base failed for another reason"; exit 1; }
