@@ -115,6 +115,8 @@ spares-checks: $(FAST)/patched.done $(SPARES_SLICE)/scan_chains.txt $(SPARES_TOP
 revc-checks: $(REVC)/patched.done $(REVC_SLICE)/scan_chains.txt $(REVC_TOP)/scan_chains.txt
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(REVC_CHECKS_ENV)
 
+# The own checks' shared inputs are made first, since two makes side by side would both stamp
+# revision B's sources.
 # Release 1.2: the grade's base with spare cells and revision C at both levels from a clean checkout,
 # the ECO netlist proved equal to the patched RTL's, the four sign-off runs (slices before their
 # tops, the base's and revision C's side by side) and the own checks on both. The first run from a
@@ -134,7 +136,9 @@ signoff-revc: spares-slice-final spares-top-final revc-slice-final revc-top-fina
 	signoff run signoff/scu_top_revc.toml $(REVC_SIGNOFF) > $(BUILD)/signoff_scu_top_revc.log 2>&1 & revc=$$!; \
 	wait $$spares || status=1; wait $$revc || status=1; \
 	tail -n 3 $(BUILD)/signoff_scu_top_spares.log $(BUILD)/signoff_scu_top_revc.log; \
-	$(MAKE) --no-print-directory $(BUILD)/simchecks/cells/models.stamp SIM_CELLS=$(BUILD)/simchecks/cells || status=1; \
+	$(MAKE) --no-print-directory $(BUILD)/simchecks/cells/models.stamp $(FAST)/patched.done $(REVC)/patched.done \
+	    $(SPARES_SLICE)/scan_chains.txt $(SPARES_TOP)/scan_chains.txt $(REVC_SLICE)/scan_chains.txt $(REVC_TOP)/scan_chains.txt \
+	    SIM_CELLS=$(BUILD)/simchecks/cells || status=1; \
 	$(MAKE) --no-print-directory -k spares-checks check-spare-reach spares-correlation > $(BUILD)/checks_spares.log 2>&1 & spares=$$!; \
 	$(MAKE) --no-print-directory -k revc-checks revc-correlation > $(BUILD)/checks_revc.log 2>&1 & revc=$$!; \
 	wait $$spares || status=1; wait $$revc || status=1; \
