@@ -186,14 +186,14 @@ The plan of the cull unit was reviewed before design work by working concrete ca
      - medium
      - After detailed routing every free site of release 1.1's final layouts holds a filler, so a stage that only adds spares either overlaps fillers or fails a [frozen] table that allows only added cells.
      - The spare stage takes the fillers out where a spare or its tie cell goes and fills again after. The base's [frozen] tables let fill differ, which sign-off does not count, and beyond fill allow only the spares, their tie cells and tie nets (``spare_*``).
-     - the [frozen] check and placement check of the base's sign-off, ``scu_slice_spares`` and ``scu_top_spares`` (run pending)
+     - the [frozen] check and placement check of the base's sign-off, ``scu_slice_spares`` and ``scu_top_spares``: both pass in run 44 (the top's run fails only its levels check, run 44)
    * - RC-4
      - medium
      - A spare flop with its clock pin tied can be used only by adding a pin to a routed leaf net, which a fully frozen clock tree forbids.
      - Spare flops stand in groups of four beside the leaf buffers of the main clock groups, with their clock pins tied. A later fix may join one to its leaf and scan chain in metal, with the leaf net named in its [frozen] table and skew, hold and scan shift checked again (specification, Spare flops). Revision C uses no flop.
-     - none for revision C. ``make check-spare-reach`` holds each spare flop within 10 um of its group's leaf buffer and every clock pin on its tie net, and runs in ``make signoff-revc`` (run pending)
+     - none for revision C. ``make check-spare-reach`` holds each spare flop within 10 um of its group's leaf buffer and every clock pin on its tie net, and runs in ``make signoff-revc``: passes at both levels in run 44
    * - RC-5
      - low
      - Revision C's [frozen] tables kept only the base layers, so a moved slice pin or M9 strap would pass while revision C reissues the metal masks.
      - Revision C's tables keep the base layers, clock tree, pins, pin order and outline, and the top's also V7, M8, V8 and M9.
-     - the [frozen] checks of ``scu_slice_revc`` and ``scu_top_revc`` (run pending)
+     - the [frozen] checks of ``scu_slice_revc`` (passes, run 44) and ``scu_top_revc``, which sign-off cannot run, since the top is the base's database unchanged; ``make check-revc-top-base`` holds it to the base byte for byte (run 44)

@@ -569,6 +569,196 @@ earlier at SS and 3.8 ps at FF. The flat timing check then reads +16.1 ps and th
 branch's wires would take the cause away, and were not tried: they change the top's clock tree
 stage and so every later stage.
 
+Flow against sign-off
+~~~~~~~~~~~~~~~~~~~~~
+
+The flow's final reports and the hand-off SDC read the port budgets on extracted wires, one corner
+a session, as sign-off does, since read on estimated wires the grade's top counted them from a
+register 19.8 ps early at FF and read -2.0 ps of hold on a scan feedthrough that sign-off passes
+(run 41). ``make spares-correlation`` and ``make revc-correlation`` set each level's final timing
+against its sign-off run. On release 1.2's layouts (run 44), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - mode
+     - corner
+     - setup flow
+     - setup sign-off
+     - difference
+     - hold flow
+     - hold sign-off
+     - difference
+   * - scu_slice_spares
+     - func
+     - SS
+     - +16.0
+     - +23.2
+     - -7.2
+     - +23.6
+     - +23.7
+     - -0.1
+   * - scu_slice_spares
+     - func
+     - TT
+     - +146.9
+     - +149.6
+     - -2.7
+     - +16.2
+     - +16.2
+     - +0.0
+   * - scu_slice_spares
+     - func
+     - FF
+     - +199.3
+     - +201.7
+     - -2.4
+     - +9.1
+     - +9.2
+     - -0.1
+   * - scu_slice_spares
+     - shift
+     - SS
+     - +6607.5
+     - +6610.0
+     - -2.5
+     - +23.6
+     - +23.7
+     - -0.1
+   * - scu_slice_spares
+     - shift
+     - TT
+     - +6713.9
+     - +6716.6
+     - -2.7
+     - +16.2
+     - +16.2
+     - +0.0
+   * - scu_slice_spares
+     - shift
+     - FF
+     - +6766.3
+     - +6768.7
+     - -2.4
+     - +9.1
+     - +9.2
+     - -0.1
+   * - scu_top_spares
+     - func
+     - SS
+     - +7.1
+     - +10.3
+     - -3.2
+     - +34.9
+     - +35.8
+     - -0.9
+   * - scu_top_spares
+     - func
+     - TT
+     - +125.0
+     - +120.3
+     - +4.7
+     - +20.5
+     - +20.9
+     - -0.4
+   * - scu_top_spares
+     - func
+     - FF
+     - +172.4
+     - +175.3
+     - -2.9
+     - +10.2
+     - +3.1
+     - +7.1
+   * - scu_top_spares
+     - shift
+     - SS
+     - +237.9
+     - +247.6
+     - -9.7
+     - +22.4
+     - +23.2
+     - -0.8
+   * - scu_top_spares
+     - shift
+     - TT
+     - +429.9
+     - +429.8
+     - +0.1
+     - +7.9
+     - +8.2
+     - -0.3
+   * - scu_top_spares
+     - shift
+     - FF
+     - +522.8
+     - +520.6
+     - +2.2
+     - +2.6
+     - +2.6
+     - -0.0
+   * - scu_slice_revc
+     - func
+     - SS
+     - +15.9
+     - +23.2
+     - -7.3
+     - +20.3
+     - +19.7
+     - +0.6
+   * - scu_slice_revc
+     - func
+     - TT
+     - +148.7
+     - +149.7
+     - -1.0
+     - +13.5
+     - +13.0
+     - +0.5
+   * - scu_slice_revc
+     - func
+     - FF
+     - +199.7
+     - +202.6
+     - -2.9
+     - +6.7
+     - +6.4
+     - +0.3
+   * - scu_slice_revc
+     - shift
+     - SS
+     - +6607.5
+     - +6609.9
+     - -2.4
+     - +20.3
+     - +19.7
+     - +0.6
+   * - scu_slice_revc
+     - shift
+     - TT
+     - +6715.7
+     - +6716.7
+     - -1.0
+     - +13.5
+     - +13.0
+     - +0.5
+   * - scu_slice_revc
+     - shift
+     - FF
+     - +6766.7
+     - +6769.6
+     - -2.9
+     - +6.7
+     - +6.4
+     - +0.3
+
+No figure is negative. The setup at SS lies 7.2 to 7.3 ps under sign-off's in both slices, the base top's
+hold at FF 7.1 ps over it and its shift setup at SS 9.7 ps under it. These come from the router's extraction, which gives the
+slices' clock branch on M5 and M6 about 7% less capacitance than sign-off's extractor (run 41).
+Revision C's top has no row, since its sign-off run was stopped before its report was written; its
+flow figures equal the base's top to 0.1 ps (+7.2 ps setup and +10.2 ps hold at the worst corners).
+
 Spare cells
 -----------
 

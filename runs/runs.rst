@@ -448,6 +448,16 @@ The RTL is frozen at commit 5bd77b5 (run 09). A later change to ``rtl/`` needs a
      - 0
      - -
      - c9b74df
+   * - 44
+     - base and revision C, both levels
+     - make signoff-revc from a clean checkout (layouts at 7d16b4b, equal to release 1.1's for the grade; sign-off runs at 56d8ddf): scu_slice_spares and scu_slice_revc SIGNOFF PASS; scu_top_spares fails only levels (its run began while the slice's was redone after a time-out under load); scu_top_revc stopped for memory after 16 checks, its frozen check a tool: row; revision C's own flat timing and clock tree pass, scan shift fails on the spare flops; --release and handoff not run
+     - +23.2 (sign-off, slices)
+     - 0
+     - +6.4 (revision C's slice)
+     - -
+     - 0
+     - -
+     - 56d8ddf
 
 Release 1.0
 -----------
@@ -512,6 +522,19 @@ and the ECO that mends both.
 testbench's assertion on a beat with ``w_tri_en`` = 00 (``make bench-tri-en-bad``) fires on its bad
 input in revision A's bench build (run on its own, not in ``make signoff`` or CI) and in revision
 B's (run by hand, no make target), and was not run on the grade's bench.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 56d8ddf, the commit that run 44's sign-off runs were made on; its layouts were
+built by the same make target from a clean checkout of 7d16b4b into an empty build folder, and
+the commits between the two change only revision C's design files (twelve testbench runs) and
+help text. The base with spare cells is release 1.1's routed databases with 240 spares in each
+slice and 160 at the top, added by a stage of their own after detailed routing (run 42), so that
+``make signoff-fast`` still gives release 1.1's layouts; run 44 rebuilt them equal by SHA-256.
+Revision C wires 16 of a slice's spares in metal only (run 43); its top is the base's top database,
+timed and merged with revision C's slice views. Run 44's results and what it left unrun are in its record: both slices of release 1.2 are signed off, neither top is, and ``--release``, ``make handoff`` and a CI rehearsal of the landing commit were not run.
+
 
 Results by target
 -----------------

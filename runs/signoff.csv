@@ -49,6 +49,41 @@ scu_slice_revb,setup_slack_ns,0.017714
 scu_slice_revb,synth_cells,23078
 scu_slice_revb,timed_endpoints,11644
 scu_slice_revb,wire_length_um,160825
+scu_slice_revc,bench_empty_beats,102
+scu_slice_revc,bench_rep_per_cycle,1.987
+scu_slice_revc,bench_tris_per_cycle,2
+scu_slice_revc,bench_vis_latency_cycles,11
+scu_slice_revc,bench_withheld_tris_per_cycle,1.896
+scu_slice_revc,bench_withheld_tris_per_cycle_end_of_batch_release,1.397
+scu_slice_revc,cell_area_um2,3837.65
+scu_slice_revc,core_area_um2,10420.3
+scu_slice_revc,die_area_um2,10420.3
+scu_slice_revc,excepted_endpoints,0
+scu_slice_revc,exceptions,2
+scu_slice_revc,hold_slack_ns,0.006412
+scu_slice_revc,period_ns,0.833
+scu_slice_revc,power_mw,18.2293
+scu_slice_revc,setup_slack_ns,0.023208
+scu_slice_revc,synth_cells,23631
+scu_slice_revc,timed_endpoints,11644
+scu_slice_revc,wire_length_um,162393
+scu_slice_spares,bench_rep_per_cycle,1.987
+scu_slice_spares,bench_tris_per_cycle,2
+scu_slice_spares,bench_vis_latency_cycles,11
+scu_slice_spares,bench_withheld_tris_per_cycle,1.896
+scu_slice_spares,bench_withheld_tris_per_cycle_end_of_batch_release,1.397
+scu_slice_spares,cell_area_um2,3837.65
+scu_slice_spares,core_area_um2,10420.3
+scu_slice_spares,die_area_um2,10420.3
+scu_slice_spares,excepted_endpoints,0
+scu_slice_spares,exceptions,2
+scu_slice_spares,hold_slack_ns,0.009165
+scu_slice_spares,period_ns,0.833
+scu_slice_spares,power_mw,18.2273
+scu_slice_spares,setup_slack_ns,0.023207
+scu_slice_spares,synth_cells,23971
+scu_slice_spares,timed_endpoints,11644
+scu_slice_spares,wire_length_um,161835
 scu_top,bench_rep_per_cycle,1.987
 scu_top,bench_tris_per_cycle,2
 scu_top,bench_vis_latency_cycles,11
@@ -102,3 +137,21 @@ scu_top_revb,setup_slack_ns,0.019274
 scu_top_revb,synth_cells,15920
 scu_top_revb,timed_endpoints,21978
 scu_top_revb,wire_length_um,349386
+scu_top_spares,bench_rep_per_cycle,1.987
+scu_top_spares,bench_tris_per_cycle,2
+scu_top_spares,bench_vis_latency_cycles,11
+scu_top_spares,bench_withheld_tris_per_cycle,1.896
+scu_top_spares,bench_withheld_tris_per_cycle_end_of_batch_release,1.397
+scu_top_spares,cell_area_um2,3609.37
+scu_top_spares,core_area_um2,108269
+scu_top_spares,die_area_um2,108703
+scu_top_spares,excepted_endpoints,472
+scu_top_spares,exceptions,10
+scu_top_spares,hold_slack_ns,0.002648
+scu_top_spares,max_delays_ns,0.833
+scu_top_spares,period_ns,0.833
+scu_top_spares,power_mw,17.2918
+scu_top_spares,setup_slack_ns,0.010348
+scu_top_spares,synth_cells,15878
+scu_top_spares,timed_endpoints,21978
+scu_top_spares,wire_length_um,352625
