@@ -1,6 +1,6 @@
 --- rtl/scu_slice_regs.sv
 +++ rtl/scu_slice_regs.sv
-@@ -24,6 +24,7 @@
+@@ -22,6 +22,7 @@
    output logic [BOX_W-1:0]     act_bound,
    output logic [BOX_W-1:0]     act_finer_bound,
    output logic                 act_finer_en,
@@ -8,7 +8,7 @@
    output logic [COORD_W-1:0]   act_origin_x,
    output logic [COORD_W-1:0]   act_origin_y,
    output logic [SCALE_W-1:0]   act_scale_x,
-@@ -39,8 +40,10 @@
+@@ -34,8 +35,10 @@
  
    logic [COORD_W-1:0] programmed [FIELDS];
    logic               programmed_finer_en;
@@ -19,15 +19,15 @@
  
    // Programmed set
    logic programmed_enable;
-@@ -62,6 +65,7 @@
+@@ -56,6 +59,7 @@
          programmed[field] <= '0;
        end
        programmed_finer_en <= 1'b0;
 +      programmed_conservative <= 1'b0;
      end else if (write) begin
-       for (int lane = 0; lane < FIELD_BYTES - 1; lane++) begin
-         if (byte_index == CF_BYTE_W'(lane)) begin
-@@ -75,6 +79,7 @@
+       for (int field = 0; field < FIELDS; field++) begin
+         for (int lane = 0; lane < FIELD_BYTES; lane++) begin
+@@ -66,6 +70,7 @@
        end
        if (address == SR_CONTROL && byte_index == '0) begin
          programmed_finer_en <= write_data[0];
@@ -35,7 +35,7 @@
        end
      end
    end
-@@ -98,15 +103,18 @@
+@@ -89,15 +94,18 @@
          active[field] <= '0;
        end
        active_finer_en <= 1'b0;
@@ -54,7 +54,7 @@
  
    always_comb begin
      for (int field = 0; field < FIELDS; field++) begin
-@@ -115,6 +123,7 @@
+@@ -106,6 +114,7 @@
    end
  
    assign current_finer_en = load ? programmed_finer_en : active_finer_en;
@@ -62,7 +62,7 @@
  
    for (genvar field = 0; field < BOX_FIELDS; field++) begin : g_bound
      assign act_bound[field * COORD_W +: COORD_W]       = current[int'(SR_XLO) + field];
-@@ -122,6 +131,7 @@
+@@ -113,6 +122,7 @@
    end
  
    assign act_finer_en = current_finer_en;
@@ -70,7 +70,7 @@
    assign act_origin_x = current[int'(SR_ORIGIN_X)];
    assign act_origin_y = current[int'(SR_ORIGIN_Y)];
    assign act_scale_x  = current[int'(SR_SCALE_X)];
-@@ -144,13 +154,13 @@
+@@ -135,13 +145,13 @@
        2'b00: read_value = widen(programmed[address[FIELD_W-1:0]], address[FIELD_W-1:0]);
        2'b01: begin
          if (address == SR_CONTROL) begin

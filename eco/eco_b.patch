@@ -13,7 +13,7 @@
  module scu_batch_ctrl
    import scu_pkg::*;
  (
-@@ -133,13 +134,15 @@
+@@ -132,13 +133,15 @@
    assign eob_sent = eob_arrived;
  
    // Ready
@@ -32,7 +32,7 @@
    end
  
    always_comb begin
-@@ -257,7 +260,7 @@
+@@ -253,7 +256,7 @@
              end
            end
            default: begin
@@ -41,7 +41,7 @@
                bank_state[bank] <= FREE;
              end
            end
-@@ -289,9 +292,23 @@
+@@ -285,9 +288,23 @@
    // run and can read as released before the first edge, with every register still at random.
  `ifndef SYNTHESIS
    logic reset_seen;
@@ -65,7 +65,7 @@
    always @(posedge clk) begin
      if (!rst_n) begin
        reset_seen <= 1'b1;
-@@ -301,8 +318,8 @@
+@@ -297,8 +314,8 @@
          else $error("close queue overflow");
        assert (!(pop_arrived && ((queue_count == '0) || (bank_state[head_bank] != FULL))))
          else $error("close queue popped while its head is not full");

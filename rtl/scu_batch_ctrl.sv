@@ -10,7 +10,6 @@ module scu_batch_ctrl
 (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   pin_rst_n,
 
   // West handshake
   input  logic                   w_valid,
@@ -152,14 +151,11 @@ module scu_batch_ctrl
     end
   end
 
-  // w_ready also reads geo_rst_n at the pin, ahead of the registered copy that resets this block,
-  // so that it falls at the first edge of a reset and no beat is taken at the second, where the
-  // block is already in reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w_ready <= 1'b0;
     end else begin
-      w_ready <= ready_next && pin_rst_n;
+      w_ready <= ready_next;
     end
   end
 

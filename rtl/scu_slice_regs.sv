@@ -2,10 +2,8 @@
 // carries a load copies it into the active set, which the cull datapath uses. The copy lands at the
 // edge that moves the load beat out of the input register, so in that one cycle the datapath is
 // given the programmed set directly and the load beat is judged with the new set like every beat
-// after it. The bus carries one byte of a word a cycle, low byte first. A write keeps bytes 0 and 1 in
-// a staging register and stores the whole 24-bit word into the addressed register with byte 2, so a
-// load that meets a write's byte beats copies the register either before or after the write, never
-// in part. A read returns the addressed byte a cycle after the request, and zero in every other
+// after it. The bus carries one byte of a word a cycle, so a write stores its byte into the addressed
+// register and a read returns the addressed byte a cycle after the request, and zero in every other
 // cycle. Registers hold 24 bits, so a write of byte 3 changes nothing.
 module scu_slice_regs
   import scu_pkg::*;
@@ -34,9 +32,6 @@ module scu_slice_regs
   localparam int FIELD_W      = 4;
   localparam int FIELD_BYTES  = COORD_W / CF_BUS_W;
 
-  // Bytes 0 and 1 of the write in progress
-  logic [COORD_W-CF_BUS_W-1:0] staged;
-
   logic [COORD_W-1:0] programmed [FIELDS];
   logic               programmed_finer_en;
   logic [COORD_W-1:0] active [FIELDS];
@@ -57,20 +52,16 @@ module scu_slice_regs
 
   always_ff @(posedge programmed_clk) begin
     if (!rst_n) begin
-      staged <= '0;
       for (int field = 0; field < FIELDS; field++) begin
         programmed[field] <= '0;
       end
       programmed_finer_en <= 1'b0;
     end else if (write) begin
-      for (int lane = 0; lane < FIELD_BYTES - 1; lane++) begin
-        if (byte_index == CF_BYTE_W'(lane)) begin
-          staged[lane * CF_BUS_W +: CF_BUS_W] <= write_data;
-        end
-      end
       for (int field = 0; field < FIELDS; field++) begin
-        if (address == CF_ADDR_W'(field) && byte_index == CF_BYTE_W'(FIELD_BYTES - 1)) begin
-          programmed[field] <= {write_data, staged};
+        for (int lane = 0; lane < FIELD_BYTES; lane++) begin
+          if (address == CF_ADDR_W'(field) && byte_index == CF_BYTE_W'(lane)) begin
+            programmed[field][lane * CF_BUS_W +: CF_BUS_W] <= write_data;
+          end
         end
       end
       if (address == SR_CONTROL && byte_index == '0) begin

@@ -100,7 +100,6 @@ module scu_top
   scu_batch_ctrl u_batch_ctrl (
     .clk                (geo_clk),
     .rst_n              (top_rst_n),
-    .pin_rst_n          (geo_rst_n),
     .w_valid            (w_valid),
     .w_last             (w_last),
     .w_ready            (w_ready),
