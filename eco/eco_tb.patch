@@ -190,7 +190,7 @@
        rx.withhold = 1'b0;
        wait_idle(20000);
        reg_check(A_STATUS);
-@@ -1232,6 +1270,453 @@
+@@ -1599,6 +1637,453 @@
      run_batches(lengths, SCENE_CASCADES, 2000);
    endtask
  
@@ -644,7 +644,7 @@
    // End of a run
  
    task automatic finish_run();
-@@ -1241,9 +1726,12 @@
+@@ -1608,9 +2093,12 @@
        error($sformatf("run ends with %0d beats and %0d batches outstanding", sb.beats.size(), sb.batches.size()));
      note($sformatf("%0d beats, %0d batches, %0d survivors sent, %0d geo_clk cycles",
                     sb.beats_taken, sb.batches_closed, sb.survivors_sent, run_cycles));
@@ -658,7 +658,7 @@
      if (sb.timed_batches > 0) begin
        note($sformatf("replay time of %0d batches within the bound, least slack %0d cycles (batch %0d), %0d batches short of credit not timed",
                       sb.timed_batches, sb.least_slack, sb.least_slack_batch, sb.untimed_batches));
-@@ -1263,11 +1751,14 @@
+@@ -1630,11 +2118,14 @@
    initial begin
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", seed));
@@ -675,7 +675,7 @@
        cycle_limit = 120000;
  
      power_up();
-@@ -1281,6 +1772,10 @@
+@@ -1650,6 +2141,10 @@
        "registers":         test_registers();
        "resets":            test_resets();
        "empty_beat":        test_empty_beat();
@@ -688,7 +688,7 @@
      finish_run();
 --- tb/scu_tb_scoreboard.sv
 +++ tb/scu_tb_scoreboard.sv
-@@ -40,6 +40,11 @@
+@@ -48,6 +48,11 @@
      int           handover_from[$];
      int           handover_to[$];
      int           handover_idle[$];
@@ -700,7 +700,7 @@
    endclass
  
    typedef struct {
-@@ -50,7 +55,7 @@
+@@ -61,7 +66,7 @@
      bit          flagged;
    } beat_record;
  
@@ -709,7 +709,7 @@
  
    // Register state as software sees it
    slice_set_t  programmed [CASCADES];
-@@ -76,6 +81,32 @@
+@@ -110,6 +115,32 @@
    longint      stall_release = -1;
    longint      stall_since = 0;
  
@@ -742,7 +742,7 @@
    // Counts since the last geo_clk reset, as the block's registers hold them
    longint      batches_closed = 0;
    longint      eobs_sent = 0;
-@@ -95,9 +126,16 @@
+@@ -129,9 +160,16 @@
    int          ready_rise_min = 1000;
    int          ready_rise_max = 0;
    int          applies_taken = 0;
@@ -759,7 +759,7 @@
    // Replay time against its bound
    longint      short_cycle = -1;
    int          timed_batches = 0;
-@@ -114,6 +152,9 @@
+@@ -148,6 +186,9 @@
        programmed[c] = '0;
        active[c]     = '0;
        cascade_survivors[c] = 0;
@@ -769,7 +769,7 @@
      end
    end
  
-@@ -177,9 +218,16 @@
+@@ -228,9 +269,16 @@
    endfunction
  
    function automatic bit banks_held();
@@ -786,7 +786,7 @@
    function automatic bit idle();
      return beats.size() == 0 && batches.size() == 0 && !batch_open;
    endfunction
-@@ -213,6 +261,15 @@
+@@ -264,6 +312,15 @@
      ready_rule = READY_HIGH;
      stall_batch = null;
      stall_release = -1;
@@ -802,7 +802,7 @@
    endfunction
  
    function automatic void clear_registers();
-@@ -236,10 +293,13 @@
+@@ -289,10 +346,13 @@
      stall_release   = eob_edge;
    endfunction
  
@@ -818,7 +818,7 @@
      if ($isunknown(w_ready))
        error("w_ready is unknown");
      else if (ready_rule == READY_HIGH && w_ready !== 1'b1)
-@@ -258,6 +318,136 @@
+@@ -311,6 +371,136 @@
      end
    endfunction
  
@@ -955,7 +955,7 @@
    function automatic void check_vis();
      beat_record expected;
      int         latency;
-@@ -475,8 +665,18 @@
+@@ -578,8 +768,18 @@
        void'(batches.pop_front());
        eobs_sent++;
        eob_cycle = cycle;
@@ -974,7 +974,7 @@
        if (batch.sent >= 64) begin
          rate = real'(batch.sent) / real'(batch.last_sent - batch.first_sent + 1);
          if (rep_windows == 0 || rate < min_rep_rate)
-@@ -531,6 +731,45 @@
+@@ -634,6 +834,45 @@
      end
    endfunction
  
@@ -1020,7 +1020,7 @@
    function automatic void take_beat();
      batch_record batch;
      beat_record  expected;
-@@ -544,6 +783,8 @@
+@@ -651,6 +890,8 @@
          active_enable = enable_programmed;
          apply_armed   = 1'b0;
          applies_taken++;
@@ -1029,7 +1029,7 @@
        end
        batch = new();
        batch.number        = int'(batches_closed);
-@@ -557,6 +798,10 @@
+@@ -664,6 +905,10 @@
        batch.sent          = 0;
        batch.transfers     = 0;
        batch.inner_idle    = 0;
@@ -1040,7 +1040,7 @@
        for (int c = 0; c < CASCADES; c++)
          batch.survivors[c] = '0;
        batches.push_back(batch);
-@@ -576,6 +821,8 @@
+@@ -696,6 +941,8 @@
          box = form_box(w_pos, lane);
          if (box.keep)
            kept_lanes++;
@@ -1049,7 +1049,7 @@
        end
        for (int c = 0; c < CASCADES; c++)
          if (vector[c]) begin
-@@ -601,6 +848,21 @@
+@@ -738,6 +985,21 @@
        batch.close_cycle = cycle;
        batch_open        = 1'b0;
        batches_closed++;
@@ -1071,7 +1071,7 @@
  
        // The other bank is still held while an older batch waits for its end-of-batch transfer.
        // A transfer seen at this very edge frees that bank one edge too late, so w_ready still
-@@ -627,7 +889,11 @@
+@@ -764,7 +1026,11 @@
    endfunction
  
    function automatic void check_running();
@@ -1084,7 +1084,7 @@
      check_vis();
      check_replay();
      if (w_valid === 1'b1 && w_ready === 1'b1)
-@@ -666,6 +932,7 @@
+@@ -817,6 +1083,7 @@
        if (!running) begin
          if (high_edges == 1) begin
            ready_rule = READY_HIGH;

@@ -83,7 +83,7 @@
          w_pos  = pos;
          closes = position == length - 1;
          w_last = closes && !(close_by_count && length == BATCH_BEATS);
-@@ -1259,7 +1288,8 @@
+@@ -1626,7 +1655,8 @@
        error("no credit offered during a geo_clk reset");
    endtask
  
@@ -93,7 +93,7 @@
    task automatic test_empty_beat();
      int lengths[$];
  
-@@ -1717,11 +1747,322 @@
+@@ -2084,11 +2114,322 @@
        error($sformatf("the early release gains only %.3f over %.3f triangles per cycle", rates[1], rates[0]));
    endtask
  
@@ -416,7 +416,7 @@
      if (!sb.idle())
        error($sformatf("run ends with %0d beats and %0d batches outstanding", sb.beats.size(), sb.batches.size()));
      note($sformatf("%0d beats, %0d batches, %0d survivors sent, %0d geo_clk cycles",
-@@ -1776,6 +2117,12 @@
+@@ -2145,6 +2486,12 @@
        "conservative_workload": test_conservative_workload();
        "early_release":     test_early_release();
        "release_gain":      test_release_gain();
@@ -431,7 +431,7 @@
      finish_run();
 --- tb/scu_tb_scoreboard.sv
 +++ tb/scu_tb_scoreboard.sv
-@@ -106,12 +106,25 @@
+@@ -140,12 +140,25 @@
    longint      eob_at [int];
    longint      rise_at [int];
    longint      window_at [int];
@@ -457,7 +457,7 @@
    // Counts over the whole run
    longint      beats_taken = 0;
    longint      triangles = 0;
-@@ -270,6 +283,7 @@
+@@ -321,6 +334,7 @@
      eob_at.delete();
      rise_at.delete();
      window_at.delete();
@@ -465,7 +465,7 @@
    endfunction
  
    function automatic void clear_registers();
-@@ -457,6 +471,17 @@
+@@ -510,6 +524,17 @@
        return;
      end
  
@@ -483,8 +483,8 @@
      if (e_vis_valid != 2'b00) begin
        if (beats.size() == 0) begin
          error($sformatf("e_vis_valid %b without a beat: vis %h idx %0d", e_vis_valid, e_vis, e_vis_idx));
-@@ -835,6 +860,17 @@
-     end
+@@ -972,6 +997,17 @@
+ 
      beats.push_back(expected);
  
 +    if (w_tri_en == 2'b00) begin
@@ -501,7 +501,7 @@
      if (first_beat_cycle < 0)
        first_beat_cycle = cycle;
      last_beat_cycle = cycle;
-@@ -934,6 +970,8 @@
+@@ -1085,6 +1121,8 @@
            ready_rule = READY_HIGH;
            early_rule = READY_HIGH;
            running    = 1'b1;

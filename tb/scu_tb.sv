@@ -723,6 +723,239 @@ module scu_tb;
       error($sformatf("%0d applies taken, expected 6", sb.applies_taken));
   endtask
 
+  // Register access of the runs below. One process serves every request, which keeps the
+  // simulator from building the bus access into each caller. An open write tells the scoreboard
+  // that it is on its way until its answer is back.
+  typedef enum int {ACCESS_WRITE, ACCESS_OPEN_WRITE, ACCESS_CHECK} access_t;
+
+  access_t     access_kind = ACCESS_WRITE;
+  logic [11:0] access_addr = '0;
+  logic [31:0] access_data = '0;
+  bit          access_busy = 1'b0;
+
+  initial forever begin
+    ahb_status_t status;
+    wait (access_busy);
+    case (access_kind)
+      ACCESS_WRITE: reg_write(access_addr, access_data);
+      ACCESS_CHECK: reg_check(access_addr);
+      default: begin
+        sb.write_begin(access_addr, access_data);
+        ahb.write(access_addr, access_data, status);
+        if (status != AHB_OKAY)
+          error($sformatf("write %h to %h answered %s", access_data, access_addr, status.name()));
+        else
+          sb.write_model(access_addr, access_data);
+        sb.write_end();
+      end
+    endcase
+    access_busy = 1'b0;
+  end
+
+  task automatic access(access_t kind, logic [11:0] addr, logic [31:0] data);
+    access_kind = kind;
+    access_addr = addr;
+    access_data = data;
+    access_busy = 1'b1;
+    wait (!access_busy);
+  endtask
+
+  // Register writes that meet a load
+
+  localparam int PROBE_BEATS    = 16;
+  localparam int OVERLAP_RANDOM = 24;
+
+  // The probe batch must tell every byte mix apart from both whole values, or a torn load could
+  // pass unseen. The loops run over queues, which the simulator does not unroll.
+  function automatic void check_probe_power(int slice, int word, logic [23:0] first, logic [23:0] second,
+                                            logic [575:0] probes[$]);
+    logic [23:0] mixes[$];
+    logic [23:0] values[$];
+    bit          pass[$];
+    bit          same [2];
+    box_t        box;
+
+    byte_mixes(first, second, mixes);
+    foreach (mixes[m]) begin
+      if (mixes[m] == first || mixes[m] == second)
+        continue;
+      values = '{mixes[m], first, second};
+      same   = '{1'b1, 1'b1};
+      for (int lane = 0; lane < 2 * probes.size(); lane++) begin
+        box  = form_box(probes[lane / 2], lane % 2);
+        pass = {};
+        foreach (values[i])
+          pass.push_back(passes(box, probe_set(word, values[i])));
+        same[0] &= pass[0] == pass[1];
+        same[1] &= pass[0] == pass[2];
+      end
+      if (same[0] || same[1])
+        error($sformatf("probes of slice %0d word %0d cannot tell %h from %h and %h", slice, word,
+                        mixes[m], first, second));
+    end
+  endfunction
+
+  // The given beats back to back as one batch, the last with w_last. Called at a falling edge;
+  // returns the edge at which the first beat was taken.
+  task automatic offer_beats(logic [575:0] probes[$], output longint first_edge);
+    longint taken;
+    int     index;
+
+    index = 0;
+    first_edge = -1;
+    while (index < probes.size()) begin
+      w_pos    = probes[index];
+      w_tri_en = 2'b11;
+      w_last   = index == probes.size() - 1;
+      w_valid  = 1'b1;
+      taken    = sb.beats_taken;
+      @(negedge geo_clk);
+      if (sb.beats_taken != taken) begin
+        if (index == 0)
+          first_edge = sb.last_beat_cycle;
+        index++;
+      end
+    end
+    w_valid = 1'b0;
+    w_last  = 1'b0;
+  endtask
+
+  // An apply taken by a batch of one beat
+  task automatic apply_one_beat(int slice, int word);
+    logic [575:0] single[$];
+    longint       first_edge;
+
+    access(ACCESS_WRITE, A_APPLY, 32'h1);
+    single = '{576'b0};
+    @(negedge geo_clk);
+    offer_beats(single, first_edge);
+    wait_idle(4000);
+    access(ACCESS_CHECK, slice_addr(slice, W_ACTIVE + word), 0);
+  endtask
+
+  // One write of second over first in the given word, with an apply pending and the first beat of
+  // the probe batch offered delay falling edges after the write's address phase. The result is
+  // 0 when the load took the old value, 1 when it took the new one while the write was still open,
+  // and 2 when the write had been answered before the load.
+  task automatic overlap_trial(int slice, int word, logic [23:0] first, logic [23:0] second, int delay,
+                               output int outcome, output int edges);
+    slice_set_t   set;
+    logic [575:0] probes[$];
+    logic [7:0]   enable;
+    int           number;
+    longint       start;
+    longint       address_edge;
+    longint       first_edge;
+
+    // The old value applied
+    set = probe_set(word, first);
+    for (int other = 0; other < SET_WORDS; other++)
+      if (sb.programmed[slice][other] !== set[other])
+        access(ACCESS_WRITE, slice_addr(slice, other), slice_word_read(set, other));
+    enable = 8'(1 << slice);
+    if (set[W_CONTROL][0])
+      enable[slice - 1] = 1'b1;
+    access(ACCESS_WRITE, A_ENABLE, {24'b0, enable});
+    apply_one_beat(slice, word);
+
+    // Apply pending, no beat offered
+    access(ACCESS_WRITE, A_APPLY, 32'h1);
+    access(ACCESS_CHECK, A_APPLY, 0);
+
+    probe_beats(word, first, second, PROBE_BEATS, probes);
+    check_probe_power(slice, word, first, second, probes);
+    number = int'(sb.batches_closed);
+    start  = ahb.cycle;
+    fork
+      access(ACCESS_OPEN_WRITE, slice_addr(slice, word), 32'(second));
+      begin
+        wait (ahb.busy && ahb.address_cycle >= start);
+        address_edge = sb.cycle;
+        repeat (delay + 1) @(negedge geo_clk);
+        offer_beats(probes, first_edge);
+      end
+    join
+    wait_idle(4000);
+    edges = int'(first_edge - address_edge);
+
+    outcome = 2;
+    if (sb.split_batch != null)
+      if (sb.split_batch.number == number) begin
+        outcome = sb.split_batch.set_taken;
+        if (outcome < 0)
+          error($sformatf("probe batch %0d never told the old value of slice %0d word %0d from the new one",
+                          number, slice, word));
+      end
+    access(ACCESS_CHECK, A_APPLY, 0);
+    access(ACCESS_CHECK, slice_addr(slice, word), 0);
+    access(ACCESS_CHECK, slice_addr(slice, W_ACTIVE + word), 0);
+
+    // A write that missed the load lands in the next apply
+    if (outcome == 0)
+      apply_one_beat(slice, word);
+  endtask
+
+  task automatic test_apply_write_overlap();
+    int          outcome;
+    int          edges;
+    int          flip;
+    int          word;
+    int          slice;
+    int          met;
+    int          delay;
+    logic [23:0] first;
+    logic [23:0] second;
+    string       sweep;
+    string       scatter;
+
+    // XLO of slice 3 from 0x102030 to 0x405060 at every delay up to 32, then random words and
+    // slices around the delay at which the load moves past the write
+    flip    = -1;
+    sweep   = "";
+    scatter = "";
+    met     = 0;
+    for (int trial = 0; trial < 33 + OVERLAP_RANDOM; trial++) begin
+      if (trial < 33) begin
+        slice  = 3;
+        word   = W_XLO;
+        first  = 24'h102030;
+        second = 24'h405060;
+        delay  = trial;
+      end else begin
+        if (trial == 33) begin
+          note($sformatf("slice 3 XLO, load at edges after the write's address phase:%s", sweep));
+          if (flip <= 0) begin
+            error("the sweep did not see the load move from before the write to after it");
+            flip = 16;
+          end
+        end
+        word  = int'($urandom_range(W_SCALE_Y));
+        slice = (word >= W_FINER && word < W_ORIGIN_X) ? int'($urandom_range(CASCADES - 1, 1))
+                                                        : int'($urandom_range(CASCADES - 1));
+        probe_values(word, first, second);
+        delay = (flip < 2) ? trial % 5 : flip - 2 + trial % 5;
+      end
+
+      overlap_trial(slice, word, first, second, delay, outcome, edges);
+
+      if (trial < 33) begin
+        sweep = {sweep, $sformatf(" %0d:%s", edges, (outcome == 0) ? "old" : (outcome == 1) ? "new" : "done")};
+        if (outcome == 0)
+          flip = -1;
+        else if (flip < 0)
+          flip = delay;
+      end else begin
+        scatter = {scatter, $sformatf(" %0d/%0d:%0d:%s", slice, word, edges,
+                                      (outcome == 0) ? "old" : (outcome == 1) ? "new" : "done")};
+        if (outcome < 2)
+          met++;
+      end
+    end
+    note($sformatf("slice/word, load at edges after the address phase:%s", scatter));
+    note($sformatf("loads that met an open write: %0d took the old value, %0d the new one; %0d of %0d random words met one",
+                   sb.splits_before, sb.splits_after, met, OVERLAP_RANDOM));
+  endtask
+
   // Extreme bounds, origins and scales
   task automatic special_sets(output slice_set_t sets [CASCADES]);
     for (int c = 0; c < CASCADES; c++)
@@ -1120,6 +1353,140 @@ module scu_tb;
                    fab_outcomes[AHB_OKAY], fab_outcomes[AHB_ABANDONED]));
   endtask
 
+  // geo_clk reset cut into the west handshake
+
+  localparam int CUT_BEAT  = 0;
+  localparam int CUT_GAP   = 1;
+  localparam int CUT_STALL = 2;
+  localparam int CUT_RISE  = 3;
+
+  // Open sets in cascades 0 and 7, applied with the next first beat
+  task automatic program_cut_sets();
+    slice_set_t set;
+    set = open_set();
+    for (int c = 0; c < CASCADES; c += CASCADES - 1)
+      for (int word = 0; word < SET_WORDS; word++)
+        if (sb.programmed[c][word] !== set[word])
+          access(ACCESS_WRITE, slice_addr(c, word), slice_word_read(set, word));
+    access(ACCESS_WRITE, A_ENABLE, 32'h81);
+    access(ACCESS_WRITE, A_APPLY, 32'h1);
+  endtask
+
+  // Waits between edges until the next rising edge meets the given case. CUT_BEAT counts the beats
+  // offered at a batch position with w_ready high, and CUT_RISE finds the first edge with w_ready
+  // high after one with it low.
+  task automatic wait_for_cut(int kind, int position, int occurrence, string situation);
+    bit hit;
+    bit ready_before;
+    int found;
+
+    found        = 0;
+    ready_before = w_ready === 1'b1;
+    for (int waited = 0; waited < 20000; waited++) begin
+      @(negedge geo_clk);
+      #((geo_low_ps / 4) * 1ps);
+      case (kind)
+        CUT_BEAT:  hit = w_valid === 1'b1 && w_ready === 1'b1 && (sb.batch_open ? sb.beat_count : 0) == position;
+        CUT_GAP:   hit = w_valid === 1'b0 && w_ready === 1'b1 && !sb.batch_open;
+        CUT_STALL: hit = w_valid === 1'b1 && w_ready === 1'b0 && sb.banks_held() && sb.cycle - sb.stall_since > 40;
+        default:   hit = w_valid === 1'b1 && w_ready === 1'b1 && !ready_before;
+      endcase
+      ready_before = w_ready === 1'b1;
+      if (hit)
+        found++;
+      if (found == occurrence)
+        return;
+    end
+    error($sformatf("no edge with %s within 20000 cycles", situation));
+  endtask
+
+  // geo_rst_n low from now, between edges, for the given number of rising edges
+  task automatic geo_reset_here(int cycles);
+    geo_rst_n = 1'b0;
+    repeat (cycles) @(posedge geo_clk);
+    @(negedge geo_clk);
+    geo_rst_n = 1'b1;
+  endtask
+
+  // One stream of batches with the reset asserted so that its first low edge meets the case
+  task automatic cut_trial(string situation, int kind, int position, int occurrence, scene_t scene, int length);
+    int     lengths[$];
+    int     cuts;
+    longint taken;
+
+    program_cut_sets();
+    for (int i = 0; i < 60; i++)
+      lengths.push_back(length);
+    stop_stream = 1'b0;
+    fork
+      stream(lengths, scene);
+      begin
+        if (kind == CUT_GAP) begin
+          repeat (3 * length) @(negedge geo_clk);
+          hold_first = 1'b1;
+        end
+        // w_ready rises when credit comes back after a stall
+        rx.withhold = kind == CUT_STALL || kind == CUT_RISE;
+        for (int step = (kind == CUT_RISE) ? 0 : 1; step < 2; step++) begin
+          wait_for_cut((step == 0) ? CUT_STALL : kind, position, occurrence, situation);
+          rx.withhold = 1'b0;
+        end
+
+        cuts = sb.cuts;
+        fork
+          geo_reset_here(GEO_RESET_CYCLES);
+          begin
+            @(posedge geo_clk);
+            hold_first  = 1'b0;
+            rx.withhold = 1'b0;
+          end
+        join
+        if (sb.cuts != cuts + 1)
+          error($sformatf("reset at %s not seen in mid-traffic", situation));
+        else if (sb.cut_after_beat != (kind == CUT_BEAT || kind == CUT_RISE) || !sb.cut_offered)
+          error($sformatf("reset at %s: beat taken at the first low edge %b, beat offered at the second %b",
+                          situation, sb.cut_after_beat, sb.cut_offered));
+
+        // Traffic goes on from the first edge at which w_ready is high again
+        taken = sb.beats_taken;
+        repeat (40) @(negedge geo_clk);
+        if (sb.beats_taken == taken)
+          error($sformatf("no beat taken after the reset at %s", situation));
+        stop_stream = 1'b1;
+      end
+    join
+    stop_stream = 1'b0;
+    wait_idle(20000);
+  endtask
+
+  task automatic test_reset_edge_beat();
+    string  situations [9];
+    int     kinds [9];
+    int     positions [9];
+    int     occurrences [9];
+    int     cuts;
+    bit     dense;
+
+    situations  = '{"the first beat after an apply", "beat 1", "beat 7", "beat 14", "the closing beat",
+                    "the third batch's first beat", "a gap before a first beat", "a stall on both banks",
+                    "the edge at which w_ready rises"};
+    kinds       = '{CUT_BEAT, CUT_BEAT, CUT_BEAT, CUT_BEAT, CUT_BEAT, CUT_BEAT, CUT_GAP, CUT_STALL, CUT_RISE};
+    positions   = '{0, 1, 7, 14, 15, 0, 0, 0, 0};
+    occurrences = '{1, 1, 1, 1, 1, 3, 1, 1, 1};
+
+    // Batches of 16 beats from the cascade scene, or of 48 dense beats where the banks must fill
+    cuts = sb.cuts;
+    sb.check_west_reset = 1'b1;
+    foreach (kinds[i]) begin
+      dense = kinds[i] == CUT_STALL || kinds[i] == CUT_RISE;
+      cut_trial(situations[i], kinds[i], positions[i], occurrences[i], dense ? SCENE_DENSE : SCENE_CASCADES,
+                dense ? 48 : 16);
+    end
+    sb.check_west_reset = 1'b0;
+    note($sformatf("%0d resets in mid-traffic, 7 of them at the edge of a taken beat with the next one offered",
+                   sb.cuts - cuts));
+  endtask
+
   // geo_clk reset at each of 24 points from the closing beat of a batch on, through its
   // replay, with survivors in cascade 0 alone
   task automatic sweep_replay();
@@ -1277,6 +1644,8 @@ module scu_tb;
       "short_batches":     test_short_batches();
       "credit_starvation": test_credit_starvation();
       "apply_midstream":   test_apply_midstream();
+      "apply_write_overlap": test_apply_write_overlap();
+      "reset_edge_beat":   test_reset_edge_beat();
       "special_values":    test_special_values();
       "registers":         test_registers();
       "resets":            test_resets();

@@ -30,6 +30,14 @@ module scu_tb_scoreboard (
     int           cascade;
     int           index;
     longint       expected;
+    bit           two_sets;
+    int           set_taken;
+    int           open_slice;
+    int           open_word;
+    slice_set_t   other_sets [CASCADES];
+    bit [BATCH_TRIS-1:0] other_survivors [CASCADES];
+    bit [7:0]     other_has_survivors;
+    longint       other_expected;
     longint       sent;
     longint       first_sent;
     longint       last_sent;
@@ -47,6 +55,9 @@ module scu_tb_scoreboard (
     logic [1:0]  valid;
     logic [15:0] vis;
     logic [13:0] idx;
+    bit          two_sets;
+    logic [15:0] other_vis;
+    batch_record batch;
     bit          flagged;
   } beat_record;
 
@@ -58,6 +69,29 @@ module scu_tb_scoreboard (
   logic [7:0]  enable_programmed = '0;
   logic [7:0]  active_enable = '0;
   bit          apply_armed = 0;
+
+  // A write to a slice register on its way over the bridge. A load that meets it takes that
+  // register whole, as it was before the write or after it, so the batch that the load starts is
+  // judged both ways until an output tells the two apart.
+  bit          write_open = 0;
+  int          write_slice = 0;
+  int          write_word = 0;
+  logic [23:0] write_value = '0;
+  int          loaded_number = -1;
+  batch_record split_batch;
+  int          splits_before = 0;
+  int          splits_after = 0;
+
+  // Resets that found the scoreboard running: whether a beat was taken at the first low edge, and
+  // whether one was offered at the second
+  int          cuts = 0;
+  bit          cut_after_beat = 0;
+  bit          cut_offered = 0;
+
+  // Edges from geo_rst_n's pin to the reset of the front and batch control, and whether a run
+  // checks w_ready against them
+  localparam int WEST_RESET_EDGES = 1;
+  bit          check_west_reset = 0;
 
   // Traffic state
   longint      cycle = 0;
@@ -151,11 +185,28 @@ module scu_tb_scoreboard (
     slice = int'(addr[11:8]) - 1;
     if (word < SET_WORDS)
       value = slice_word_read(programmed[slice], word);
-    else if (word >= W_ACTIVE && word < W_ACTIVE + SET_WORDS)
+    else if (word >= W_ACTIVE && word < W_ACTIVE + SET_WORDS) begin
       value = slice_word_read(active[slice], word - W_ACTIVE);
-    else if (word == W_STATUS)
+      // The simulator reads the members even when the handle test fails, so the test stands alone.
+      if (split_batch != null)
+        if (split_batch.set_taken < 0 && split_batch.number == loaded_number &&
+            split_batch.open_slice == slice && split_batch.open_word == word - W_ACTIVE)
+          care = '0;
+    end else if (word == W_STATUS)
       care = ~32'h0000_0006;
     return 1'b1;
+  endfunction
+
+  function automatic void write_begin(logic [11:0] addr, logic [31:0] data);
+    write_slice = int'(addr[11:8]) - 1;
+    write_word  = int'(addr[7:2]);
+    write_open  = addr >= 12'h100 && write_slice < CASCADES && write_word < SET_WORDS;
+    if (write_open)
+      write_value = slice_word_hold(write_word, data);
+  endfunction
+
+  function automatic void write_end();
+    write_open = 1'b0;
   endfunction
 
   // A write that was answered OKAY
@@ -226,6 +277,8 @@ module scu_tb_scoreboard (
     batches_closed    = 0;
     eobs_sent         = 0;
     survivors_sent    = 0;
+    loaded_number     = -1;
+    split_batch       = null;
   endfunction
 
   // The end-of-batch transfer seen at edge s left the block's register at s - 1, so w_ready
@@ -280,6 +333,11 @@ module scu_tb_scoreboard (
       if (latency != VIS_LATENCY)
         error($sformatf("beat %0d presented %0d cycles after it was taken, not %0d",
                         expected.idx / 2, latency, VIS_LATENCY));
+
+      if (expected.two_sets) begin
+        check_two_sets(expected);
+        return;
+      end
       if (e_vis_valid !== expected.valid || e_vis !== expected.vis || e_vis_idx !== expected.idx)
         error($sformatf("visibility of index %0d: valid %b vis %h idx %0d, expected valid %b vis %h idx %0d",
                         expected.idx, e_vis_valid, e_vis, e_vis_idx, expected.valid, expected.vis, expected.idx));
@@ -292,6 +350,51 @@ module scu_tb_scoreboard (
       error($sformatf("no visibility output for index %0d, taken at cycle %0d", beats[0].idx, beats[0].taken));
       beats[0].flagged = 1'b1;
     end
+  endfunction
+
+  // The batch takes the register's old value (0) or its new one (1)
+  function automatic void take_set(batch_record batch, int choice);
+    batch.set_taken = choice;
+    if (choice == 0) begin
+      splits_before++;
+      return;
+    end
+    splits_after++;
+    for (int c = 0; c < CASCADES; c++) begin
+      cascade_survivors[c] += longint'($countones(batch.other_survivors[c])) - longint'($countones(batch.survivors[c]));
+      batch.survivors[c] = batch.other_survivors[c];
+    end
+    survivors_expected  += batch.other_expected - batch.expected;
+    batch.expected      = batch.other_expected;
+    batch.has_survivors = batch.other_has_survivors;
+    if (batch.number == loaded_number)
+      active = batch.other_sets;
+  endfunction
+
+  // A beat of a batch whose load met a write. The first beat whose two judgements differ decides
+  // which value the batch took, and every later beat must agree with it.
+  function automatic void check_two_sets(beat_record expected);
+    batch_record batch;
+    logic [15:0] wanted;
+
+    batch = expected.batch;
+    if (batch.set_taken < 0 && expected.vis != expected.other_vis) begin
+      if (e_vis === expected.vis)
+        take_set(batch, 0);
+      else if (e_vis === expected.other_vis)
+        take_set(batch, 1);
+    end
+    wanted = (batch.set_taken == 1) ? expected.other_vis : expected.vis;
+
+    if (e_vis_valid !== expected.valid || e_vis_idx !== expected.idx)
+      error($sformatf("visibility of index %0d: valid %b idx %0d, expected valid %b idx %0d",
+                      expected.idx, e_vis_valid, e_vis_idx, expected.valid, expected.idx));
+    else if (e_vis !== wanted)
+      error($sformatf("batch %0d is judged with neither the old nor the new whole value of slice %0d word %0d: index %0d shows vis %h, expected %s",
+                      batch.number, batch.open_slice, batch.open_word, expected.idx, e_vis,
+                      (batch.set_taken < 0) ? $sformatf("%h (old) or %h (new)", expected.vis, expected.other_vis)
+                                            : $sformatf("%h (%s value, as earlier beats)", wanted,
+                                                        (batch.set_taken == 1) ? "new" : "old")));
   endfunction
 
   // Idle cycles of the hand-over between two cascades. A slice reads at most TAIL_WORDS
@@ -536,7 +639,11 @@ module scu_tb_scoreboard (
     beat_record  expected;
     logic [7:0]  vector;
     box_t        box;
+    bit          meets_write;
 
+    meets_write = !batch_open && apply_armed && write_open;
+    if (!batch_open && apply_armed)
+      loaded_number = int'(batches_closed);
     if (!batch_open) begin
       if (apply_armed) begin
         for (int c = 0; c < CASCADES; c++)
@@ -564,6 +671,19 @@ module scu_tb_scoreboard (
       beat_count = 0;
     end
     batch = batches[batches.size() - 1];
+    if (meets_write) begin
+      batch.two_sets            = 1'b1;
+      batch.set_taken           = -1;
+      batch.open_slice          = write_slice;
+      batch.open_word           = write_word;
+      batch.other_sets          = active;
+      batch.other_has_survivors = '0;
+      batch.other_expected      = 0;
+      batch.other_sets[write_slice][write_word] = write_value;
+      for (int c = 0; c < CASCADES; c++)
+        batch.other_survivors[c] = '0;
+      split_batch = batch;
+    end
 
     expected.taken   = cycle;
     expected.valid   = w_tri_en;
@@ -586,6 +706,23 @@ module scu_tb_scoreboard (
           cascade_survivors[c]++;
         end
     end
+
+    // Second judgement, with the written value
+    expected.batch     = batch;
+    expected.two_sets  = batch.two_sets && batch.set_taken < 0;
+    expected.other_vis = expected.vis;
+    if (expected.two_sets)
+      for (int lane = 0; lane < 2; lane++) begin
+        vector = visibility(w_pos, lane, w_tri_en[lane], batch.other_sets, batch.enable);
+        expected.other_vis[lane * 8 +: 8] = vector;
+        for (int c = 0; c < CASCADES; c++)
+          if (vector[c]) begin
+            batch.other_survivors[c][2 * beat_count + lane] = 1'b1;
+            batch.other_has_survivors[c] = 1'b1;
+            batch.other_expected++;
+          end
+      end
+
     beats.push_back(expected);
 
     if (first_beat_cycle < 0)
@@ -634,6 +771,18 @@ module scu_tb_scoreboard (
       take_beat();
   endfunction
 
+  // Second low edge of geo_rst_n: a reset that cuts traffic is recorded, and in the runs that ask
+  // for it w_ready must be 0 from the edge at which the logic behind the west port enters reset,
+  // WEST_RESET_EDGES edges after the pin, since a beat taken there would be lost
+  function automatic void check_reset_edge();
+    cuts++;
+    cut_after_beat = last_beat_cycle == cycle - 1;
+    cut_offered    = w_valid === 1'b1;
+    if (check_west_reset && low_edges >= WEST_RESET_EDGES && w_ready !== 1'b0)
+      error($sformatf("w_ready %b at low edge %0d of geo_rst_n, where the logic behind the west port is in reset%s",
+                      w_ready, low_edges + 1, cut_offered ? ", so the beat offered there is taken and lost" : ""));
+  endfunction
+
   // Sampled between edges, after the receiver has counted this edge's transfer and credits
   always @(negedge geo_clk)
     if (credit_short)
@@ -645,6 +794,8 @@ module scu_tb_scoreboard (
   always @(posedge geo_clk) begin
     cycle <= cycle + 1;
 
+    if (running && geo_rst_n !== 1'b1 && low_edges == 1)
+      check_reset_edge();
     if (running && (geo_rst_n === 1'b1 || low_edges < 2))
       check_running();
     else if (geo_rst_n !== 1'b1 && low_edges >= 2)

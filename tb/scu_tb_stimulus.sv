@@ -317,4 +317,147 @@ package scu_tb_stimulus;
     return pos;
   endfunction
 
+  // Probes of a register write that meets a load. Each lane puts one side of its box, or its texel
+  // position, just below or just above the value at which the probed word flips the lane's pass
+  // bit. A pair of lanes per byte mix of two values tells every mix apart from both of them.
+  localparam int PROBE_WIDTH   = 419430;
+  localparam int PROBE_REACH   = 7864320;
+  localparam int PROBE_QUARTER = 1 << 22;
+
+  function automatic bit probe_is_scale(int word);
+    return word == W_SCALE_X || word == W_SCALE_Y;
+  endfunction
+
+  // Values the probes can reach. Origins stay within 0.75 of 0, where one pair of lanes sees a
+  // single quarter-texel step, and scales within a factor of two, where a lane's texel box crosses
+  // one sample centre at most.
+  function automatic logic [23:0] probe_value(int word);
+    if (probe_is_scale(word))
+      return 24'($urandom_range(4095, 2048));
+    if (word == W_ORIGIN_X || word == W_ORIGIN_Y)
+      return 24'(int'($urandom_range(6291456)) - 3145728);
+    return 24'(int'($urandom_range(12582912)) - 6291456);
+  endfunction
+
+  // Two values that differ in every byte a write can tear
+  function automatic void probe_values(int word, output logic [23:0] first, output logic [23:0] second);
+    first = probe_value(word);
+    do
+      second = probe_value(word);
+    while (second[7:0] == first[7:0] || second[15:8] == first[15:8] ||
+           (!probe_is_scale(word) && second[23:16] == first[23:16]));
+  endfunction
+
+  // Every word made of bytes 0 to 2 of one value or the other, each once
+  function automatic void byte_mixes(logic [23:0] first, logic [23:0] second, output logic [23:0] mixes[$]);
+    logic [23:0] mix;
+    bit          known;
+    mixes = {};
+    for (int pick = 0; pick < 8; pick++) begin
+      for (int index = 0; index < 3; index++)
+        mix[8 * index +: 8] = pick[index] ? second[8 * index +: 8] : first[8 * index +: 8];
+      known = 1'b0;
+      foreach (mixes[i])
+        if (mixes[i] == mix)
+          known = 1'b1;
+      if (!known)
+        mixes.push_back(mix);
+    end
+  endfunction
+
+  // Set of the probed slice: every side open and no exclusion, except that a finer bound excludes
+  // on its own side. The texel words get a grid of a quarter texel per unit.
+  function automatic slice_set_t probe_set(int word, logic [23:0] value);
+    slice_set_t set;
+    set = open_set();
+    if (word >= W_FINER && word < W_ORIGIN_X) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        set[W_FINER + 2 * axis]     = CODE_MIN;
+        set[W_FINER + 2 * axis + 1] = CODE_MAX;
+      end
+      set[W_CONTROL] = 24'h1;
+    end
+    if (word >= W_ORIGIN_X) begin
+      set[W_SCALE_X] = 24'h000040;
+      set[W_SCALE_Y] = 24'h000040;
+    end
+    set[word] = value;
+    return set;
+  endfunction
+
+  // Side of the two lanes of value's pair. The first lane passes and the second fails when the
+  // word holds value, and they agree for any other value within reach.
+  function automatic void probe_sides(int word, logic [23:0] value, output int sides [2]);
+    int level;
+    level = probe_is_scale(word) ? int'(value) : int'($signed(value));
+    if (probe_is_scale(word)) begin
+      sides[0] = (1 << 28) / (level - 1);
+      sides[1] = (1 << 28) / level;
+    end else if (word >= W_ORIGIN_X) begin
+      sides[0] = level - PROBE_QUARTER - 1;
+      sides[1] = level - PROBE_QUARTER;
+    end else if (word % 2 == 0) begin
+      sides[0] = level - 1;
+      sides[1] = level;
+    end else begin
+      sides[0] = level;
+      sides[1] = level + 1;
+    end
+  endfunction
+
+  function automatic logic [31:0] code_fp32(int value);
+    return fp32(real'(value) / 4194304.0);
+  endfunction
+
+  // One probe lane. A low region bound or a high finer bound is met by the box's maximum, the
+  // other bounds by its minimum, and a texel word by a box of zero width on its axis.
+  function automatic logic [575:0] probe_lane(logic [575:0] pos, int lane, int word, int side);
+    int lows [3];
+    int highs [3];
+    int axis;
+    bit at_max;
+
+    for (int other = 0; other < 3; other++) begin
+      lows[other]  = -PROBE_WIDTH;
+      highs[other] = PROBE_WIDTH;
+    end
+    if (word < W_ORIGIN_X) begin
+      axis   = (word % W_FINER) / 2;
+      at_max = (word % 2 == 0) == (word < W_FINER);
+      lows[axis]  = at_max ? side - PROBE_WIDTH : side;
+      highs[axis] = at_max ? side : side + PROBE_WIDTH;
+    end else begin
+      axis = (word - W_ORIGIN_X) % 2;
+      lows[1 - axis]  = -PROBE_REACH;
+      highs[1 - axis] = PROBE_REACH;
+      lows[axis]  = side;
+      highs[axis] = side;
+    end
+
+    for (int other = 0; other < 3; other++) begin
+      pos[at(lane, 0, other) +: 32] = code_fp32(lows[other]);
+      pos[at(lane, 1, other) +: 32] = code_fp32((other == 1) ? lows[other] : highs[other]);
+      pos[at(lane, 2, other) +: 32] = code_fp32((other == 1) ? highs[other] : lows[other]);
+    end
+    return pos;
+  endfunction
+
+  // A probe batch of count beats, one pair of lanes a beat, the mixes in turn
+  function automatic void probe_beats(int word, logic [23:0] first, logic [23:0] second, int count,
+                                      output logic [575:0] beats[$]);
+    logic [23:0]  mixes[$];
+    int           sides [2];
+    logic [575:0] pos;
+
+    byte_mixes(first, second, mixes);
+    beats = {};
+    for (int index = 0; index < count; index++) begin
+      probe_sides(word, mixes[index % mixes.size()], sides);
+      pos = '0;
+      pos = probe_lane(pos, 0, word, sides[0]);
+      pos = probe_lane(pos, 1, word, sides[1]);
+      beats.push_back(pos);
+    end
+  endfunction
+
 endpackage
