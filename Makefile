@@ -30,6 +30,11 @@ include eco/revc.mk
 include tb/revc.mk
 include flow/revc.mk
 
+# ECO D on revisions B and C: revisions D and E
+include eco/eco_d.mk
+include tb/eco_d.mk
+include flow/eco_d.mk
+
 include flow/handoff.mk
 
 .PHONY: help ci ci-checks signoff signoff-early signoff-early-fast signoff-function

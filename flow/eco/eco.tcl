@@ -360,7 +360,10 @@ proc clock_source {inst} {
         }
         if {$driver eq ""} break
         if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
-        set net [[$driver findITerm A] getNet]
+        # A spare flop's clock pin is tied off.
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { return [$driver getName] }
+        set net [$input getNet]
     }
     return ""
 }
@@ -466,8 +469,10 @@ proc check_scan_chains {label} {
         incr total $flops
         if {$end ne "scan_out\[$index\]"} { incr faults }
     }
+    # Spare flops stand on no chain until a fix wires one in.
     set scan_flops 0
     foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
         if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
     }
     puts "$label: $total of $scan_flops scan flops on chains"

@@ -1,0 +1,53 @@
+# Revisions D and E: their patched testbench copies on their RTL, revision D at 909 ps and E at
+# 833 ps, with ECO D's two runs after the runs of the revision below it
+
+ECO_D_TESTS      := apply_write_overlap reset_edge_beat
+REVD_BENCH_TESTS := $(REVB_BENCH_TESTS) $(ECO_D_TESTS)
+REVE_BENCH_TESTS := $(REVC_BENCH_TESTS) $(ECO_D_TESTS)
+
+# $(call eco_d_bench_build,FOLDER,TREE,RTL FILES)
+define eco_d_bench_build
+mkdir -p $(1)
+$(VERILATOR) --binary --timing -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) \
+  -Mdir $(1)/obj $(2)/tb/fakeram_256x64.sv $(BENCH_CELLS) $(3) $(patsubst tb/%,$(2)/tb/%,$(BENCH_FILES)) \
+  > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
+endef
+
+$(REVD)/bench/obj/V$(BENCH_TOP): $(REVD)/patched.done tb/eco_d.mk
+	$(call eco_d_bench_build,$(REVD)/bench,$(REVD),$(REVD_RTL_FILES))
+
+$(REVE)/bench/obj/V$(BENCH_TOP): $(REVE)/patched.done tb/eco_d.mk
+	$(call eco_d_bench_build,$(REVE)/bench,$(REVE),$(REVE_RTL_FILES))
+
+.PHONY: revd-bench reve-bench revd-bench-bad reve-bench-bad
+revd-bench: $(REVD)/bench/obj/V$(BENCH_TOP)
+	@$(call revb_bench_run,$(REVD)/bench,$(REVD_BENCH_TESTS)); \
+	test ! -s $(REVD)/bench/failed
+
+reve-bench: BENCH_PERIOD := 0.833
+reve-bench: $(REVE)/bench/obj/V$(BENCH_TOP)
+	@$(call revb_bench_run,$(REVE)/bench,$(REVE_BENCH_TESTS)); \
+	test ! -s $(REVE)/bench/failed
+
+# The bad inputs are revisions B and C, each with its own testbench copy, in which the front and
+# batch control take the top's reset copy: both new runs must fail on each.
+$(REVD)/bench_bad/obj/V$(BENCH_TOP): $(REVB)/patched.done tb/eco_d.mk
+	$(call eco_d_bench_build,$(REVD)/bench_bad,$(REVB),$(REVB_RTL_FILES))
+
+$(REVE)/bench_bad/obj/V$(BENCH_TOP): $(REVC)/patched.done tb/eco_d.mk
+	$(call eco_d_bench_build,$(REVE)/bench_bad,$(REVC),$(REVC_RTL_FILES))
+
+# $(call eco_d_bench_bad,FOLDER,REVISION)
+define eco_d_bench_bad
+$(call revb_bench_run,$(1),$(ECO_D_TESTS)); \
+passed=$$(for test in $(ECO_D_TESTS); do grep -qx $$test $(1)/failed 2>/dev/null || echo $$test; done); \
+if [ -n "$$passed" ]; then echo "ECO D runs that pass on revision $(2)'s RTL: $$passed"; exit 1; fi; \
+echo "both ECO D runs fail on revision $(2)'s RTL, as they must"
+endef
+
+revd-bench-bad: $(REVD)/bench_bad/obj/V$(BENCH_TOP)
+	@$(call eco_d_bench_bad,$(REVD)/bench_bad,B)
+
+reve-bench-bad: BENCH_PERIOD := 0.833
+reve-bench-bad: $(REVE)/bench_bad/obj/V$(BENCH_TOP)
+	@$(call eco_d_bench_bad,$(REVE)/bench_bad,C)
