@@ -11,7 +11,8 @@ steps="top-function
     reset-four-state slvt-check-sees-bad-input slice-place slice-floorplan-check floorplan-check-sees-bad-input
     slice-equivalence slice-early top-synth top-early fast-slice-place fast-slice-early
     revb-sources patch-rule-sees-bad-input fast-sources revc-sources revb-slice-function revb-top-function
-    fast-slice-function fast-top-function revc-top-function"
+    fast-slice-function fast-top-function revc-top-function revd-sources reve-sources revd-top-function
+    reve-top-function"
 
 # The lanes' threads add up to the machine's 15 cores, and each lane runs its steps one after another.
 # Two makes in one build folder would rewrite the same content stamps at once, so every make that
@@ -73,6 +74,8 @@ top_lane() {
     local j=$top_threads
     run top-function signoff run signoff/scu_top.toml --only lock,design,bench,mutants,coverage -j $j \
         --out $ci/signoff_top
+    after reve-sources reve-top-function signoff run signoff/scu_top_reve.toml --only lock,design,bench -j $j \
+        --out $ci/signoff_reve_top
 }
 
 # Slice: the same, then revision C's slice function check
@@ -82,6 +85,8 @@ slice_lane() {
         --out $ci/signoff_slice
     after revc-sources revc-slice-function signoff run signoff/scu_slice_revc.toml --only lock,design,bench -j $j \
         --out $ci/signoff_revc_slice
+    after revd-sources revd-top-function signoff run signoff/scu_top_revd.toml --only lock,design,bench -j $j \
+        --out $ci/signoff_revd_top
 }
 
 # Layout: the own checks, the slice through global placement with its checks, and the constraints
@@ -107,7 +112,7 @@ layout_lane() {
         -j $j --out $ci/signoff_fast_slice_early
 }
 
-# Sources: the patched copies of revisions B and C and of the grade, each before the function
+# Sources: the patched copies of revisions B to E and of the grade, each before the function
 # checks that read it
 sources_lane() {
     local j=$sources_threads
@@ -115,6 +120,8 @@ sources_lane() {
     run patch-rule-sees-bad-input make revb-rtl-bad THREADS=1
     after revb-sources fast-sources make fast-rtl THREADS=1
     after fast-sources revc-sources make revc-rtl THREADS=1
+    after revb-sources revd-sources make revd-rtl THREADS=1
+    after revc-sources reve-sources make reve-rtl THREADS=1
     after revb-sources revb-slice-function signoff run signoff/scu_slice_revb.toml --only lock,design,bench -j $j \
         --out $ci/signoff_revb_slice
     after revb-sources revb-top-function signoff run signoff/scu_top_revb.toml --only lock,design,bench -j $j \
