@@ -210,8 +210,10 @@ dict for {name inst} $dependent {
 if {![llength $west_pins]} { stop_flow "no cone of the front or batch control reads the reset tree" }
 puts "moved resets: [llength $moved_names] registers, [dict size $dependent] gates on the reset, [dict size $shared] copied, [llength $west_pins] pins"
 
-# Each polarity gets a driver beside the slices' copy, a buffer for each group of up to 12 pins
-# placed among them, and repeaters about every 50 um from the driver to the groups' middle.
+# Each polarity gets a driver beside the slices' copy, a buffer for each group of up to 8 pins
+# placed among them, and repeaters about every 50 um from the driver to the groups' middle, all LVT.
+# The slices' copy is clocked about 120 ps after the west zone's registers, and with groups of 12
+# behind BUFx4 buffers the grade's credit counter missed sign-off's setup by 1.4 ps (run 45).
 proc place_new {inst location group} {
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
@@ -223,7 +225,7 @@ set by_polarity [dict create 0 {} 1 {}]
 foreach iterm $west_pins {
     dict lappend by_polarity [dict get $tree [[$iterm getNet] getName]] $iterm
 }
-foreach polarity {0 1} master {BUFx4f_ASAP7_75t_R INVx4_ASAP7_75t_R} name {west_reset_high west_reset_low} {
+foreach polarity {0 1} master {BUFx4f_ASAP7_75t_L INVx4_ASAP7_75t_L} name {west_reset_high west_reset_low} {
     set pins [dict get $by_polarity $polarity]
     if {![llength $pins]} continue
     set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_driver]
@@ -243,8 +245,8 @@ foreach polarity {0 1} master {BUFx4f_ASAP7_75t_R INVx4_ASAP7_75t_R} name {west_
     set group_inputs {}
     set sum_x 0
     set sum_y 0
-    for {set first 0} {$first < [llength $sorted]} {incr first 12} {
-        set members [lrange $sorted $first [expr {$first + 11}]]
+    for {set first 0} {$first < [llength $sorted]} {incr first 8} {
+        set members [lrange $sorted $first [expr {$first + 7}]]
         set x 0
         set y 0
         foreach iterm $members {
@@ -256,7 +258,7 @@ foreach polarity {0 1} master {BUFx4f_ASAP7_75t_R INVx4_ASAP7_75t_R} name {west_
         set y [expr {$y / double([llength $members])}]
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
-        set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [lmap iterm $members {
+        set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [lmap iterm $members {
             sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }] \
             -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name ${name}_group -net_name ${name}_group]
         lappend group_inputs [sta::find_pin [get_full_name $buffer]/A]
@@ -272,7 +274,7 @@ foreach polarity {0 1} master {BUFx4f_ASAP7_75t_R INVx4_ASAP7_75t_R} name {west_
         set fraction [expr {double($k) / ($repeaters + 1)}]
         set x [expr {($driver_x + $fraction * ($middle_x - $driver_x)) / $dbu}]
         set y [expr {($driver_y + $fraction * ($middle_y - $driver_y)) / $dbu}]
-        set repeater [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $loads -location [list $x $y] \
+        set repeater [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
             -buffer_name ${name}_repeater -net_name $name]
         set loads [list [sta::find_pin [get_full_name $repeater]/A]]
     }
