@@ -52,6 +52,7 @@ help:
 	@echo "make signoff-fast     the 1.20 GHz grade at both levels, its sign-off runs and the own checks"
 	@echo "make signoff-revc     the grade's base with spare cells and revision C, their sign-off runs and own checks"
 	@echo "make revc-bench       revision C's testbench on its RTL at 833 ps"
+	@echo "make signoff-eco-d    revisions D and E: ECO D on the tops of revisions B and C, and the four sign-off runs"
 	@echo "make ci               what CI runs"
 
 # Sign-off's function and constraint checks

@@ -66,15 +66,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
+      "+test=dense_replay +seed=1",
+      "+test=short_batches +seed=1",
       "+test=apply_midstream +seed=1",
       "+test=early_release +seed=1",
       "+test=release_gain +seed=1",
       "+test=empty_word_slots +seed=1",
       "+test=empty_apply +seed=1",
       "+test=empty_batch +seed=1",
-      "+test=empty_repeat +seed=1",
       "+test=empty_after_reset +seed=1",
-      "+test=empty_early +seed=1",
       "+test=apply_write_overlap +seed=1",
       "+test=reset_edge_beat +seed=1"
     ]

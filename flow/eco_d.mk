@@ -76,3 +76,17 @@ $(REVE_TOP)/final.gds: $(REVE_TOP)/final.def $(REVC_SLICE)/final.gds $(REVC_SLIC
 $(foreach dir,$(REVD_TOP) $(REVE_TOP),$(eval $(call chain_list_rule,$(dir))))
 
 include tools/eco_d_equiv.mk
+
+# Release 1.3: the released layouts of revisions B and C, ECO D on their tops, both ECO netlists
+# proved, and the sign-off runs of the four levels, each slice before its top. The first run from a
+# clean checkout takes ECO_D_SIGNOFF=--record, since the record check needs a row of each top's
+# figures in runs/signoff.csv.
+ECO_D_SIGNOFF ?=
+
+.PHONY: signoff-eco-d
+signoff-eco-d: revb-slice-final revc-slice-final revd-top-final reve-top-final
+	$(MAKE) --no-print-directory revd-top-equiv reve-top-equiv
+	signoff run signoff/scu_slice_revb.toml
+	signoff run signoff/scu_slice_revc.toml
+	signoff run signoff/scu_top_revd.toml $(ECO_D_SIGNOFF)
+	signoff run signoff/scu_top_reve.toml $(ECO_D_SIGNOFF)
