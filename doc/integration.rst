@@ -20,7 +20,7 @@ The port budgets count from the mean arrival of geo_clk over all of the block's 
 Resets
 ------
 
-``geo_rst_n`` and ``fab_rst_n`` are active low and synchronous to their own clocks, so the chip's reset controller must release each of them in step with its clock. ``geo_rst_n`` must stay low for at least 16 geo_clk cycles and ``fab_rst_n`` for at least 4 fab_clk cycles. Either may be asserted alone (see `Interface`, section Resets alone). The shadow setup unit's replay receiver must be reset together with ``geo_rst_n``, because the block's credit counter restarts at 0, and must return its initial credits no earlier than the second edge at which ``geo_rst_n`` is high again. ``geo_rst_n`` enters at the middle of the south edge.
+``geo_rst_n`` and ``fab_rst_n`` are active low and synchronous to their own clocks, so the chip's reset controller must release each of them in step with its clock. ``geo_rst_n`` must stay low for at least 16 geo_clk cycles and ``fab_rst_n`` for at least 4 fab_clk cycles. Either may be asserted alone (see `Interface`, section Resets alone). ``fab_rst_n`` is the AHB-Lite bus reset (HRESETn), so it must reset the bus master too. The shadow setup unit's replay receiver must be reset together with ``geo_rst_n``, because the block's credit counter restarts at 0, and must return its initial credits no earlier than the second edge at which ``geo_rst_n`` is high again. ``geo_rst_n`` enters at the middle of the south edge.
 
 Replay link
 -----------
@@ -35,7 +35,7 @@ Visibility output
 Pins and placement
 ------------------
 
-The block is a rectangle of about 530 x 196 um with its long side west to east. ``w_*`` pins are on the west edge, ``e_*`` pins on the east edge, and ``h*``, ``fab_clk`` and ``fab_rst_n`` on the south edge within the west 45 um. Scan ports are on the south edge. Signals route on M1 to M7 inside the block. M8 and M9 carry power.
+The block is a rectangle of 541.13 x 200.88 um with its long side west to east. ``w_*`` pins are on the west edge, ``e_*`` pins on the east edge, and ``h*``, ``fab_clk`` and ``fab_rst_n`` on the south edge within the west 45 um. Scan ports are on the south edge. Signals route on M1 to M7 inside the block. M8 and M9 carry power.
 
 Power feed
 ----------

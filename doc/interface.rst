@@ -23,7 +23,7 @@ Clocks and resets
      - active low, synchronous to geo_clk, at least 16 geo_clk cycles
    * - ``fab_rst_n``
      - in
-     - active low, synchronous to fab_clk, at least 4 fab_clk cycles
+     - active low, synchronous to fab_clk, at least 4 fab_clk cycles. It is the AHB-Lite bus reset (HRESETn), and the master must be reset with it.
 
 The minimum lengths are derived in the specification (section Resets). The resets may be asserted alone or together, in any order and at any time.
 
@@ -62,7 +62,7 @@ A beat is taken at a rising edge where ``w_valid`` and ``w_ready`` are both 1. T
 
 A beat must carry at least one lane, so ``w_tri_en`` must not be 00 while ``w_valid`` is 1. The top takes an apply and closes a batch on any beat, but each slice loads its active set and marks the first and last beats of a batch only on a beat with a lane present. A beat with no lane that is the first after an apply therefore leaves the slices on their old sets while ``APPLY`` reads 0, and one that closes a batch leaves the batch's last bitmask word unwritten, so the replay sends whatever that word held from an older batch of the same bank. The testbench flags every beat offered with ``w_tri_en`` at 00. Revision C takes such a beat as a beat of its batch (section Revision C).
 
-The top's logic acts on a registered copy of ``geo_rst_n``, so it enters and leaves reset one edge after the pin. ``w_ready`` is 0 from the second edge at which ``geo_rst_n`` is low and rises at the second edge at which it is high again. It falls only when a beat closes the filling bank while the other bank is not free, and rises again two edges after the one at which that bank's end-of-batch transfer is sent. It never depends combinationally on ``w_valid``. ``w_valid`` may fall without a transfer (the block needs no hold of an offered beat).
+The top's logic acts on a registered copy of ``geo_rst_n``, so it enters and leaves reset one edge after the pin. ``w_ready`` is 0 from the second edge at which ``geo_rst_n`` is low and rises at the second edge at which it is high again. A beat offered in the cycle before that second low edge is taken there and lost, although the logic behind the port is already in reset (revisions D and E mend this, section Revisions D and E). It falls only when a beat closes the filling bank while the other bank is not free, and rises again at the edge at which that bank becomes free, two edges after the one at which its end-of-batch transfer is sent. A closing beat taken at the edge at which the other bank becomes free does not stall the input. It never depends combinationally on ``w_valid``. ``w_valid`` may fall without a transfer (the block needs no hold of an offered beat).
 
 East visibility output
 ----------------------
@@ -120,7 +120,7 @@ East replay output
      - 2
      - each set bit returns one credit
 
-A transfer is a cycle in which ``e_rep_valid`` is not 00 or ``e_rep_eob`` is 1, and it takes exactly one credit. The block's credit counter is 0 after ``geo_rst_n`` and holds at most 32 credits. It counts credits from the second edge at which ``geo_rst_n`` is high, and a credit returned earlier is lost. The receiver supplies the initial credits: after reset it returns one credit for each free entry of its buffer (at most 32 in all), from the second edge at which ``geo_rst_n`` is high, and later one for each entry that it frees. The block never sends without a credit. A credit returned in the same cycle as a transfer is counted in that cycle. Because the counter restarts at 0, the receiver must be reset together with ``geo_rst_n``; the block never sends a transfer during reset.
+A transfer is a cycle in which ``e_rep_valid`` is not 00 or ``e_rep_eob`` is 1, and it takes exactly one credit. The block's credit counter is 0 after ``geo_rst_n`` and holds at most 32 credits. It counts credits from the second edge at which ``geo_rst_n`` is high, and a credit returned earlier is lost. The receiver supplies the initial credits: after reset it returns one credit for each free entry of its buffer (at most 32 in all), from the second edge at which ``geo_rst_n`` is high, and later one for each entry that it frees. The block never sends without a credit. A credit returned in the same cycle as a transfer is counted in that cycle, and a credit taken at edge t can pay for a transfer on ``e_rep_*`` from edge t + 1. Because the counter restarts at 0, the receiver must be reset together with ``geo_rst_n``; the block never sends a transfer during reset.
 
 Order: batches are replayed in the order in which they closed. Within a batch, the enabled cascades that have survivors are replayed in ascending cascade order, and within a cascade the survivors come in ascending batch index. Lane 0 of a transfer precedes lane 1. The two lanes of one transfer may belong to one cascade only. Every batch ends with exactly one end-of-batch transfer, also a batch without survivors or without an enabled cascade. A transfer never holds survivors of two batches. ``e_rep_idx`` and ``e_rep_casc`` are 0 in lanes that are not valid.
 
@@ -175,7 +175,7 @@ AHB-Lite register port
      - 1
      - 0 OKAY, 1 ERROR
 
-An address phase is taken when ``hsel``, ``hready`` and ``htrans[1]`` are 1. IDLE and BUSY get a zero-wait OKAY. A transfer gets the two-cycle ERROR response (``hreadyout`` 0 with ``hresp`` 1, then ``hreadyout`` 1 with ``hresp`` 1) when ``hsize`` is not 010, when ``haddr[1:0]`` is not 00, when the address is unmapped (below), or when the geo_clk side is in reset or has been reset while the transfer was pending. Any other transfer inserts wait states until the geo_clk side has completed it, then answers OKAY with ``hreadyout`` 1. One transfer is in flight at a time. ``hrdata`` is 0 except in the last cycle of an OKAY read.
+An address phase is taken when ``hsel``, ``hready`` and ``htrans[1]`` are 1. IDLE and BUSY get a zero-wait OKAY. A transfer gets the two-cycle ERROR response (``hreadyout`` 0 with ``hresp`` 1, then ``hreadyout`` 1 with ``hresp`` 1) when ``hsize`` is not 010, when ``haddr[1:0]`` is not 00, when the address is unmapped (below), or when the geo_clk side is in reset or has been reset while the transfer was pending. Any other transfer inserts wait states until the geo_clk side has completed it, then answers OKAY with ``hreadyout`` 1. With geo_clk at 1.10 or 1.20 GHz it has at most 7 wait states for a top register and 10 for a slice register, also when its address phase overlaps the last cycle of the previous transfer's data phase (specification, section Register bridge). One transfer is in flight at a time. ``hrdata`` is 0 except in the last cycle of an OKAY read.
 
 Address map: the top's registers at 0x000 to 0x0FF, slice c at 0x100 x (c + 1) to 0x100 x (c + 1) + 0xFF for c below ``SLICES``. Inside a present slice every word address answers (unlisted words read 0 and ignore writes). Unlisted words of the top's range, slices at or above ``SLICES`` and 0x900 and up answer ERROR.
 
@@ -212,17 +212,17 @@ Top registers
    * - 0x014
      - ``BATCHES``
      - RO
-     - batches closed since reset, wraps at 2^32
+     - batches closed since reset, wraps at 2^32. Counts at the edge that takes the closing beat
    * - 0x018
      - ``REPLAYED``
      - RO
-     - end-of-batch transfers sent since reset
+     - end-of-batch transfers sent since reset. Counts two edges after the edge that puts the transfer on ``e_rep_*``
    * - 0x01C
      - ``SURVIVORS``
      - RO
-     - survivors sent since reset (a transfer with 11 counts 2)
+     - survivors sent since reset (a transfer with 11 counts 2). Counts two edges after the edge that puts the transfer on ``e_rep_*``
 
-Every register resets to 0 on ``geo_rst_n`` (``ID`` aside).
+Bits that the table does not list read 0. Every register resets to 0 on ``geo_rst_n`` (``ID`` aside).
 
 Slice registers
 ---------------
@@ -265,7 +265,7 @@ Each slice c holds a programmed set, written by software, and an active set, whi
      - RO
      - [0] replay reader busy, [1] bank 0 has a non-empty word, [2] bank 1 has a non-empty word
 
-Writes take bits [23:0] (bit 0 for ``CONTROL``) and ignore the rest. Software must still write 0 to the bits of ``CONTROL`` that it does not use (bits [23:1] in revision A), because revision B gives bit 1 a meaning. Coordinate-format fields read back sign-extended to 32 bits and scales zero-extended. A write to a read-only register answers OKAY and changes nothing. With ``cf_we`` and ``cf_re`` both set, the write lands and the read returns the value from before it, and a read of ``ACTIVE_*`` in the cycle of a load returns the set from before the load. Every register resets to 0. A bound holding 0x800000 (a low bound) or 0x7FFFFF (a high bound) leaves that side open. Software programs ``FINER_ENABLE`` of slice c equal to bit c - 1 of ``ENABLE``, and 0 in slice 0.
+Writes take bits [23:0] (bit 0 for ``CONTROL``) and ignore the rest. Software must still write 0 to the bits of ``CONTROL`` that it does not use (bits [23:1] in revision A), because revision B gives bit 1 a meaning. Coordinate-format fields read back sign-extended to 32 bits and scales zero-extended, and every other bit that the table does not list reads 0. A write to a read-only register answers OKAY and changes nothing. With ``cf_we`` and ``cf_re`` both set, the write lands and the read returns the value from before it, and a read of ``ACTIVE_*`` in the cycle of a load returns the set from before the load. A read whose byte beats meet a load can return bytes of both sets. For example, ``ACTIVE_ORIGIN_X`` can read 0xFF8972CB when the sets before and after the load hold 0xFFC02BCB and 0xFF897216, byte 0 coming from the old set. A read of ``ACTIVE_*`` made after ``APPLY`` has read 0, with no write of ``APPLY`` between, is whole. Every register resets to 0. A bound holding 0x800000 (a low bound) or 0x7FFFFF (a high bound) leaves that side open. Software programs ``FINER_ENABLE`` of slice c equal to bit c - 1 of ``ENABLE``, and 0 in slice 0.
 
 Applying a register set
 -----------------------
@@ -275,7 +275,7 @@ Software writes the programmed sets and ``ENABLE``, then writes 1 to ``APPLY``. 
 Requests that meet:
 
 - A write to a programmed register while ``APPLY`` reads 1 lands in this apply or the next one, and the order is free. Software waits for ``APPLY`` to read 0 before writing the next set.
-- A register never tears: each write lands whole before or after a load.
+- A register never tears: each write lands whole before or after a load. Revisions A to C and the grade break this rule for a write made while ``APPLY`` reads 1, whose byte beats a load can meet, so that the batch is judged with some bytes of each value. Revisions D and E keep it (section Revisions D and E).
 - A write of ``APPLY`` while a request is already pending has no further effect.
 
 Replay and fill of one bank
@@ -286,14 +286,14 @@ A bank is written by one batch and read by that batch's replay, and the two neve
 Resets alone
 ------------
 
-- ``geo_rst_n`` alone: the whole geo_clk side returns to its reset state. Beats in flight are dropped without a visibility output, closed and filling batches are dropped without replay or end-of-batch transfer, and credits restart at 0. ``w_ready`` and every ``e_*`` valid are 0 from the second edge of the reset until it ends. An AHB-Lite transfer that is pending when the fab_clk side sees the reset ends with ERROR, and later transfers get ERROR until the fab_clk side sees the reset end (at most 4 fab_clk cycles after ``geo_rst_n`` rises). Register writes whose OKAY was given before the reset are lost with the registers.
-- ``fab_rst_n`` alone: the fab_clk side returns to idle (``hreadyout`` 1, ``hresp`` 0) and abandons a pending transfer. The geo_clk side finishes the abandoned access (a write may still land) but discards its answer, and serves the next transfer afresh. The geo_clk side and the traffic on the west and east ports carry on.
+- ``geo_rst_n`` alone: the whole geo_clk side returns to its reset state. Beats in flight are dropped without a visibility output, closed and filling batches are dropped without replay or end-of-batch transfer, and credits restart at 0. ``w_ready`` and every ``e_*`` valid are 0 from the second edge of the reset until it ends. An AHB-Lite transfer that is pending when the fab_clk side sees the reset (at most 4 fab_clk cycles after ``geo_rst_n`` falls) ends with ERROR, and later transfers get ERROR until the fab_clk side sees the reset end (at most 4 fab_clk cycles after ``geo_rst_n`` rises). Register writes whose OKAY was given before the reset are lost with the registers.
+- ``fab_rst_n`` alone: the fab_clk side returns to idle (``hreadyout`` 1, ``hresp`` 0) and abandons a pending transfer. The geo_clk side finishes the abandoned access (a write may still land) but discards its answer, and serves the next transfer afresh. A master that is not reset with ``fab_rst_n`` would take the abandoned transfer as OKAY, and a read as 0. The geo_clk side and the traffic on the west and east ports carry on.
 - Both together: the block as after power-up.
 
 Scan
 ----
 
-``scan_en`` (in), ``scan_in[SCAN_CHAINS-1:0]`` (in) and ``scan_out[SCAN_CHAINS-1:0]`` (out), with ``SCAN_CHAINS`` = 2 x ``SLICES`` + 4 (20). Chain 4j + k (j below ``SLICES`` / 2, k below 4) runs through chain k of slice 2j and then chain k of slice 2j + 1. Chains 2 x ``SLICES`` to 2 x ``SLICES`` + 2 hold the top's own geo_clk flops and the last chain its fab_clk flops. ``scan_en`` is 0 in functional mode. In shift mode every clock runs at 100 MHz and each chain shifts one bit a cycle. The flops have only an inverted output, so a chain may invert: the chain lengths and inversions are listed with the layout.
+``scan_en`` (in), ``scan_in[SCAN_CHAINS-1:0]`` (in) and ``scan_out[SCAN_CHAINS-1:0]`` (out), with ``SCAN_CHAINS`` = 2 x ``SLICES`` + 4 (20). Chain 4j + k (j below ``SLICES`` / 2, k below 4) runs through chain k of slice 2j and then chain k of slice 2j + 1. Chains 2 x ``SLICES`` to 2 x ``SLICES`` + 2 hold the top's own geo_clk flops and the last chain its fab_clk flops. ``scan_en`` is 0 in functional mode. In shift mode every clock runs at 100 MHz and each chain shifts one bit a cycle. The flops have only an inverted output, so a chain may invert: the chain lengths and inversions are listed with the layout. The top's ``scan_out`` is 0 in the RTL and follows the chains in the layout. It carries nothing in functional mode.
 
 Slice ports
 -----------
@@ -513,3 +513,12 @@ Slice ports in revision C
      - the same
 
 The widths, register stages and timing of every slice port are the grade's.
+
+Revisions D and E
+-----------------
+
+Revision D is revision B and revision E is revision C, each with one change at the top (the function is in the specification, section Revisions D and E). Everything in this document holds for them as for the revision that they start from, except the following.
+
+- A register never tears, also for a write made while ``APPLY`` reads 1.
+- A slice write waits at most two geo_clk cycles before its first byte beat, while a load beat is on its way to the slices. A slice write therefore has at most 11 wait states, where section AHB-Lite register port gives 10. Reads and top registers are as before.
+- The front and batch control take the reset one edge after the rest of the top. ``w_ready`` still falls at the second edge at which ``geo_rst_n`` is low and rises at the second edge at which it is high again, but a beat taken at that second low edge is taken by logic that is still out of reset and is dropped with the other beats in flight. No beat is taken at an edge at which the logic behind the west port is in reset. The ports show the same reset behaviour as in revisions B and C.

@@ -120,7 +120,7 @@ The input keeps two triangles per cycle as long as each batch's replay, end-of-b
 
     sum over replayed cascades of (sum over its non-empty words of ceil(n / 2)) + 8 x (replayed cascades) + 16
 
-cycles, with n the survivors in a word, provided credits do not run out. At 0.9 survivors per triangle over all cascades, a batch of B beats holds about 1.8 B survivors, which take about 0.9 B cycles plus up to 80 cycles of overhead for eight cascades. Such batches keep pace with the input from B = 800 beats (1,600 triangles). Shorter batches, or a higher density, stall the input for the difference. The workload run of the testbench uses this density with full batches and some of 1,024 beats.
+cycles, with n the survivors in a word, provided credits do not run out. At 0.9 survivors per triangle over all cascades, a batch of B beats holds about 1.8 B survivors. Spread over eight cascades, they take about 0.96 B cycles, because a word of one cascade then holds about 7.2 survivors, about half of these counts are odd, and each odd count costs half a cycle more (3.85 cycles for each of the eight cascades' B / 4 words, 0.9625 B in all). With up to 80 cycles of overhead, such batches keep pace with the input (B + 12 cycles) from about B = 1,820 beats (3,640 triangles). Shorter batches, or a higher density, stall the input for the difference. The workload run of the testbench uses this density with full batches and some of 1,024 beats.
 
 Dense replay, in which every triangle survives and credits never run out, sends close to two survivors a cycle (at least 1.9 over a window).
 
@@ -195,7 +195,9 @@ Both resets are synchronous and active low, and each may be asserted alone.
 Register bridge
 ---------------
 
-The AHB-Lite slave runs on fab_clk. It holds the address, write data and direction of a transfer in fab_clk registers and raises a request level, which crosses into geo_clk through a two-flop synchronizer. The geo_clk side performs the access (top register, or slice over ``cf_*`` with a fixed round trip), holds the read data and an error bit in geo_clk registers, and raises the acknowledge level, which crosses back the same way. The fab_clk side then ends the transfer and drops the request, and the geo_clk side drops the acknowledge once it sees the request low. The data held on either side is stable whenever the other side samples it, so those paths are bounded by a maximum delay and need no synchronizer. A synchronized copy of ``geo_rst_n`` in fab_clk ends a pending transfer with ERROR. The geo_clk side answers a top register 1 cycle after it has seen the request and a slice register 9 cycles after. The register bus to the slices carries one byte a cycle, so a slice access is four beats on consecutive cycles, bytes 0 to 3 of the word, and each read beat comes back after a round trip of 5 cycles over the spine. A slice register takes its byte of a write at once, so a word is complete after the fourth beat, and the bridge never starts another access before then. With the synchronizers, an AHB-Lite read of a top register takes about 5 fab_clk wait states and one of a slice register about 8.
+The AHB-Lite slave runs on fab_clk. It holds the address, write data and direction of a transfer in fab_clk registers and raises a request level, which crosses into geo_clk through a two-flop synchronizer. The geo_clk side performs the access (top register, or slice over ``cf_*`` with a fixed round trip), holds the read data and an error bit in geo_clk registers, and raises the acknowledge level, which crosses back the same way. The fab_clk side then ends the transfer and drops the request, and the geo_clk side drops the acknowledge once it sees the request low. The data held on either side is stable whenever the other side samples it, so those paths are bounded by a maximum delay and need no synchronizer. A synchronized copy of ``geo_rst_n`` in fab_clk ends a pending transfer with ERROR. The geo_clk side answers a top register 1 cycle after it has seen the request and a slice register 9 cycles after. The register bus to the slices carries one byte a cycle, so a slice access is four beats on consecutive cycles, bytes 0 to 3 of the word, and each read beat comes back after a round trip of 5 cycles over the spine. A slice register takes its byte of a write at once, so a word is complete after the fourth beat, and the bridge never starts another access before then.
+
+With fab_clk at 400 MHz and geo_clk at 1.10 or 1.20 GHz, an AHB-Lite transfer has at most 7 wait states (fab_clk cycles with ``hreadyout`` at 0) for a top register and 10 for a slice register. They are 3 cycles before the request rises, because a transfer that follows another at once waits until the previous acknowledge has been seen low, then 2 or 5 cycles for the request to cross, the geo_clk side to answer and the acknowledge to reach the fab_clk side (at most 5 or 13 geo_clk cycles, with each synchronizer at its worst phase and each crossing at its bound of one geo_clk cycle of path delay), and 2 cycles through the acknowledge's synchronizer to ``hreadyout``. A transfer that finds the previous acknowledge already seen low has 2 fewer.
 
 Scan and clock gating
 ---------------------
@@ -1055,3 +1057,55 @@ The base and revision C are signed off to the grade's limits at 833 ps, each lev
      - the base's final top
      - the same, and the layers V7, M8, V8 and M9
      - no cell added, moved or removed
+
+Revisions D and E
+-----------------
+
+Revision D is revision B with ECO D, and revision E is revision C with ECO D. ECO D mends two faults that revisions A, B and C and the grade share: a slice register written while an apply is pending can be loaded in part, and a beat taken at the edge where the top enters reset is taken by logic that is already in reset. Both fixes are in the top, made on the routed tops of revisions B and C. The slices keep their layouts and views, and revisions A, B and C and the grade stay as they are, with both faults. What changes at the ports is in `Interface`, section Revisions D and E.
+
+Loads that meet a write
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice stores each byte beat of a write as it arrives, and a load copies the whole programmed set in the cycle that the load bit reaches the register block. Software may write a slice register while ``APPLY`` reads 1, and if the first beat of the next batch is taken at the wrong moment, the load reaches the slice in the cycle of the write's byte 1 or byte 2. The batch is then judged with a bound of which some bytes are new and some old. For example, with slice 3's ``XLO`` applied at 0x102030 and 0x405060 written during a pending apply, a beat taken 13 to 16 geo_clk cycles after the write's address phase had its batch judged with 0x102060.
+
+ECO D holds the write off at the top. The load bit and the register bus leave the west zone from registers and reach every slice over the same number of registers (the midpoint register for columns 3 and 4, and the slice's input register), so their order at the top is their order at each slice. A load beat taken at edge s sits in the front's first tag register after s and in its second after s + 1, and in the launch register after s + 3. A write that starts at edge e puts byte k on the bus after edge e + k. The load meets byte 1 or byte 2 exactly when s is e - 2 or e - 1, that is, when one of the front's first two tag registers holds a load while the bridge decides to start. The bridge therefore starts no slice write while either does. A load taken at the start's edge or later reaches the slice with byte 3 or after, when the word is complete, and one taken earlier reaches it with byte 0 or before. A slice write waits at most two geo_clk cycles, at most once a batch. Reads and top registers never wait.
+
+The reset edge
+~~~~~~~~~~~~~~
+
+``w_ready`` is a register reset by the top's registered copy of ``geo_rst_n``. At the first edge at which the pin is sampled low the copy falls, while ``w_ready`` is computed as in normal operation, so it stays 1 until the second edge. There the logic behind the port is already in reset, and a beat offered in that cycle is taken by nothing. Making ``w_ready`` fall at the first edge needs the pin itself at ``w_ready``'s register. That path starts 410 ps into the cycle at the die's middle and runs about 300 um to the west zone. In a trial on revision D's layout it met 909 ps by 6.6 ps by the flow's report, with six repeaters (run 45), which leaves nothing for the grade's 833 ps.
+
+ECO D instead gives the front and batch control the slices' copy of the reset, one edge later than the top's, while ``w_ready`` keeps the top's copy. ``w_ready`` still falls at the second edge, but the logic that takes a beat there is out of reset until the third edge and drops the beat with the other beats in flight, as a reset does with every beat in flight. On release the front and batch control leave reset at the third edge at which the pin is high, the edge after ``w_ready`` rises, so the first beat that can be taken finds them running. The ports show no difference from revision B or C. The east zone, the register bridge and the top's registers keep the top's copy, so the credits and the outputs keep their reset edges.
+
+The ECO
+~~~~~~~
+
+``make revd-top-final`` and ``make reve-top-final`` make ECO D on the routed tops of revisions B and C. The bridge's hold-off comes from the patched netlist as ECO B did: the cones of the 34 registers of the bridge that it changes are copied in. The reset is moved by an edit, since the front's and batch control's registers keep their function apart from the reset, and a copied cone of batch control was 36 ps slower from ``w_valid`` than the repaired one that it replaced. Every pin of those 148 registers' cones that reads the top's reset tree is moved to the same polarity of the slices' copy, through a driver beside that copy, a repeater about every 50 um to the west zone and a buffer for each group of up to 8 pins, all LVT. The slices' copy is clocked about 120 ps after the west zone's registers, and with groups of 12 behind smaller buffers the grade's credit counter missed sign-off's setup by 1.4 ps (run 45). Three gates of the apply term, which the top's register block reads too, are copied for the moved side.
+
+.. list-table:: ECO D at the top, by the flow (run 45)
+   :header-rows: 1
+
+   * - figure
+     - revision D
+     - revision E
+   * - cells added or moved (at most 150)
+     - 39
+     - 47
+   * - reset pins moved, in groups
+     - 124, in 17
+     - 115, in 16
+   * - worst setup, SS, final
+     - +18.5 ps (revision B: +18.8 ps)
+     - +4.5 ps (revision C: +4.3 ps)
+   * - worst hold, SS and FF, final
+     - +9.1 ps
+     - +10.2 ps
+
+Both ECO netlists are proved equal to their patched RTL's synthesized netlists and to the patched RTL (``make revd-top-equiv``, ``make reve-top-equiv``).
+
+Verification
+~~~~~~~~~~~~
+
+Two runs of the testbench cover the faults. ``apply_write_overlap`` writes a slice register during a pending apply and sweeps the first beat of the next batch over the write's byte beats, with lanes placed on both sides of every byte mix of the old and new bound, and checks that each batch is judged with the old or the new value whole. ``reset_edge_beat`` resets the block in mid-traffic at nine kinds of edge, with beats offered back to back, and checks that ``w_ready`` is 0 at every edge at which the logic behind the west port is in reset. ``make revd-bench`` and ``make reve-bench`` run them with every earlier run of revisions B and C, and ``make revd-bench-bad`` and ``make reve-bench-bad`` run both on revisions B and C, where both must fail.
+
+The second run cannot see the reset edge of the front and batch control at the ports, since it shows nowhere there. It takes that edge from the testbench, which holds one edge for revisions A to C and two for revisions D and E (``eco/eco_d_tb.patch``). That the layout gives those registers the slices' copy is shown by the equivalence proofs, not by the testbench.
