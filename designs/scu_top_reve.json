@@ -74,7 +74,7 @@
       "+test=empty_word_slots +seed=1",
       "+test=empty_apply +seed=1",
       "+test=empty_batch +seed=1",
-      "+test=empty_after_reset +seed=1",
+      "+test=registers +seed=1",
       "+test=apply_write_overlap +seed=1",
       "+test=reset_edge_beat +seed=1"
     ]
