@@ -458,6 +458,16 @@ The RTL is frozen at commit 5bd77b5 (run 09). A later change to ``rtl/`` needs a
      - 0
      - -
      - 56d8ddf
+   * - 45
+     - revisions D and E, top
+     - ECO D on the routed tops of revisions B and C: the slice staging fix from synthesis left neither top closed (revision A's tree 130 ps east-late, the grade's top -151.9 ps) and was backed out; w_ready on the pin met 909 ps by 6.6 ps only; the front and batch control moved onto the slices' reset copy by an edit and the bridge's hold-off grafted, 39 and 47 cells; both proofs EQUIVALENT; scu_slice_revb and scu_slice_revc SIGNOFF PASS at 4c2dbe4; SIGNOFF PASS scu_top_revd: 30 passed; not applicable: antenna, rebuilt, faults, record; SIGNOFF PASS scu_top_reve: 30 passed; not applicable: antenna, rebuilt, faults, record
+     - +19.2 (D), +9.7 (E), sign-off
+     - 0
+     - +3.5 (D), +2.6 (E)
+     - -
+     - 0
+     - -
+     - 98f36b8
 
 Release 1.0
 -----------
@@ -535,6 +545,16 @@ slice and 160 at the top, added by a stage of their own after detailed routing (
 Revision C wires 16 of a slice's spares in metal only (run 43); its top is the base's top database,
 timed and merged with revision C's slice views. Run 44's results and what it left unrun are in its record: both slices of release 1.2 are signed off, neither top is, and ``--release``, ``make handoff`` and a CI rehearsal of the landing commit were not run.
 
+
+Release 1.3
+-----------
+
+Release 1.3 is revisions D and E, revisions B and C with ECO D at the top (specification, section
+Revisions D and E), at commit 98f36b8, the commit of run 45's top sign-off runs. Its slices are
+revisions B's and C's, whose sign-off runs were made again on this machine at 4c2dbe4 from its build
+of the released databases (final DEFs equal to releases 1.0 and 1.2 by SHA-256). The tops were made
+step by step in that build folder, and ``make signoff-eco-d``, which makes the same from a clean
+checkout, was not run as one command. Both slices give SIGNOFF PASS, and both tops give SIGNOFF PASS (run 45). ``signoff run --release``, ``make handoff`` and the own checks were not run on revisions D and E.
 
 Results by target
 -----------------

@@ -137,6 +137,45 @@ scu_top_revb,setup_slack_ns,0.019274
 scu_top_revb,synth_cells,15920
 scu_top_revb,timed_endpoints,21978
 scu_top_revb,wire_length_um,349386
+scu_top_revd,bench_rep_per_cycle,1.987
+scu_top_revd,bench_tris_per_cycle,2
+scu_top_revd,bench_vis_latency_cycles,11
+scu_top_revd,bench_withheld_tris_per_cycle,1.896
+scu_top_revd,bench_withheld_tris_per_cycle_end_of_batch_release,1.397
+scu_top_revd,cell_area_um2,3589.19
+scu_top_revd,core_area_um2,108269
+scu_top_revd,die_area_um2,108703
+scu_top_revd,eco_cells_added_or_moved,39
+scu_top_revd,excepted_endpoints,476
+scu_top_revd,exceptions,10
+scu_top_revd,hold_slack_ns,0.003494
+scu_top_revd,max_delays_ns,0.909
+scu_top_revd,period_ns,0.909
+scu_top_revd,power_mw,152.373
+scu_top_revd,setup_slack_ns,0.019228
+scu_top_revd,synth_cells,15791
+scu_top_revd,timed_endpoints,21978
+scu_top_revd,wire_length_um,351113
+scu_top_reve,bench_empty_beats,102
+scu_top_reve,bench_rep_per_cycle,1.987
+scu_top_reve,bench_tris_per_cycle,2
+scu_top_reve,bench_vis_latency_cycles,11
+scu_top_reve,bench_withheld_tris_per_cycle,1.896
+scu_top_reve,bench_withheld_tris_per_cycle_end_of_batch_release,1.397
+scu_top_reve,cell_area_um2,3614.08
+scu_top_reve,core_area_um2,108269
+scu_top_reve,die_area_um2,108703
+scu_top_reve,eco_cells_added_or_moved,47
+scu_top_reve,excepted_endpoints,476
+scu_top_reve,exceptions,10
+scu_top_reve,hold_slack_ns,0.002647
+scu_top_reve,max_delays_ns,0.833
+scu_top_reve,period_ns,0.833
+scu_top_reve,power_mw,163.131
+scu_top_reve,setup_slack_ns,0.009687
+scu_top_reve,synth_cells,15893
+scu_top_reve,timed_endpoints,21978
+scu_top_reve,wire_length_um,354401
 scu_top_spares,bench_rep_per_cycle,1.987
 scu_top_spares,bench_tris_per_cycle,2
 scu_top_spares,bench_vis_latency_cycles,11
