@@ -30,7 +30,7 @@ include eco/revc.mk
 include tb/revc.mk
 include flow/revc.mk
 
-# ECO D on revisions B and C: revisions D and E
+# ECO D on revisions A, B and C: revisions F, D and E
 include eco/eco_d.mk
 include tb/eco_d.mk
 include flow/eco_d.mk
@@ -53,6 +53,8 @@ help:
 	@echo "make signoff-revc     the grade's base with spare cells and revision C, their sign-off runs and own checks"
 	@echo "make revc-bench       revision C's testbench on its RTL at 833 ps"
 	@echo "make signoff-eco-d    revisions D and E: ECO D on the tops of revisions B and C, and the four sign-off runs"
+	@echo "make signoff-revf     revision F: ECO D on revision A's top, and the sign-off runs of its two levels"
+	@echo "make revf-bench       revision F's testbench on its RTL, and revf-bench-bad the two ECO D runs on revision A"
 	@echo "make ci               what CI runs"
 
 # Sign-off's function and constraint checks

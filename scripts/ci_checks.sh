@@ -12,7 +12,7 @@ steps="top-function
     slice-equivalence slice-early top-synth top-early fast-slice-place fast-slice-early
     revb-sources patch-rule-sees-bad-input fast-sources revc-sources revb-slice-function revb-top-function
     fast-slice-function fast-top-function revc-top-function revd-sources reve-sources revd-top-function
-    reve-top-function"
+    reve-top-function revf-sources revf-top-function"
 
 # The lanes' threads add up to the machine's 15 cores, and each lane runs its steps one after another.
 # Two makes in one build folder would rewrite the same content stamps at once, so every make that
@@ -89,8 +89,8 @@ slice_lane() {
         --out $ci/signoff_revd_top
 }
 
-# Layout: the own checks, the slice through global placement with its checks, and the constraints
-# of both levels and of the grade's slice
+# Layout: the own checks, the slice through global placement with its checks, the constraints of
+# both levels and of the grade's slice, and revision F's function check
 layout_lane() {
     local j=$layout_threads
     run reset-four-state make check-xprop-rtl THREADS=$j
@@ -110,9 +110,11 @@ layout_lane() {
     after fast-sources fast-slice-place make fast-slice-place THREADS=$j
     after fast-slice-place fast-slice-early signoff run signoff/scu_slice_fast.toml --early build/fast/scu_slice/placed.def \
         -j $j --out $ci/signoff_fast_slice_early
+    after revf-sources revf-top-function signoff run signoff/scu_top_revf.toml --only lock,design,bench -j $j \
+        --out $ci/signoff_revf_top
 }
 
-# Sources: the patched copies of revisions B to E and of the grade, each before the function
+# Sources: the patched copies of revisions B to F and of the grade, each before the function
 # checks that read it
 sources_lane() {
     local j=$sources_threads
@@ -122,6 +124,7 @@ sources_lane() {
     after fast-sources revc-sources make revc-rtl THREADS=1
     after revb-sources revd-sources make revd-rtl THREADS=1
     after revc-sources reve-sources make reve-rtl THREADS=1
+    run revf-sources make revf-rtl THREADS=1
     after revb-sources revb-slice-function signoff run signoff/scu_slice_revb.toml --only lock,design,bench -j $j \
         --out $ci/signoff_revb_slice
     after revb-sources revb-top-function signoff run signoff/scu_top_revb.toml --only lock,design,bench -j $j \

@@ -1,9 +1,10 @@
-# Revisions D and E: their patched testbench copies on their RTL, revision D at 909 ps and E at
-# 833 ps, with ECO D's two runs after the runs of the revision below it
+# Revisions D, E and F: their patched testbench copies on their RTL, revisions D and F at 909 ps
+# and E at 833 ps, with ECO D's two runs after the runs of the revision below it
 
 ECO_D_TESTS      := apply_write_overlap reset_edge_beat
 REVD_BENCH_TESTS := $(REVB_BENCH_TESTS) $(ECO_D_TESTS)
 REVE_BENCH_TESTS := $(REVC_BENCH_TESTS) $(ECO_D_TESTS)
+REVF_BENCH_TESTS := $(BENCH_TESTS) $(ECO_D_TESTS)
 
 # $(call eco_d_bench_build,FOLDER,TREE,RTL FILES)
 define eco_d_bench_build
@@ -19,7 +20,10 @@ $(REVD)/bench/obj/V$(BENCH_TOP): $(REVD)/patched.done tb/eco_d.mk
 $(REVE)/bench/obj/V$(BENCH_TOP): $(REVE)/patched.done tb/eco_d.mk
 	$(call eco_d_bench_build,$(REVE)/bench,$(REVE),$(REVE_RTL_FILES))
 
-.PHONY: revd-bench reve-bench revd-bench-bad reve-bench-bad
+$(REVF)/bench/obj/V$(BENCH_TOP): $(REVF)/patched.done tb/eco_d.mk
+	$(call eco_d_bench_build,$(REVF)/bench,$(REVF),$(REVF_RTL_FILES))
+
+.PHONY: revd-bench reve-bench revf-bench revd-bench-bad reve-bench-bad revf-bench-bad
 revd-bench: $(REVD)/bench/obj/V$(BENCH_TOP)
 	@$(call revb_bench_run,$(REVD)/bench,$(REVD_BENCH_TESTS)); \
 	test ! -s $(REVD)/bench/failed
@@ -29,13 +33,21 @@ reve-bench: $(REVE)/bench/obj/V$(BENCH_TOP)
 	@$(call revb_bench_run,$(REVE)/bench,$(REVE_BENCH_TESTS)); \
 	test ! -s $(REVE)/bench/failed
 
-# The bad inputs are revisions B and C, each with its own testbench copy, in which the front and
-# batch control take the top's reset copy: both new runs must fail on each.
+revf-bench: $(REVF)/bench/obj/V$(BENCH_TOP)
+	@$(call revb_bench_run,$(REVF)/bench,$(REVF_BENCH_TESTS)); \
+	test ! -s $(REVF)/bench/failed
+
+# The bad inputs are revisions B and C, each with its own testbench copy, and revision A's own RTL
+# and testbench, in which the front and batch control take the top's reset copy: both new runs must
+# fail on each.
 $(REVD)/bench_bad/obj/V$(BENCH_TOP): $(REVB)/patched.done tb/eco_d.mk
 	$(call eco_d_bench_build,$(REVD)/bench_bad,$(REVB),$(REVB_RTL_FILES))
 
 $(REVE)/bench_bad/obj/V$(BENCH_TOP): $(REVC)/patched.done tb/eco_d.mk
 	$(call eco_d_bench_build,$(REVE)/bench_bad,$(REVC),$(REVC_RTL_FILES))
+
+$(REVF)/bench_bad/obj/V$(BENCH_TOP): $(REVF)/patched.done tb/eco_d.mk
+	$(call eco_d_bench_build,$(REVF)/bench_bad,.,$(RTL_FILES))
 
 # $(call eco_d_bench_bad,FOLDER,REVISION)
 define eco_d_bench_bad
@@ -51,3 +63,6 @@ revd-bench-bad: $(REVD)/bench_bad/obj/V$(BENCH_TOP)
 reve-bench-bad: BENCH_PERIOD := 0.833
 reve-bench-bad: $(REVE)/bench_bad/obj/V$(BENCH_TOP)
 	@$(call eco_d_bench_bad,$(REVE)/bench_bad,C)
+
+revf-bench-bad: $(REVF)/bench_bad/obj/V$(BENCH_TOP)
+	@$(call eco_d_bench_bad,$(REVF)/bench_bad,A)
