@@ -1,5 +1,5 @@
 # Hand-off views of both levels of revisions A and B, of the 1.20 GHz grade, of its base with spare
-# cells and of revision C, collected under build/handoff
+# cells, of revision C and of revisions F, D and E, collected under build/handoff
 
 HANDOFF = $(BUILD)/handoff
 VIEW_CORNERS = ss tt ff
@@ -106,6 +106,9 @@ $(call handoff_sdc_rules,scu_slice,$(SPARES_SLICE),constraints/scu_slice_fast,$(
 $(call handoff_sdc_rules,scu_top,$(SPARES_TOP),constraints/scu_top_fast,$(SPARES_TOP)/logs/finish.log,$(SPARES_SLICE),$(FAST_TOP_GRADE))
 $(call handoff_sdc_rules,scu_slice,$(REVC_SLICE),constraints/scu_slice_fast,$(REVC_SLICE)/logs/finish.log,,$(FAST_SLICE_GRADE))
 $(call handoff_sdc_rules,scu_top,$(REVC_TOP),constraints/scu_top_fast,$(REVC_TOP)/logs/finish.log,$(REVC_SLICE),$(FAST_TOP_GRADE))
+$(call handoff_sdc_rules,scu_top,$(REVF_TOP),constraints/scu_top,$(REVF_TOP)/logs/finish.log,$(SLICE))
+$(call handoff_sdc_rules,scu_top,$(REVD_TOP),constraints/scu_top,$(REVD_TOP)/logs/finish.log,$(REVB_SLICE))
+$(call handoff_sdc_rules,scu_top,$(REVE_TOP),constraints/scu_top_fast,$(REVE_TOP)/logs/finish.log,$(REVC_SLICE),$(FAST_TOP_GRADE))
 
 $(eval $(call slice_spef_rules,$(SLICE)))
 $(eval $(call slice_spef_rules,$(REVB_SLICE)))
@@ -117,6 +120,9 @@ $(eval $(call slice_spef_rules,$(SPARES_SLICE)))
 $(eval $(call top_view_rules,$(SPARES_TOP),$(SPARES_SLICE),$(FAST_TOP_SDC)))
 $(eval $(call slice_spef_rules,$(REVC_SLICE)))
 $(eval $(call top_view_rules,$(REVC_TOP),$(REVC_SLICE),$(FAST_TOP_SDC)))
+$(eval $(call top_view_rules,$(REVF_TOP),$(SLICE)))
+$(eval $(call top_view_rules,$(REVD_TOP),$(REVB_SLICE)))
+$(eval $(call top_view_rules,$(REVE_TOP),$(REVC_SLICE),$(FAST_TOP_SDC)))
 
 # Copies into the hand-off folder, one rule a file
 # $(call handoff_copy,DESTINATION,SOURCE)
@@ -148,13 +154,20 @@ $(call handoff_level,spares,scu_slice,$(SPARES_SLICE))
 $(call handoff_level,spares,scu_top,$(SPARES_TOP))
 $(call handoff_level,revc,scu_slice,$(REVC_SLICE))
 $(call handoff_level,revc,scu_top,$(REVC_TOP))
+$(call handoff_level,revf,scu_slice,$(SLICE))
+$(call handoff_level,revf,scu_top,$(REVF_TOP))
+$(call handoff_level,revd,scu_slice,$(REVB_SLICE))
+$(call handoff_level,revd,scu_top,$(REVD_TOP))
+$(call handoff_level,reve,scu_slice,$(REVC_SLICE))
+$(call handoff_level,reve,scu_top,$(REVE_TOP))
 
 # Every view present and not empty, then the manifest
 HANDOFF_CHECK = tclsh flow/handoff/manifest.tcl
 
 .PHONY: handoff handoff-check-bad handoff-sdc
 handoff: slice-final top-final revb-slice-final revb-top-final fast-slice-final fast-top-final \
-    spares-slice-final spares-top-final revc-slice-final revc-top-final $(HANDOFF_FILES)
+    spares-slice-final spares-top-final revc-slice-final revc-top-final revf-top-final revd-top-final reve-top-final \
+    $(HANDOFF_FILES)
 	$(HANDOFF_CHECK) $(HANDOFF)
 
 handoff-sdc: $(HANDOFF_SDC_READBACKS)

@@ -10,7 +10,7 @@ if {$folder eq "" || ![file isdirectory $folder]} {
 
 # Expected views
 set expected {}
-foreach revision {reva revb fast spares revc} {
+foreach revision {reva revb fast spares revc revf revd reve} {
     foreach level {scu_slice scu_top} {
         set views {}
         foreach suffix {gds lef v odb def func.sdc shift.sdc} {
