@@ -3,6 +3,8 @@ Interface
 
 This is what the shadow cascade cull unit shows at its ports and registers. A testbench can be written from it together with the function in the specification (`Shadow cascade cull unit: specification`). All times are in geo_clk cycles unless a fab_clk cycle is named. ``SLICES`` is the top's parameter (8).
 
+The revisions handed over for use are F, D and E, which are revisions A, B and C with ECO D at the top. The sections before Revision B give revision F, and sections Revision B and Revision C give what revision B's and revision C's function change, which revisions D and E carry. Revisions A, B and C and the grade are the routed databases that ECO D starts from and are not for use. Where they differ from this document is listed in section Revisions D, E and F.
+
 Clocks and resets
 -----------------
 
@@ -62,7 +64,7 @@ A beat is taken at a rising edge where ``w_valid`` and ``w_ready`` are both 1. T
 
 A beat must carry at least one lane, so ``w_tri_en`` must not be 00 while ``w_valid`` is 1. The top takes an apply and closes a batch on any beat, but each slice loads its active set and marks the first and last beats of a batch only on a beat with a lane present. A beat with no lane that is the first after an apply therefore leaves the slices on their old sets while ``APPLY`` reads 0, and one that closes a batch leaves the batch's last bitmask word unwritten, so the replay sends whatever that word held from an older batch of the same bank. The testbench flags every beat offered with ``w_tri_en`` at 00. Revision C takes such a beat as a beat of its batch (section Revision C).
 
-The top's logic acts on a registered copy of ``geo_rst_n``, so it enters and leaves reset one edge after the pin. ``w_ready`` is 0 from the second edge at which ``geo_rst_n`` is low and rises at the second edge at which it is high again. A beat offered in the cycle before that second low edge is taken there and lost, although the logic behind the port is already in reset (revisions D and E mend this, section Revisions D and E). It falls only when a beat closes the filling bank while the other bank is not free, and rises again at the edge at which that bank becomes free, two edges after the one at which its end-of-batch transfer is sent. A closing beat taken at the edge at which the other bank becomes free does not stall the input. It never depends combinationally on ``w_valid``. ``w_valid`` may fall without a transfer (the block needs no hold of an offered beat).
+The top's logic acts on a registered copy of ``geo_rst_n``, so it enters and leaves reset one edge after the pin, and the logic behind the west port (the front and batch control) takes a second copy one edge later. ``w_ready`` is 0 from the second edge at which ``geo_rst_n`` is low and rises at the second edge at which it is high again. A beat offered in the cycle before that second low edge is taken there by logic that is still out of reset, and is dropped with the other beats in flight. No beat is taken at an edge at which the logic behind the west port is in reset, and the first beat that can be taken after a reset finds it running. Outside reset, ``w_ready`` falls only when a beat closes the filling bank while the other bank is not free, and rises again at the edge at which that bank becomes free, two edges after the one at which its end-of-batch transfer is sent. A closing beat taken at the edge at which the other bank becomes free does not stall the input. It never depends combinationally on ``w_valid``. ``w_valid`` may fall without a transfer (the block needs no hold of an offered beat).
 
 East visibility output
 ----------------------
@@ -175,7 +177,7 @@ AHB-Lite register port
      - 1
      - 0 OKAY, 1 ERROR
 
-An address phase is taken when ``hsel``, ``hready`` and ``htrans[1]`` are 1. IDLE and BUSY get a zero-wait OKAY. A transfer gets the two-cycle ERROR response (``hreadyout`` 0 with ``hresp`` 1, then ``hreadyout`` 1 with ``hresp`` 1) when ``hsize`` is not 010, when ``haddr[1:0]`` is not 00, when the address is unmapped (below), or when the geo_clk side is in reset or has been reset while the transfer was pending. Any other transfer inserts wait states until the geo_clk side has completed it, then answers OKAY with ``hreadyout`` 1. With geo_clk at 1.10 or 1.20 GHz it has at most 7 wait states for a top register and 10 for a slice register, also when its address phase overlaps the last cycle of the previous transfer's data phase (specification, section Register bridge). One transfer is in flight at a time. ``hrdata`` is 0 except in the last cycle of an OKAY read.
+An address phase is taken when ``hsel``, ``hready`` and ``htrans[1]`` are 1. IDLE and BUSY get a zero-wait OKAY. A transfer gets the two-cycle ERROR response (``hreadyout`` 0 with ``hresp`` 1, then ``hreadyout`` 1 with ``hresp`` 1) when ``hsize`` is not 010, when ``haddr[1:0]`` is not 00, when the address is unmapped (below), or when the geo_clk side is in reset or has been reset while the transfer was pending. Any other transfer inserts wait states until the geo_clk side has completed it, then answers OKAY with ``hreadyout`` 1. With geo_clk at 1.10 or 1.20 GHz it has at most 7 wait states for a top register and 11 for a slice register, also when its address phase overlaps the last cycle of the previous transfer's data phase (specification, section Register bridge). One transfer is in flight at a time. ``hrdata`` is 0 except in the last cycle of an OKAY read.
 
 Address map: the top's registers at 0x000 to 0x0FF, slice c at 0x100 x (c + 1) to 0x100 x (c + 1) + 0xFF for c below ``SLICES``. Inside a present slice every word address answers (unlisted words read 0 and ignore writes). Unlisted words of the top's range, slices at or above ``SLICES`` and 0x900 and up answer ERROR.
 
@@ -275,7 +277,7 @@ Software writes the programmed sets and ``ENABLE``, then writes 1 to ``APPLY``. 
 Requests that meet:
 
 - A write to a programmed register while ``APPLY`` reads 1 lands in this apply or the next one, and the order is free. Software waits for ``APPLY`` to read 0 before writing the next set.
-- A register never tears: each write lands whole before or after a load. Revisions A to C and the grade break this rule for a write made while ``APPLY`` reads 1, whose byte beats a load can meet, so that the batch is judged with some bytes of each value. Revisions D and E keep it (section Revisions D and E).
+- A register never tears: each write lands whole before or after a load, also one made while ``APPLY`` reads 1. A slice write whose first byte beat would meet a load on its way to the slices waits for up to two geo_clk cycles before it starts.
 - A write of ``APPLY`` while a request is already pending has no further effect.
 
 Replay and fill of one bank
@@ -514,11 +516,13 @@ Slice ports in revision C
 
 The widths, register stages and timing of every slice port are the grade's.
 
-Revisions D and E
------------------
+Revisions D, E and F
+--------------------
 
-Revision D is revision B and revision E is revision C, each with one change at the top (the function is in the specification, section Revisions D and E). Everything in this document holds for them as for the revision that they start from, except the following.
+Revision F is revision A, revision D is revision B and revision E is revision C, each with ECO D at the top (the function is in the specification, section Revisions D, E and F). Revision F replaces revision A, revision D replaces revision B, and revision E replaces revision C and the grade. Revisions A, B and C and the grade are not for use and differ from this document in three places:
 
-- A register never tears, also for a write made while ``APPLY`` reads 1.
-- A slice write waits at most two geo_clk cycles before its first byte beat, while a load beat is on its way to the slices. A slice write therefore has at most 11 wait states, where section AHB-Lite register port gives 10. Reads and top registers are as before.
-- The front and batch control take the reset one edge after the rest of the top. ``w_ready`` still falls at the second edge at which ``geo_rst_n`` is low and rises at the second edge at which it is high again, but a beat taken at that second low edge is taken by logic that is still out of reset and is dropped with the other beats in flight. No beat is taken at an edge at which the logic behind the west port is in reset. The ports show the same reset behaviour as in revisions B and C.
+- A write to a slice register made while ``APPLY`` reads 1 can tear: a load can meet its byte beats, so that the batch is judged with some bytes of each value.
+- The front and batch control take the top's reset copy together with ``w_ready``, so a beat taken at the second edge at which ``geo_rst_n`` is low is taken by logic that is already in reset and lost.
+- A slice write has at most 10 wait states.
+
+Their ports show the same reset behaviour as revisions D, E and F, and reads and top registers do not differ.

@@ -188,7 +188,7 @@ Resets
 
 Both resets are synchronous and active low, and each may be asserted alone.
 
-``geo_rst_n`` must stay low for at least 16 geo_clk cycles. The pin enters at the middle of the die's south edge, and the top's own logic takes a copy registered once beside it, because the pin's 410 ps budget leaves too little of the cycle to reach both zones (the east zone missed by 165 ps from a pin on the west edge). The top therefore enters and leaves reset one edge after the pin. The slices get the reset through a second register, and every valid bit of the pipeline, the spine and the slices clears on the first reset edge that reaches it, so 3 cycles would clear the datapath. The binding term is the register bridge: the fab_clk side must see the reset through its two-flop synchronizer, which needs the reset to span two fab_clk edges plus a setup margin, 5.5 ns at most, and 16 cycles (14.5 ns) leave margin for the fab_clk edge that samples the release too.
+``geo_rst_n`` must stay low for at least 16 geo_clk cycles. The pin enters at the middle of the die's south edge, and the top's own logic takes a copy registered once beside it, because the pin's 410 ps budget leaves too little of the cycle to reach both zones (the east zone missed by 165 ps from a pin on the west edge). The top therefore enters and leaves reset one edge after the pin. The slices get the reset through a second register, and in revisions F, D and E so do the front and batch control, which the west port feeds (section Revisions D, E and F). Every valid bit of the pipeline, the spine and the slices clears on the first reset edge that reaches it, so 3 cycles would clear the datapath. The binding term is the register bridge: the fab_clk side must see the reset through its two-flop synchronizer, which needs the reset to span two fab_clk edges plus a setup margin, 5.5 ns at most, and 16 cycles (14.5 ns) leave margin for the fab_clk edge that samples the release too.
 
 ``fab_rst_n`` must stay low for at least 4 fab_clk cycles (10 ns). The request of the bridge is then low for at least 10 ns, and the geo_clk side, which samples it through two flops, sees the low level within 3 geo_clk cycles (2.7 ns), so it abandons the pending access. The fab_clk side's copy of the acknowledge resets to 1, and the fab_clk side raises a new request only after it has seen the acknowledge low through its synchronizer. If the geo_clk side has seen the request fall before it raises the acknowledge, it completes the access internally, does not raise the acknowledge, and serves the next request afresh. A new request can therefore never take the answer of an abandoned one.
 
@@ -197,7 +197,7 @@ Register bridge
 
 The AHB-Lite slave runs on fab_clk. It holds the address, write data and direction of a transfer in fab_clk registers and raises a request level, which crosses into geo_clk through a two-flop synchronizer. The geo_clk side performs the access (top register, or slice over ``cf_*`` with a fixed round trip), holds the read data and an error bit in geo_clk registers, and raises the acknowledge level, which crosses back the same way. The fab_clk side then ends the transfer and drops the request, and the geo_clk side drops the acknowledge once it sees the request low. The data held on either side is stable whenever the other side samples it, so those paths are bounded by a maximum delay and need no synchronizer. A synchronized copy of ``geo_rst_n`` in fab_clk ends a pending transfer with ERROR. The geo_clk side answers a top register 1 cycle after it has seen the request and a slice register 9 cycles after. The register bus to the slices carries one byte a cycle, so a slice access is four beats on consecutive cycles, bytes 0 to 3 of the word, and each read beat comes back after a round trip of 5 cycles over the spine. A slice register takes its byte of a write at once, so a word is complete after the fourth beat, and the bridge never starts another access before then.
 
-With fab_clk at 400 MHz and geo_clk at 1.10 or 1.20 GHz, an AHB-Lite transfer has at most 7 wait states (fab_clk cycles with ``hreadyout`` at 0) for a top register and 10 for a slice register. They are 3 cycles before the request rises, because a transfer that follows another at once waits until the previous acknowledge has been seen low, then 2 or 5 cycles for the request to cross, the geo_clk side to answer and the acknowledge to reach the fab_clk side (at most 5 or 13 geo_clk cycles, with each synchronizer at its worst phase and each crossing at its bound of one geo_clk cycle of path delay), and 2 cycles through the acknowledge's synchronizer to ``hreadyout``. A transfer that finds the previous acknowledge already seen low has 2 fewer.
+With fab_clk at 400 MHz and geo_clk at 1.10 or 1.20 GHz, an AHB-Lite transfer has at most 7 wait states (fab_clk cycles with ``hreadyout`` at 0) for a top register and 10 for a slice register in revisions A to C. They are 3 cycles before the request rises, because a transfer that follows another at once waits until the previous acknowledge has been seen low, then 2 or 5 cycles for the request to cross, the geo_clk side to answer and the acknowledge to reach the fab_clk side (at most 5 or 13 geo_clk cycles, with each synchronizer at its worst phase and each crossing at its bound of one geo_clk cycle of path delay), and 2 cycles through the acknowledge's synchronizer to ``hreadyout``. A transfer that finds the previous acknowledge already seen low has 2 fewer. In revisions F, D and E a slice write can wait two more geo_clk cycles while a load is on its way (section Revisions D, E and F), which makes at most 11 wait states for it.
 
 Scan and clock gating
 ---------------------
@@ -1058,10 +1058,12 @@ The base and revision C are signed off to the grade's limits at 833 ps, each lev
      - the same, and the layers V7, M8, V8 and M9
      - no cell added, moved or removed
 
-Revisions D and E
------------------
+Revisions D, E and F
+--------------------
 
-Revision D is revision B with ECO D, and revision E is revision C with ECO D. ECO D mends two faults that revisions A, B and C and the grade share: a slice register written while an apply is pending can be loaded in part, and a beat taken at the edge where the top enters reset is taken by logic that is already in reset. Both fixes are in the top, made on the routed tops of revisions B and C. The slices keep their layouts and views, and revisions A, B and C and the grade stay as they are, with both faults. What changes at the ports is in `Interface`, section Revisions D and E.
+Revision F is revision A with ECO D, revision D is revision B with ECO D, and revision E is revision C with ECO D. ECO D mends two faults that revisions A, B and C and the grade share: a slice register written while an apply is pending can be loaded in part, and a beat taken at the edge where the top enters reset is taken by logic that is already in reset. Both fixes are in the top, made on the routed tops of revisions A, B and C. The slices keep their layouts and views.
+
+Revisions F, D and E are the revisions handed over for use. Revision F replaces revision A, revision D replaces revision B, and revision E replaces revision C and the grade. Revisions A, B and C and the grade stay in the tree, with both faults, as the routed databases that the ECOs start from, and are not for use. What changes at the ports is in `Interface`, section Revisions D, E and F.
 
 Loads that meet a write
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1080,32 +1082,37 @@ ECO D instead gives the front and batch control the slices' copy of the reset, o
 The ECO
 ~~~~~~~
 
-``make revd-top-final`` and ``make reve-top-final`` make ECO D on the routed tops of revisions B and C. The bridge's hold-off comes from the patched netlist as ECO B did: the cones of the 34 registers of the bridge that it changes are copied in. The reset is moved by an edit, since the front's and batch control's registers keep their function apart from the reset, and a copied cone of batch control was 36 ps slower from ``w_valid`` than the repaired one that it replaced. Every pin of those 148 registers' cones that reads the top's reset tree is moved to the same polarity of the slices' copy, through a driver beside that copy, a repeater about every 50 um to the west zone and a buffer for each group of up to 8 pins, all LVT. The slices' copy is clocked about 120 ps after the west zone's registers, and with groups of 12 behind smaller buffers the grade's credit counter missed sign-off's setup by 1.4 ps (run 45). Three gates of the apply term, which the top's register block reads too, are copied for the moved side.
+``make revf-top-final``, ``make revd-top-final`` and ``make reve-top-final`` make ECO D on the routed tops of revisions A, B and C. The bridge's hold-off comes from the patched netlist as ECO B did: the cones of the 34 registers of the bridge that it changes are copied in, and revision A's top needs nothing else of the patched netlist either. The reset is moved by an edit, since the front's and batch control's registers keep their function apart from the reset, and a copied cone of batch control was 36 ps slower from ``w_valid`` than the repaired one that it replaced. Every pin of those 148 registers' cones (149 in revision A, whose batch control keeps a register that ECO B removed) that reads the top's reset tree is moved to the same polarity of the slices' copy, through a driver beside that copy, a repeater about every 50 um to the west zone and a buffer for each group of up to 8 pins, all LVT. The slices' copy is clocked about 120 ps after the west zone's registers, and with groups of 12 behind smaller buffers the grade's credit counter missed sign-off's setup by 1.4 ps (run 45). Three gates of the apply term, which the top's register block reads too, are copied for the moved side.
 
-.. list-table:: ECO D at the top, by the flow (run 45)
+.. list-table:: ECO D at the top, by the flow (revisions D and E in run 45, revision F in run 46)
    :header-rows: 1
 
    * - figure
+     - revision F
      - revision D
      - revision E
    * - cells added or moved (at most 150)
+     - 42
      - 39
      - 47
    * - reset pins moved, in groups
+     - 125, in 17
      - 124, in 17
      - 115, in 16
    * - worst setup, SS, final
+     - +19.6 ps (revision A: +20.3 ps)
      - +18.5 ps (revision B: +18.8 ps)
      - +4.5 ps (revision C: +4.3 ps)
    * - worst hold, SS and FF, final
+     - +11.0 ps
      - +9.1 ps
      - +10.2 ps
 
-Both ECO netlists are proved equal to their patched RTL's synthesized netlists and to the patched RTL (``make revd-top-equiv``, ``make reve-top-equiv``).
+The three ECO netlists are proved equal to their patched RTL's synthesized netlists and to the patched RTL (``make revf-top-equiv``, ``make revd-top-equiv``, ``make reve-top-equiv``).
 
 Verification
 ~~~~~~~~~~~~
 
-Two runs of the testbench cover the faults. ``apply_write_overlap`` writes a slice register during a pending apply and sweeps the first beat of the next batch over the write's byte beats, with lanes placed on both sides of every byte mix of the old and new bound, and checks that each batch is judged with the old or the new value whole. ``reset_edge_beat`` resets the block in mid-traffic at nine kinds of edge, with beats offered back to back, and checks that ``w_ready`` is 0 at every edge at which the logic behind the west port is in reset. ``make revd-bench`` and ``make reve-bench`` run them with every earlier run of revisions B and C, and ``make revd-bench-bad`` and ``make reve-bench-bad`` run both on revisions B and C, where both must fail.
+Two runs of the testbench cover the faults. ``apply_write_overlap`` writes a slice register during a pending apply and sweeps the first beat of the next batch over the write's byte beats, with lanes placed on both sides of every byte mix of the old and new bound, and checks that each batch is judged with the old or the new value whole. ``reset_edge_beat`` resets the block in mid-traffic at nine kinds of edge, with beats offered back to back, and checks that ``w_ready`` is 0 at every edge at which the logic behind the west port is in reset. ``make revf-bench``, ``make revd-bench`` and ``make reve-bench`` run them with every earlier run of revisions A, B and C, and ``make revf-bench-bad``, ``make revd-bench-bad`` and ``make reve-bench-bad`` run both on revisions A, B and C, where both must fail.
 
-The second run cannot see the reset edge of the front and batch control at the ports, since it shows nowhere there. It takes that edge from the testbench, which holds one edge for revisions A to C and two for revisions D and E (``eco/eco_d_tb.patch``). That the layout gives those registers the slices' copy is shown by the equivalence proofs, not by the testbench.
+The second run cannot see the reset edge of the front and batch control at the ports, since it shows nowhere there. It takes that edge from the testbench, which holds one edge for revisions A to C and two for revisions D, E and F (``eco/eco_d_tb.patch``, ``eco/eco_d_reva_tb.patch``). That the layout gives those registers the slices' copy is shown by the equivalence proofs, not by the testbench.

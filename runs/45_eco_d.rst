@@ -7,7 +7,7 @@ to the slice between the write's byte beats (slice 3's ``XLO`` judged with 0x102
 was applied and 0x405060 written). And a beat offered in the cycle before the second edge at which
 ``geo_rst_n`` is low is taken at that edge, where the front and batch control are already in reset,
 so it is lost to logic that never saw it. ECO D mends both at the top of revisions B and C, on their
-routed databases, as revisions D and E (specification, section Revisions D and E).
+routed databases, as revisions D and E (specification, section Revisions D, E and F).
 
 What was tried first
 --------------------
