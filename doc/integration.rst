@@ -50,7 +50,7 @@ Registers change only at an apply point. Software writes the programmed sets of 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels of revisions A and B, of the 1.20 GHz grade, of the grade's base with spare cells and of revision C. It builds whatever stage is missing first and puts one folder per level (``scu_slice/`` and ``scu_top/``) under ``build/handoff/reva/``, ``revb/``, ``fast/``, ``spares/`` and ``revc/``. Every file is named after its level, for example ``build/handoff/revb/scu_top/scu_top_ff.lib``.
+``make handoff`` collects the views of both levels of revisions A and B, of the 1.20 GHz grade, of the grade's base with spare cells, of revision C and of revisions F, D and E. It builds whatever stage is missing first and puts one folder per level (``scu_slice/`` and ``scu_top/``) under ``build/handoff/reva/``, ``revb/``, ``fast/``, ``spares/``, ``revc/``, ``revf/``, ``revd/`` and ``reve/``. Revisions F, D and E are the ones for use (section Revisions F, D and E views). Every file is named after its level, for example ``build/handoff/revb/scu_top/scu_top_ff.lib``.
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +194,11 @@ Base and revision C views
 The grade's base with spare cells stands under ``build/handoff/spares`` and revision C under ``build/handoff/revc``, with the grade's file names. Both are timed at 833 ps with the grade's constraints and settings (see 1.20 GHz grade views below). The base is the grade's routed layout with spare cells and their tie cells added on free sites. Its LEF files and hand-off SDCs were byte for byte the grade's in the hand-off run at commit 709a2bc. Revision C's slice differs from the base only in metal. Its top is the base's top database timed with revision C's slice views, and in the same run its database, DEF, netlist, SPEF, LEF and SDC files were the base's, while its GDS (which holds revision C's slices) and its Liberty models differ.
 
 The spare flops have their clock pins tied, and the constraint check lists those pins as unclocked. The read-back allows them (``spare_flop_*/CLK``) and nothing else, as the final stage does, and fails when the count of unclocked pins is not exactly theirs. ``make check-handoff-sdc-spares-bad`` shows that it fails on the base's slice with one spare flop renamed in the netlist and SPEF. All eight files of the base and revision C read back within 0.1 ps of their reports in the run at commit 709a2bc.
+
+Revisions F, D and E views
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revisions F, D and E replace revisions A, B and C (and the grade) in a parent, and their views stand under ``build/handoff/revf``, ``revd`` and ``reve``. ECO D changes only the top, so each slice folder holds the views of the slice that its revision starts from, and each top keeps that revision's outline, pins, pin order, power grid and clock tree (sign-off's frozen check). The parent takes the views in place of the older revision's without other changes. What is seen at the ports and registers differs only as `Interface`, section Revisions D, E and F, lists. Revision E is timed at 833 ps with the grade's constraints and settings, like revision C. In the hand-off run of run 46 each level's LEF file was byte for byte that of the revision that it replaces (revision E's top that of the grade), and the top's Liberty models had the same pins and directions, with other delays and checks. The six SDC files of their tops read back within 0.1 ps of their final reports.
 
 1.20 GHz grade views
 --------------------

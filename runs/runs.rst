@@ -468,6 +468,16 @@ The RTL is frozen at commit 5bd77b5 (run 09). A later change to ``rtl/`` needs a
      - 0
      - -
      - 98f36b8
+   * - 46
+     - revision F, top
+     - ECO D on revision A's routed top with the patch made against revision A's sources: 42 cells added or moved, both proofs EQUIVALENT; make revf-bench passes its ten runs and revf-bench-bad fails both ECO D runs on revision A; SIGNOFF PASS scu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; SIGNOFF PASS scu_top_revf: 30 passed; not applicable: antenna, rebuilt, faults, record; both again with --release; own checks pass on revisions F and D, and on E all but scan shift (spare flops); make handoff with revisions F, D and E (208 views), and --release passes at the four levels of revisions D and E on its GDS
+     - +21.1 (sign-off)
+     - 0
+     - +3.5
+     - -
+     - 0
+     - top cell area 3,602 um2
+     - 1333093
 
 Release 1.0
 -----------
@@ -550,11 +560,22 @@ Release 1.3
 -----------
 
 Release 1.3 is revisions D and E, revisions B and C with ECO D at the top (specification, section
-Revisions D and E), at commit 98f36b8, the commit of run 45's top sign-off runs. Its slices are
+Revisions D, E and F), at commit 98f36b8, the commit of run 45's top sign-off runs. Its slices are
 revisions B's and C's, whose sign-off runs were made again on this machine at 4c2dbe4 from its build
 of the released databases (final DEFs equal to releases 1.0 and 1.2 by SHA-256). The tops were made
 step by step in that build folder, and ``make signoff-eco-d``, which makes the same from a clean
-checkout, was not run as one command. Both slices give SIGNOFF PASS, and both tops give SIGNOFF PASS (run 45). ``signoff run --release``, ``make handoff`` and the own checks were not run on revisions D and E.
+checkout, was not run as one command. Both slices give SIGNOFF PASS, and both tops give SIGNOFF PASS (run 45). ``signoff run --release``, ``make handoff`` and the own checks were not run on revisions D and E in run 45. In run 46 all four levels give SIGNOFF PASS with ``--release`` on the GDS files of the hand-off folder, the own checks pass on revision D, and on revision E all but the scan shift check, which counts the spare flops as on revision C.
+
+
+Release 1.4
+-----------
+
+Release 1.4 is revision F, revision A with ECO D at the top (specification, section Revisions D, E
+and F), at commit 1333093, the commit of run 46's sign-off runs. Its slice is revision A's, whose
+sign-off run was made again on the GDS that revision F's top merges. The top was made by ``make
+revf-top-final`` on this machine's build of revision A's released databases, and ``make
+signoff-revf``, which makes the same from a clean checkout, was not run as one command. Both levels
+give SIGNOFF PASS, also with ``--release``, the own checks pass, and ``make handoff`` collects its views with those of revisions D and E (run 46).
 
 Results by target
 -----------------

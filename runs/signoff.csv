@@ -176,6 +176,23 @@ scu_top_reve,setup_slack_ns,0.009687
 scu_top_reve,synth_cells,15893
 scu_top_reve,timed_endpoints,21978
 scu_top_reve,wire_length_um,354401
+scu_top_revf,bench_rep_per_cycle,1.987
+scu_top_revf,bench_tris_per_cycle,2
+scu_top_revf,bench_vis_latency_cycles,11
+scu_top_revf,cell_area_um2,3601.9
+scu_top_revf,core_area_um2,108269
+scu_top_revf,die_area_um2,108703
+scu_top_revf,eco_cells_added_or_moved,42
+scu_top_revf,excepted_endpoints,476
+scu_top_revf,exceptions,10
+scu_top_revf,hold_slack_ns,0.003494
+scu_top_revf,max_delays_ns,0.909
+scu_top_revf,period_ns,0.909
+scu_top_revf,power_mw,152.367
+scu_top_revf,setup_slack_ns,0.02109
+scu_top_revf,synth_cells,15958
+scu_top_revf,timed_endpoints,22050
+scu_top_revf,wire_length_um,351846
 scu_top_spares,bench_rep_per_cycle,1.987
 scu_top_spares,bench_tris_per_cycle,2
 scu_top_spares,bench_vis_latency_cycles,11
