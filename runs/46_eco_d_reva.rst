@@ -195,6 +195,21 @@ The picture at the head of the README is drawn from revision F's top GDS by
    :width: 600
    :alt: revision F's top routed, from run 46's GDS
 
+From a clean checkout
+---------------------
+
+``make signoff-revf`` was then run as one command in a clean checkout of b64dbf5 with an empty build
+folder (``runs/excerpts/signoff_revf_clean.txt``). Revision A's slice and top and revision F's top
+came out with the same final DEFs by SHA-256 (``ad53841f``, ``41edad21``, ``42354afc``), both proofs
+gave EQUIVALENT, and both levels pass, the top's record check comparing its figures with the row
+above. The clone had no source of the locked limits beside it, so the lock check had nothing to
+compare:
+
+.. code-block:: text
+
+   SIGNOFF PASS scu_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS scu_top_revf: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
 The ``tool:`` row
 -----------------
 
@@ -209,8 +224,6 @@ Sign-off still refuses a start equal to the final layout, so the row stays:
 Not run or not checked
 ----------------------
 
-- ``make signoff-revf`` was not run as one command from a clean checkout. The top was made in this
-  machine's build of revision A's released databases, whose final DEFs equal release 1.0's.
 - The sign-off runs of revisions A to C, the grade and the base on the GDS files that ``make
   handoff`` merged again in this run.
 - The weaknesses of ``apply_write_overlap`` and ``reset_edge_beat`` listed in run 45 hold for

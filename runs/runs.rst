@@ -573,9 +573,9 @@ Release 1.4
 Release 1.4 is revision F, revision A with ECO D at the top (specification, section Revisions D, E
 and F), at commit 1333093, the commit of run 46's sign-off runs. Its slice is revision A's, whose
 sign-off run was made again on the GDS that revision F's top merges. The top was made by ``make
-revf-top-final`` on this machine's build of revision A's released databases, and ``make
-signoff-revf``, which makes the same from a clean checkout, was not run as one command. Both levels
-give SIGNOFF PASS, also with ``--release``, the own checks pass, and ``make handoff`` collects its views with those of revisions D and E (run 46).
+revf-top-final`` on this machine's build of revision A's released databases. ``make signoff-revf``
+from a clean checkout of b64dbf5 then rebuilt every final DEF equal by SHA-256 and gave SIGNOFF PASS
+at both levels. Both levels give SIGNOFF PASS, also with ``--release``, the own checks pass, and ``make handoff`` collects its views with those of revisions D and E (run 46).
 
 Results by target
 -----------------
