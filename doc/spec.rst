@@ -1113,6 +1113,6 @@ The three ECO netlists are proved equal to their patched RTL's synthesized netli
 Verification
 ~~~~~~~~~~~~
 
-Two runs of the testbench cover the faults. ``apply_write_overlap`` writes a slice register during a pending apply and sweeps the first beat of the next batch over the write's byte beats, with lanes placed on both sides of every byte mix of the old and new bound, and checks that each batch is judged with the old or the new value whole. ``reset_edge_beat`` resets the block in mid-traffic at nine kinds of edge, with beats offered back to back, and checks that ``w_ready`` is 0 at every edge at which the logic behind the west port is in reset. ``make revf-bench``, ``make revd-bench`` and ``make reve-bench`` run them with every earlier run of revisions A, B and C, and ``make revf-bench-bad``, ``make revd-bench-bad`` and ``make reve-bench-bad`` run both on revisions A, B and C, where both must fail.
+Two runs of the testbench cover the faults. ``apply_write_overlap`` writes a slice register during a pending apply and sweeps the first beat of the next batch over the write's byte beats, with lanes placed on both sides of every byte mix of the old and new bound, and checks that each batch is judged with the old or the new value whole. ``reset_edge_beat`` resets the block in mid-traffic at nine kinds of edge, with beats offered back to back, and checks that ``w_ready`` is 0 at every edge at which the logic behind the west port is in reset. ``make revf-bench``, ``make revd-bench`` and ``make reve-bench`` run them with every earlier run of revisions A, B and C, and ``make revf-bench-bad``, ``make revd-bench-bad`` and ``make reve-bench-bad`` run both on revisions A, B and C, where both must fail. ``make revf-bench-4state``, ``make revd-bench-4state`` and ``make reve-bench-4state`` run the two in the four-state simulator, and ``make revf-bench-4state-bad`` runs them there on revision A.
 
 The second run cannot see the reset edge of the front and batch control at the ports, since it shows nowhere there. It takes that edge from the testbench, which holds one edge for revisions A to C and two for revisions D, E and F (``eco/eco_d_tb.patch``, ``eco/eco_d_reva_tb.patch``). That the layout gives those registers the slices' copy is shown by the equivalence proofs, not by the testbench.

@@ -66,6 +66,11 @@ and testbench, and both fail, as they must:
    reset_edge_beat        FAIL   ERROR cycle 557: w_ready 1 at low edge 2 of geo_rst_n, where the logic behind the west port is in reset, so the beat offered there is taken and lost
    both ECO D runs fail on revision A's RTL, as they must
 
+Both runs were also made in the four-state simulator, which run 45 had left out. ``make
+revf-bench-4state``, ``make revd-bench-4state`` and ``make reve-bench-4state`` pass both on revisions
+F, D and E, and ``make revf-bench-4state-bad`` fails both on revision A's RTL, with the same errors
+as above.
+
 Sign-off
 --------
 
@@ -227,5 +232,6 @@ Not run or not checked
 - The sign-off runs of revisions A to C, the grade and the base on the GDS files that ``make
   handoff`` merged again in this run.
 - The weaknesses of ``apply_write_overlap`` and ``reset_edge_beat`` listed in run 45 hold for
-  revision F too, and neither run was made in the four-state simulator.
+  revision F too.
+- The two ECO D runs in the four-state simulator on revisions B and C.
 - Revision E's clock tree margin at FF (0.05 ps) and the cause of its 0.8 ps over revision C.

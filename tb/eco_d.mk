@@ -66,3 +66,28 @@ reve-bench-bad: $(REVE)/bench_bad/obj/V$(BENCH_TOP)
 
 revf-bench-bad: $(REVF)/bench_bad/obj/V$(BENCH_TOP)
 	@$(call eco_d_bench_bad,$(REVF)/bench_bad,A)
+
+# ECO D's two runs in the four-state simulator, on each revision's RTL and testbench copy, and on
+# revision A's own RTL and testbench, where both must fail
+# $(call eco_d_4state,FOLDER,TREE,PERIOD)
+eco_d_4state = $(MAKE) --no-print-directory bench-4state BENCH_BUILD=$(1) BENCH_PERIOD=$(3) \
+    RTL_FILES="$(patsubst rtl/%,$(2)/rtl/%,$(RTL_FILES))" BENCH_FILES="$(patsubst tb/%,$(2)/tb/%,$(BENCH_FILES))" \
+    BENCH_TESTS="$(ECO_D_TESTS)"
+
+.PHONY: revf-bench-4state revd-bench-4state reve-bench-4state revf-bench-4state-bad
+revf-bench-4state: $(REVF)/patched.done
+	@$(call eco_d_4state,$(REVF)/sim4,$(REVF),0.909)
+
+revd-bench-4state: $(REVD)/patched.done
+	@$(call eco_d_4state,$(REVD)/sim4,$(REVD),0.909)
+
+reve-bench-4state: $(REVE)/patched.done
+	@$(call eco_d_4state,$(REVE)/sim4,$(REVE),0.833)
+
+revf-bench-4state-bad:
+	@if $(call eco_d_4state,$(REVF)/sim4_bad,.,0.909); then \
+	    echo "an ECO D run passes on revision A's RTL in the four-state simulator"; exit 1; fi
+	@for test in $(ECO_D_TESTS); do \
+	    grep -q '^BENCH FAIL' $(REVF)/sim4_bad/4state/$$test.log \
+	        || { echo "$$test did not fail on revision A's RTL"; exit 1; }; done
+	@echo "both ECO D runs fail on revision A's RTL in the four-state simulator, as they must"
